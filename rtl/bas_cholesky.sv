@@ -1,0 +1,1031 @@
+// ============================================================================
+// bas_cholesky.sv     Damped Cholesky solve of the pose system
+// ============================================================================
+
+module bas_cholesky
+  import bas_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+
+  // Control
+  input  logic                        solve_start,
+  input  logic [3:0]                  cfg_nkf,
+  input  logic [7:0]                  cfg_fixed,
+  input  logic [31:0]                 cfg_lm_damping,
+  input  logic [31:0]                 cfg_pivot_threshold,
+  output logic                        solve_done,
+  output logic [5:0]                  pivot_count,
+  output logic                        nonfinite,
+
+  // Pose increments
+  output logic [MAX_UNKNOWNS*32-1:0]  dx,
+
+  // Pose store
+  output logic [1:0]                  store_ce,
+  output logic [1:0]                  store_we,
+  output logic [1:0][7:0]             store_row,
+  output logic [1:0][127:0]           store_wdata,
+  input  logic [1:0][127:0]           store_rdata
+);
+
+  localparam logic [31:0] POSITIVE_ZERO = 32'h0000_0000;
+  localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
+  localparam int          MUL_LATENCY   = FP32_MUL_LATENCY;
+  localparam int          ADD_LATENCY   = FP32_ADD_LATENCY;
+  localparam int          TOKEN_STAGES  = MUL_LATENCY + ADD_LATENCY;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    LOAD,
+    LOAD_WAIT,
+    PASS,
+    DRAIN,
+    PIVOT,
+    PIVOT_WAIT,
+    SCALE,
+    ROW_END,
+    BACK,
+    BACK_SUB,
+    BACK_SCALE,
+    BACK_NEXT,
+    FINISH
+  } state_t;
+
+  typedef enum logic [2:0] {
+    TK_PROD,
+    TK_AROW,
+    TK_SCALE,
+    TK_BPROD,
+    TK_BSUB,
+    TK_BSCALE
+  } token_kind_t;
+
+  // Issued operation, carried alongside the arithmetic
+  typedef struct packed {
+    logic               valid;
+    token_kind_t        kind;
+    logic [1:0]         pair;
+    logic [1:0]         lanes;
+    logic               first;
+  } token_t;
+
+  // Fetched row: eight entries of words W and W+1 and the rotation that
+  // puts column v of the row at entry (v + shift) mod 8
+  typedef struct packed {
+    logic [7:0][31:0]   entries;
+    logic [2:0]         shift;
+    logic [8:0]         word;
+  } row_t;
+
+  // ==========================================================================
+  // Configuration and solve state
+  // ==========================================================================
+
+  state_t               state;
+  logic [3:0]           nkf;
+  logic [5:0]           unknowns;
+  logic [7:0]           fixed;
+  logic [31:0]          lm_damping;
+  logic [31:0]          pivot_threshold;
+
+  logic [5:0]           j;
+  logic [2:0]           pass_block;
+  logic [2:0]           first_block;
+  logic                 last_pass;
+  logic [5:0]           k;
+  logic [1:0]           slot;
+  logic [1:0]           op_last_slot;
+  logic                 free_j;
+
+  logic [31:0]          column       [MAX_UNKNOWNS];
+  logic [31:0]          inverse      [MAX_UNKNOWNS];
+  logic [MAX_UNKNOWNS-1:0] pivot_ok;
+  logic [31:0]          solution     [MAX_UNKNOWNS];
+  logic [31:0]          column_k;
+  logic [31:0]          solution_k;
+  logic [31:0]          inverse_j;
+  logic                 ok_j;
+  logic [31:0]          pivot_damped;
+  logic [31:0]          gradient_j;
+  logic                 finite;
+
+  // ==========================================================================
+  // Store addressing
+  // ==========================================================================
+
+  // Word and rotation of row r of the pose system inside block column b.
+  // A diagonal block stores only v >= u, so its fetch starts at the word of
+  // entry (u, u).
+  function automatic row_t row_address(input logic [5:0] r, input logic [2:0] b);
+    logic [2:0] a;
+    logic [2:0] u;
+    logic [5:0] start;
+    logic [5:0] first_index;
+    logic [8:0] base;
+    row_t       result;
+    a           = 3'(r / 6);
+    u           = 3'(r % 6);
+    base        = block_base(a, b);
+    start       = (a == b) ? 6'((int'(u) * (11 - int'(u))) / 2) : 6'(6 * int'(u));
+    first_index = (a == b) ? start + 6'(u) : start;
+    result.entries = '0;
+    result.word    = base + 9'(first_index >> 2);
+    result.shift   = 3'(start - {first_index[5:2], 2'b00});
+    return result;
+  endfunction
+
+  // Word and position of entry (r, c), r <= c
+  function automatic logic [10:0] entry_address(input logic [5:0] r, input logic [5:0] c);
+    logic [2:0] a;
+    logic [2:0] b;
+    logic [2:0] u;
+    logic [2:0] v;
+    logic [5:0] index;
+    logic [8:0] base;
+    a     = 3'(r / 6);
+    b     = 3'(c / 6);
+    u     = 3'(r % 6);
+    v     = 3'(c % 6);
+    base  = block_base(a, b);
+    index = (a == b) ? 6'((int'(u) * (11 - int'(u))) / 2 + int'(v)) : 6'(6 * int'(u) + int'(v));
+    return {base + 9'(index >> 2), index[1:0]};
+  endfunction
+
+  function automatic logic [10:0] gradient_address(input logic [5:0] r);
+    logic [2:0] u;
+    u = 3'(r % 6);
+    return {9'(GRADIENT_BASE) + 9'(2 * (int'(r) / 6)) + 9'(u >> 2), u[1:0]};
+  endfunction
+
+  // Only the exponent decides
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic is_finite(input logic [31:0] x);
+    return x[30:23] != 8'hFF;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // IEEE a > b on flushed operands, false for NaN
+  function automatic logic fp32_greater(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] fa;
+    logic [31:0] fb;
+    logic        a_nan;
+    logic        b_nan;
+    logic        a_zero;
+    logic        b_zero;
+    a_nan  = (a[30:23] == 8'hFF) && (a[22:0] != '0);
+    b_nan  = (b[30:23] == 8'hFF) && (b[22:0] != '0);
+    fa     = (a[30:23] == 8'h00) ? {a[31], 31'd0} : a;
+    fb     = (b[30:23] == 8'h00) ? {b[31], 31'd0} : b;
+    a_zero = fa[30:0] == '0;
+    b_zero = fb[30:0] == '0;
+    if (a_nan || b_nan) begin
+      return 1'b0;
+    end
+    if (a_zero && b_zero) begin
+      return 1'b0;
+    end
+    if (!fa[31] && fb[31]) begin
+      return 1'b1;
+    end
+    if (fa[31] && !fb[31]) begin
+      return 1'b0;
+    end
+    if (!fa[31]) begin
+      return fa[30:0] > fb[30:0];
+    end
+    return fa[30:0] < fb[30:0];
+  endfunction
+
+  // ==========================================================================
+  // Row fetch
+  // ==========================================================================
+
+  // The fetch unit runs ahead of the issue through a two-entry row buffer.
+  // It walks the same rows as the issue: in a pass rows 0..j of block
+  // column pass_block, moving on to the next block column; in the back
+  // substitution row i of block columns i/6 .. nkf-1.
+  logic                 fetch_active;
+  logic [5:0]           fetch_row;
+  logic [2:0]           fetch_block;
+  logic                 fetch_done;
+  logic                 fetch_issue;
+  row_t                 fetch_request;
+  logic [1:0]           fetch_in_flight;
+  logic [2:0]           fetch_pipe_valid;
+  row_t                 fetch_pipe      [3];
+  row_t                 row_buffer      [2];
+  logic [1:0]           row_buffer_full;
+  logic                 row_write_ptr;
+  logic                 row_read_ptr;
+  logic                 row_pop;
+  row_t                 row_current;
+  logic [5:0][31:0]     row_values;
+  logic [1:0]           rows_held;
+
+  logic                 back_phase;
+  logic [5:0]           back_i;
+
+  // store write-back and load reads
+  logic                 writeback_pending;
+  logic [8:0]           writeback_word;
+  logic [7:0][31:0]     window;
+  logic [2:0]           window_shift;
+  logic                 load_read;
+  logic [10:0]          load_address;
+
+  logic                 read_valid;
+  logic [8:0]           read_word;
+  logic                 write_valid;
+
+  assign rows_held   = 2'(row_buffer_full[0]) + 2'(row_buffer_full[1]);
+  assign fetch_issue = fetch_active && !fetch_done && !writeback_pending && !load_read
+                       && ((rows_held + fetch_in_flight) < 2'd2 || (row_pop && (rows_held + fetch_in_flight) == 2'd2));
+
+  assign fetch_request = row_address(fetch_row, fetch_block);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_done <= 1'b0;
+      fetch_row  <= '0;
+      fetch_block <= '0;
+    end else if (state == LOAD_WAIT || state == IDLE) begin
+      fetch_done  <= 1'b0;
+      fetch_row   <= '0;
+      fetch_block <= 3'(j / 6);
+    end else if (state == BACK_NEXT) begin
+      fetch_done  <= back_i == unknowns - 6'd1;
+      fetch_row   <= back_i;
+      fetch_block <= 3'((int'(back_i) + 1) / 6);
+    end else if (fetch_issue) begin
+      if (back_phase) begin
+        fetch_block <= fetch_block + 3'd1;
+        if (fetch_block == 3'(nkf - 4'd1)) begin
+          fetch_done <= 1'b1;
+        end
+      end else if (fetch_row == j) begin
+        fetch_row   <= '0;
+        fetch_block <= fetch_block + 3'd1;
+        if (fetch_block == 3'(nkf - 4'd1)) begin
+          fetch_done <= 1'b1;
+        end
+      end else begin
+        fetch_row <= fetch_row + 6'd1;
+      end
+    end
+  end
+
+  assign fetch_active = (state == PASS) || (state == DRAIN) || (state == PIVOT) || (state == PIVOT_WAIT)
+                        || (state == SCALE) || (state == BACK);
+
+  // A read is presented in the cycle after the issue, the word is in
+  // store_rdata two cycles later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_pipe_valid <= '0;
+    end else begin
+      fetch_pipe_valid <= {fetch_pipe_valid[1:0], fetch_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_pipe[0] <= fetch_request;
+    fetch_pipe[1] <= fetch_pipe[0];
+    fetch_pipe[2] <= fetch_pipe[1];
+  end
+
+  always_comb begin
+    fetch_in_flight = 2'(fetch_pipe_valid[0]) + 2'(fetch_pipe_valid[1]) + 2'(fetch_pipe_valid[2]);
+  end
+
+  // Row buffer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_buffer_full <= '0;
+      row_write_ptr   <= 1'b0;
+      row_read_ptr    <= 1'b0;
+    end else begin
+      if (fetch_pipe_valid[2]) begin
+        row_buffer_full[row_write_ptr] <= 1'b1;
+        row_write_ptr                  <= !row_write_ptr;
+      end
+      if (row_pop) begin
+        row_buffer_full[row_read_ptr] <= 1'b0;
+        row_read_ptr                  <= !row_read_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_pipe_valid[2]) begin
+      row_buffer[row_write_ptr].word    <= fetch_pipe[2].word;
+      row_buffer[row_write_ptr].shift   <= fetch_pipe[2].shift;
+      if (fetch_pipe[2].word[0]) begin
+        row_buffer[row_write_ptr].entries <= {store_rdata[0], store_rdata[1]};
+      end else begin
+        row_buffer[row_write_ptr].entries <= {store_rdata[1], store_rdata[0]};
+      end
+    end
+  end
+
+  assign row_current = row_buffer[row_read_ptr];
+
+  always_comb begin
+    for (int v = 0; v < 6; v++) begin
+      row_values[v] = row_current.entries[3'(v) + row_current.shift];
+    end
+  end
+
+  // ==========================================================================
+  // Store ports
+  // ==========================================================================
+
+  // Both words of a row are read together, one from each macro. The
+  // write-back of a scaled row has priority over a fetch.
+  always_comb begin
+    read_valid = fetch_issue || load_read;
+    read_word  = load_read ? load_address[10:2] : fetch_request.word;
+  end
+
+  assign write_valid = writeback_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_ce <= '0;
+      store_we <= '0;
+    end else if (write_valid) begin
+      store_ce <= 2'b11;
+      store_we <= 2'b11;
+    end else if (read_valid) begin
+      store_ce <= load_read ? (2'b01 << load_address[2]) : 2'b11;
+      store_we <= 2'b00;
+    end else begin
+      store_ce <= '0;
+      store_we <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [8:0] word;
+    word = write_valid ? writeback_word : read_word;
+    for (int m = 0; m < 2; m++) begin
+      store_row[m] <= (word[0] && !m[0]) ? word[8:1] + 8'd1 : word[8:1];
+    end
+    if (writeback_word[0]) begin
+      store_wdata[1] <= window[3:0];
+      store_wdata[0] <= window[7:4];
+    end else begin
+      store_wdata[0] <= window[3:0];
+      store_wdata[1] <= window[7:4];
+    end
+  end
+
+  // ==========================================================================
+  // Arithmetic lanes
+  // ==========================================================================
+
+  token_t               token       [TOKEN_STAGES];
+  token_t               issue_token;
+  logic [1:0][31:0]     issue_addend;
+  logic [1:0][31:0]     addend          [MUL_LATENCY];
+  logic [1:0][31:0]     mul_a;
+  logic [1:0][31:0]     mul_b;
+  logic [1:0]           mul_out_valid;
+  logic [1:0][31:0]     product;
+  logic [1:0][31:0]     add_a;
+  logic [1:0][31:0]     add_b;
+  logic [1:0]           add_in_valid;
+  logic [1:0]           add_out_valid;
+  logic [1:0][31:0]     sum;
+  logic [1:0][3:0][31:0] chain;
+  logic [1:0][3:0][31:0] value;
+  logic                 damp_issue;
+  logic [31:0]          damp_operand;
+
+  token_t               mul_token;
+  token_t               add_token;
+  // The first flag is not used after the add, and synthesis drops its flops
+  /* verilator lint_off UNUSEDSIGNAL */
+  token_t               sum_token;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign mul_token = token[MUL_LATENCY-1];
+  assign add_token = token[MUL_LATENCY-1];
+  assign sum_token = token[TOKEN_STAGES-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < TOKEN_STAGES; s++) begin
+        token[s].valid <= 1'b0;
+      end
+    end else begin
+      token[0].valid <= issue_token.valid;
+      for (int s = 1; s < TOKEN_STAGES; s++) begin
+        token[s].valid <= token[s-1].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token[0].kind   <= issue_token.kind;
+    token[0].pair   <= issue_token.pair;
+    token[0].lanes  <= issue_token.lanes;
+    token[0].first  <= issue_token.first;
+    addend[0]       <= issue_addend;
+    for (int s = 1; s < TOKEN_STAGES; s++) begin
+      token[s].kind   <= token[s-1].kind;
+      token[s].pair   <= token[s-1].pair;
+      token[s].lanes  <= token[s-1].lanes;
+      token[s].first  <= token[s-1].first;
+    end
+    for (int s = 1; s < MUL_LATENCY; s++) begin
+      addend[s] <= addend[s-1];
+    end
+  end
+
+  // Running sum of slot (lane, pair), taken from the adder output when the
+  // previous add of the slot leaves it in this cycle
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 4; c++) begin
+        chain[p][c] = (add_out_valid[p] && (sum_token.pair == 2'(c))) ? sum[p] : value[p][c];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_lane
+    bas_fp32_mul u_mul (
+      .clk       (clk),
+      .rst       (rst),
+      .en        (1'b1),
+      .in_valid  (issue_token.valid && issue_token.lanes[p]),
+      .a         (mul_a[p]),
+      .b         (mul_b[p]),
+      .out_valid (mul_out_valid[p]),
+      .y         (product[p])
+    );
+
+    bas_fp32_add u_add (
+      .clk       (clk),
+      .rst       (rst),
+      .en        (1'b1),
+      .in_valid  (add_in_valid[p]),
+      .a         (add_a[p]),
+      .b         (add_b[p]),
+      .out_valid (add_out_valid[p]),
+      .y         (sum[p])
+    );
+  end
+
+  // multiplier operands
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      mul_a[p] = column_k;
+      mul_b[p] = row_values[2 * int'(issue_token.pair) + p];
+      case (issue_token.kind)
+        TK_PROD: begin
+          if (issue_token.pair == 2'd3) begin
+            mul_b[p] = solution_k;
+          end
+        end
+        TK_SCALE, TK_BSCALE: begin
+          mul_a[p] = value[p][issue_token.pair];
+          mul_b[p] = inverse_j;
+        end
+        TK_BPROD: begin
+          mul_a[p] = row_values[back_k % 6];
+          mul_b[p] = solution_k;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // adder operands
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      add_in_valid[p] = add_token.valid && add_token.lanes[p]
+                        && (add_token.kind inside {TK_PROD, TK_AROW, TK_BPROD, TK_BSUB});
+      add_a[p]        = add_token.first ? NEGATIVE_ZERO : chain[p][add_token.pair];
+      add_b[p]        = product[p];
+      if (add_token.kind == TK_AROW || add_token.kind == TK_BSUB) begin
+        add_a[p] = addend[MUL_LATENCY-1][p];
+        add_b[p] = add_token.first ? NEGATIVE_ZERO : {~chain[p][add_token.pair][31], chain[p][add_token.pair][30:0]};
+        if (!add_token.first && (chain[p][add_token.pair][30:23] == 8'hFF) && (chain[p][add_token.pair][22:0] != '0)) begin
+          add_b[p] = 32'h7FC0_0000;
+        end
+      end
+    end
+    if (damp_issue) begin
+      add_a[0]        = damp_operand;
+      add_b[0]        = free_j ? lm_damping : NEGATIVE_ZERO;
+      add_in_valid[0] = 1'b1;
+    end
+  end
+
+  // slot registers
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (add_out_valid[p] && sum_token.valid) begin
+        value[p][sum_token.pair] <= sum[p];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  logic        rsqrt_in_valid;
+  logic        rsqrt_ready;
+  logic        rsqrt_out_valid;
+  logic [31:0] rsqrt_y;
+  logic [31:0] pivot_value;
+  logic        pivot_accept;
+  logic [5:0]  load_k;
+  logic [2:0]  load_pipe_valid;
+  logic [2:0][1:0] load_pipe_kind;
+  logic [2:0][5:0] load_pipe_k;
+  logic [2:0][1:0] load_pipe_pos;
+  logic [2:0][0:0] load_pipe_macro;
+  logic [2:0]  damp_pipe;
+  logic        tokens_idle;
+  logic        pipe_idle;
+  logic        scale_busy;
+  logic [5:0]  back_k;
+  logic        back_first;
+
+  assign free_j      = !fixed[j / 6];
+  always_comb begin
+    pipe_idle  = 1'b1;
+    scale_busy = writeback_pending;
+    for (int s = 0; s < TOKEN_STAGES; s++) begin
+      if (token[s].valid) begin
+        pipe_idle = 1'b0;
+      end
+      if (token[s].valid && token[s].kind == TK_SCALE && s < MUL_LATENCY) begin
+        scale_busy = 1'b1;
+      end
+    end
+  end
+  assign tokens_idle  = pipe_idle && !issue_token.valid;
+  assign op_last_slot = last_pass ? 2'd3 : 2'd2;
+  assign last_pass    = pass_block == 3'(nkf - 4'd1);
+  assign pivot_value  = value[j[0]][(j % 6) / 2];
+  assign pivot_accept = free_j && is_finite(pivot_value) && fp32_greater(pivot_value, POSITIVE_ZERO)
+                        && fp32_greater(pivot_value, pivot_threshold);
+
+  // Lanes whose column 6b + 2c + p is at or right of the diagonal
+  function automatic logic [1:0] pass_lanes(input logic [2:0] b, input logic [1:0] c, input logic [5:0] row,
+                                            input logic strict);
+    logic [1:0] lanes;
+    int         column_index;
+    if (c == 2'd3) begin
+      return 2'b01;
+    end
+    for (int p = 0; p < 2; p++) begin
+      column_index = 6 * int'(b) + 2 * int'(c) + p;
+      lanes[p] = strict ? (column_index > int'(row)) : (column_index >= int'(row));
+    end
+    return lanes;
+  endfunction
+
+  always_comb begin
+    issue_token        = '0;
+    issue_addend       = '0;
+    issue_token.kind   = TK_PROD;
+    issue_token.pair   = slot;
+    row_pop            = 1'b0;
+    unique case (state)
+      PASS: begin
+        if (row_buffer_full[row_read_ptr] && !(k == j && scale_busy)) begin
+          issue_token.valid = 1'b1;
+          issue_token.kind  = (k == j) ? TK_AROW : TK_PROD;
+          issue_token.lanes = pass_lanes(pass_block, slot, j, 1'b0);
+          issue_token.first = (k == j) ? (j == 6'd0) : (k == 6'd0);
+          for (int p = 0; p < 2; p++) begin
+            issue_addend[p] = row_values[2 * int'(slot) + p];
+            if (6 * int'(pass_block) + 2 * int'(slot) + p == int'(j)) begin
+              issue_addend[p] = pivot_damped;
+            end
+          end
+          if (slot == 2'd3) begin
+            issue_addend[0] = gradient_j;
+          end
+          row_pop = slot == op_last_slot;
+        end
+      end
+      SCALE: begin
+        issue_token.valid = 1'b1;
+        issue_token.kind  = TK_SCALE;
+        issue_token.lanes = pass_lanes(pass_block, slot, j, 1'b1);
+        issue_token.first = ok_j;
+      end
+      BACK: begin
+        if (row_buffer_full[row_read_ptr] && slot == 2'd0) begin
+          issue_token.valid = 1'b1;
+          issue_token.kind  = TK_BPROD;
+          issue_token.pair  = 2'd0;
+          issue_token.lanes = 2'b01;
+          issue_token.first = back_first;
+          row_pop           = (back_k % 6 == 5) || (back_k == unknowns - 6'd1);
+        end
+      end
+      BACK_SUB: begin
+        if (slot == 2'd0) begin
+          issue_token.valid     = 1'b1;
+          issue_token.kind      = TK_BSUB;
+          issue_token.pair      = 2'd0;
+          issue_token.lanes     = 2'b01;
+          issue_token.first     = back_i == unknowns - 6'd1;
+          issue_addend[0] = solution[back_i];
+        end
+      end
+      BACK_SCALE: begin
+        issue_token.valid = pipe_idle;
+        issue_token.kind  = TK_BSCALE;
+        issue_token.pair  = 2'd0;
+        issue_token.lanes = 2'b01;
+        issue_token.first = pivot_ok[back_i];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state           <= IDLE;
+      solve_done      <= 1'b0;
+      pivot_count     <= '0;
+      nonfinite       <= 1'b0;
+      back_phase      <= 1'b0;
+      load_read       <= 1'b0;
+      load_pipe_valid <= '0;
+      damp_issue      <= 1'b0;
+      damp_pipe       <= '0;
+      rsqrt_in_valid  <= 1'b0;
+      pivot_ok        <= '0;
+      slot            <= '0;
+      k               <= '0;
+      j               <= '0;
+    end else begin
+      solve_done     <= 1'b0;
+      rsqrt_in_valid <= 1'b0;
+      damp_issue     <= 1'b0;
+      damp_pipe      <= {damp_pipe[1:0], damp_issue};
+
+      // load data returns two cycles after the read is presented
+      load_pipe_valid <= {load_pipe_valid[1:0], load_read};
+
+      unique case (state)
+        IDLE: begin
+          if (solve_start) begin
+            nkf             <= cfg_nkf;
+            unknowns        <= 6'(6 * int'(cfg_nkf));
+            fixed           <= cfg_fixed;
+            lm_damping      <= cfg_lm_damping;
+            pivot_threshold <= cfg_pivot_threshold;
+            pivot_count     <= '0;
+            pivot_ok        <= '0;
+            finite          <= 1'b1;
+            back_phase      <= 1'b0;
+            j               <= '0;
+            load_k          <= '0;
+            load_read       <= 1'b1;
+            state           <= LOAD;
+            for (int i = 0; i < MAX_UNKNOWNS; i++) begin
+              solution[i] <= POSITIVE_ZERO;
+            end
+          end
+        end
+
+        // column j above the diagonal, then A[j][j] and g[j]
+        LOAD: begin
+          load_k <= load_k + 6'd1;
+          if (load_k == j + 6'd1) begin
+            load_read <= 1'b0;
+            state     <= LOAD_WAIT;
+          end
+        end
+
+        LOAD_WAIT: begin
+          if (load_pipe_valid == '0 && damp_pipe == '0 && !damp_issue && !add_out_valid[0]) begin
+            state       <= PASS;
+            pass_block  <= 3'(j / 6);
+            first_block <= 3'(j / 6);
+            k           <= '0;
+            slot        <= '0;
+          end
+        end
+
+        PASS: begin
+          if (issue_token.valid) begin
+            slot <= slot + 2'd1;
+            if (slot == op_last_slot) begin
+              slot <= '0;
+              if (k == j) begin
+                state <= DRAIN;
+                k     <= '0;
+              end else begin
+                k <= k + 6'd1;
+              end
+            end
+          end
+        end
+
+        DRAIN: begin
+          if (tokens_idle) begin
+            if (pass_block == first_block) begin
+              state <= PIVOT;
+            end else begin
+              state <= SCALE;
+              slot  <= '0;
+            end
+          end
+        end
+
+        PIVOT: begin
+          if (pivot_accept) begin
+            rsqrt_in_valid <= 1'b1;
+            state          <= PIVOT_WAIT;
+          end else begin
+            inverse_j   <= POSITIVE_ZERO;
+            inverse[j]  <= POSITIVE_ZERO;
+            ok_j        <= 1'b0;
+            pivot_count <= pivot_count + 6'(free_j);
+            state       <= SCALE;
+            slot        <= '0;
+          end
+        end
+
+        PIVOT_WAIT: begin
+          if (rsqrt_out_valid) begin
+            inverse_j   <= rsqrt_y;
+            inverse[j]  <= rsqrt_y;
+            ok_j        <= 1'b1;
+            pivot_ok[j] <= 1'b1;
+            state       <= SCALE;
+            slot        <= '0;
+          end
+        end
+
+        SCALE: begin
+          slot <= slot + 2'd1;
+          if (slot == op_last_slot) begin
+            slot <= '0;
+            k    <= '0;
+            if (last_pass) begin
+              state <= ROW_END;
+            end else begin
+              pass_block <= pass_block + 3'd1;
+              state      <= PASS;
+            end
+          end
+        end
+
+        ROW_END: begin
+          if (tokens_idle && !scale_busy) begin
+            j <= j + 6'd1;
+            if (j == unknowns - 6'd1) begin
+              back_phase <= 1'b1;
+              back_i     <= unknowns - 6'd1;
+              state      <= BACK_NEXT;
+            end else begin
+              load_k    <= '0;
+              load_read <= 1'b1;
+              state     <= LOAD;
+            end
+          end
+        end
+
+        BACK_NEXT: begin
+          back_k     <= back_i + 6'd1;
+          back_first <= 1'b1;
+          slot       <= 2'd1;
+          inverse_j  <= inverse[back_i];
+          state      <= (back_i == unknowns - 6'd1) ? BACK_SUB : BACK;
+        end
+
+        // one product every ADD_LATENCY cycles on the single running sum
+        BACK: begin
+          if (slot != 2'd0 || row_buffer_full[row_read_ptr]) begin
+            slot <= (slot == 2'(ADD_LATENCY - 1)) ? 2'd0 : slot + 2'd1;
+          end
+          if (slot == 2'd0 && row_buffer_full[row_read_ptr]) begin
+            back_k     <= back_k + 6'd1;
+            back_first <= 1'b0;
+            if (back_k == unknowns - 6'd1) begin
+              state <= BACK_SUB;
+            end
+          end
+        end
+
+        // the subtraction follows the last add of the sum by ADD_LATENCY
+        BACK_SUB: begin
+          slot <= (slot == 2'(ADD_LATENCY - 1)) ? 2'd0 : slot + 2'd1;
+          if (slot == 2'd0) begin
+            state <= BACK_SCALE;
+          end
+        end
+
+        BACK_SCALE: begin
+          if (pipe_idle) begin
+            state <= FINISH;
+          end
+        end
+
+        FINISH: begin
+          if (tokens_idle) begin
+            if (back_i == '0) begin
+              state      <= IDLE;
+              solve_done <= 1'b1;
+              back_phase <= 1'b0;
+              if (!finite) begin
+                nonfinite <= 1'b1;
+                for (int i = 0; i < MAX_UNKNOWNS; i++) begin
+                  solution[i] <= POSITIVE_ZERO;
+                end
+              end else begin
+                nonfinite <= 1'b0;
+              end
+            end else begin
+              back_i <= back_i - 6'd1;
+              state  <= BACK_NEXT;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // column, pivot and gradient loads
+      if (load_pipe_valid[2]) begin
+        unique case (load_pipe_kind[2])
+          2'd0: column[load_pipe_k[2]] <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
+          2'd1: begin
+            damp_issue   <= 1'b1;
+            damp_operand <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
+            if (!is_finite(store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32])) begin
+              finite <= 1'b0;
+            end
+          end
+          default: begin
+            gradient_j <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
+            if (!is_finite(store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32])) begin
+              finite <= 1'b0;
+            end
+          end
+        endcase
+      end
+      if (damp_pipe[2]) begin
+        pivot_damped <= sum[0];
+      end
+
+      // A entries of the row
+      if (issue_token.valid && issue_token.kind == TK_AROW && slot != 2'd3) begin
+        for (int p = 0; p < 2; p++) begin
+          if (issue_token.lanes[p] && !is_finite(row_values[2 * int'(slot) + p])) begin
+            finite <= 1'b0;
+          end
+        end
+      end
+
+      // v of the row
+      for (int p = 0; p < 2; p++) begin
+        if (sum_token.valid && sum_token.lanes[p] && sum_token.kind == TK_AROW && sum_token.pair != 2'd3
+            && !is_finite(sum[p])) begin
+          finite <= 1'b0;
+        end
+      end
+
+      // U of the row, y[j] and x[i]
+      if (mul_token.valid && mul_token.kind == TK_SCALE) begin
+        for (int p = 0; p < 2; p++) begin
+          if (mul_token.lanes[p] && mul_token.first && !is_finite(product[p])) begin
+            finite <= 1'b0;
+          end
+        end
+        if (mul_token.pair == 2'd3) begin
+          solution[j] <= mul_token.first ? product[0] : POSITIVE_ZERO;
+        end
+      end
+      if (mul_token.valid && mul_token.kind == TK_BSCALE) begin
+        solution[back_i] <= mul_token.first ? product[0] : POSITIVE_ZERO;
+        if (mul_token.first && !is_finite(product[0])) begin
+          finite <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Load reads
+  // ==========================================================================
+
+  always_comb begin
+    if (load_k < j) begin
+      load_address = entry_address(load_k, j);
+    end else if (load_k == j) begin
+      load_address = entry_address(j, j);
+    end else begin
+      load_address = gradient_address(j);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_pipe_kind[0]  <= (load_k < j) ? 2'd0 : ((load_k == j) ? 2'd1 : 2'd2);
+    load_pipe_k[0]     <= load_k;
+    load_pipe_pos[0]   <= load_address[1:0];
+    load_pipe_macro[0] <= load_address[2];
+    for (int s = 1; s < 3; s++) begin
+      load_pipe_kind[s]  <= load_pipe_kind[s-1];
+      load_pipe_k[s]     <= load_pipe_k[s-1];
+      load_pipe_pos[s]   <= load_pipe_pos[s-1];
+      load_pipe_macro[s] <= load_pipe_macro[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // Operand registers
+  // ==========================================================================
+
+  assign column_k   = column[k];
+  assign solution_k = solution[back_phase ? back_k : k];
+
+  // ==========================================================================
+  // Scale results and write-back
+  // ==========================================================================
+
+  bas_fp32_rsqrt u_rsqrt (
+    .clk       (clk),
+    .rst       (rst),
+    .en        (1'b1),
+    .in_valid  (rsqrt_in_valid),
+    .ready     (rsqrt_ready),
+    .a         (pivot_value),
+    .out_valid (rsqrt_out_valid),
+    .y         (rsqrt_y)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writeback_pending <= 1'b0;
+    end else begin
+      if (writeback_pending) begin
+        writeback_pending <= 1'b0;
+      end
+      // the last scale token that changes the window leaves the multiplier
+      if (mul_token.valid && mul_token.kind == TK_SCALE && mul_token.pair == 2'd2) begin
+        writeback_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // capture the A row fetch for the merge
+    if (state == PASS && issue_token.valid && k == j && slot == 2'd0) begin
+      window         <= row_current.entries;
+      window_shift   <= row_current.shift;
+      writeback_word <= row_current.word;
+    end
+    if (mul_token.valid && mul_token.kind == TK_SCALE) begin
+      for (int p = 0; p < 2; p++) begin
+        if (mul_token.lanes[p] && mul_token.pair != 2'd3) begin
+          window[3'(2 * int'(mul_token.pair) + p) + window_shift] <= mul_token.first ? product[p] : POSITIVE_ZERO;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < MAX_UNKNOWNS; i++) begin
+      dx[32*i +: 32] = solution[i];
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int p = 0; p < 2; p++) begin
+        assert (mul_out_valid[p] == (mul_token.valid && mul_token.lanes[p]))
+          else $error("cholesky: multiplier latency differs from FP32_MUL_LATENCY");
+      end
+      assert (!rsqrt_in_valid || rsqrt_ready)
+        else $error("cholesky: pivot issued while the reciprocal square root is busy");
+      assert (!(write_valid && fetch_issue))
+        else $error("cholesky: fetch issued during a write-back");
+    end
+  end
+
+endmodule

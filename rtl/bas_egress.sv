@@ -1,0 +1,203 @@
+// ============================================================================
+// bas_egress.sv       Increment stream master with depth FIFO
+// ============================================================================
+
+module bas_egress
+  import bas_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+
+  // Control
+  input  logic                        eg_start,
+  input  logic [3:0]                  cfg_nkf,
+  output logic                        eg_done,
+
+  // Pose increments
+  input  logic [MAX_UNKNOWNS*32-1:0]  dx,
+
+  // Depth increments (only the defined fields are used)
+  input  logic                        dep_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0]                dep_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                        dep_last,
+  output logic                        dep_ready,
+  output logic [5:0]                  dep_space,
+
+  // Increment stream
+  output logic [127:0]                inc_tdata,
+  output logic                        inc_tvalid,
+  output logic                        inc_tlast,
+  input  logic                        inc_tready
+);
+
+  localparam int DEPTH       = 32;
+
+  // Only the defined fields of a depth beat are kept: [31:0] increment,
+  // [41:32] pixel, [48] observed, [49] zeroed, and the last flag.
+  typedef struct packed {
+    logic        last;
+    logic [1:0]  flags;
+    logic [9:0]  pixel;
+    logic [31:0] increment;
+  } depth_beat_t;
+
+  logic                    pose_phase;
+  logic                    pose_tail;
+  logic                    depth_phase;
+  logic [3:0]              pose_beat;
+  logic [3:0]              pose_last_beat;
+
+  depth_beat_t             fifo [DEPTH];
+  logic [4:0]              write_ptr;
+  logic [4:0]              read_ptr;
+  logic [5:0]              count;
+  depth_beat_t             incoming;
+  depth_beat_t             head;
+  logic                    push;
+  logic                    pop;
+  logic                    bypass;
+
+  logic                    out_valid;
+  logic                    out_last;
+  logic [127:0]            out_data;
+  logic                    out_free;
+  logic                    taken;
+
+  // ==========================================================================
+  // Phases
+  // ==========================================================================
+
+  // ceil(6 * NKF / 4) - 1
+  always_comb begin
+    pose_last_beat = 4'((6 * int'(cfg_nkf) + 3) / 4 - 1);
+  end
+
+  assign taken    = out_valid && inc_tready;
+  assign out_free = !out_valid || inc_tready;
+
+  // pose_tail marks the last pose beat in the output register. The depth
+  // phase opens when that beat is taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pose_phase  <= 1'b0;
+      pose_tail   <= 1'b0;
+      depth_phase <= 1'b0;
+      pose_beat   <= '0;
+      eg_done     <= 1'b0;
+    end else begin
+      eg_done <= taken && out_last;
+      if (eg_start) begin
+        pose_phase <= 1'b1;
+        pose_beat  <= '0;
+      end else if (pose_phase && out_free) begin
+        pose_beat <= pose_beat + 4'd1;
+        if (pose_beat == pose_last_beat) begin
+          pose_phase <= 1'b0;
+        end
+      end
+      if (out_free) begin
+        pose_tail <= pose_phase && (pose_beat == pose_last_beat);
+      end
+      if (taken && pose_tail) begin
+        depth_phase <= 1'b1;
+      end else if (taken && out_last) begin
+        depth_phase <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Depth FIFO
+  // ==========================================================================
+
+  assign incoming.last      = dep_last;
+  assign incoming.flags     = dep_data[49:48];
+  assign incoming.pixel     = dep_data[41:32];
+  assign incoming.increment = dep_data[31:0];
+  assign head               = fifo[read_ptr];
+
+  // A beat that finds the FIFO empty goes straight to the output register,
+  // which keeps the depth path one register long through this unit.
+  assign dep_ready = (count != 6'(DEPTH));
+  assign bypass    = depth_phase && (count == '0) && out_free;
+  assign pop       = depth_phase && (count != '0) && out_free;
+  assign push      = dep_valid && dep_ready && !bypass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 5'd1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 5'd1;
+      end
+      count <= count + 6'(push) - 6'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[write_ptr] <= incoming;
+    end
+  end
+
+  // Free entries, none until the pose beats have been taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dep_space <= '0;
+    end else if (depth_phase && !(taken && out_last)) begin
+      dep_space <= 6'(DEPTH) - (count + 6'(push) - 6'(pop));
+    end else begin
+      dep_space <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+    end else if (out_free) begin
+      if (pose_phase) begin
+        out_valid <= 1'b1;
+        out_last  <= 1'b0;
+      end else if (pop) begin
+        out_valid <= 1'b1;
+        out_last  <= head.last;
+      end else if (bypass && dep_valid) begin
+        out_valid <= 1'b1;
+        out_last  <= dep_last;
+      end else begin
+        out_valid <= 1'b0;
+        out_last  <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (pose_phase) begin
+        out_data <= dx[128*int'(pose_beat) +: 128];
+      end else if (pop) begin
+        out_data <= {78'd0, head.flags, 6'd0, head.pixel, head.increment};
+      end else begin
+        out_data <= {78'd0, incoming.flags, 6'd0, incoming.pixel, incoming.increment};
+      end
+    end
+  end
+
+  // inc_tvalid drops in the first cycle of reset, before the register clears
+  assign inc_tdata  = out_data;
+  assign inc_tlast  = out_last;
+  assign inc_tvalid = out_valid && !rst;
+
+endmodule

@@ -415,7 +415,7 @@ def group_error(group, config, previous_pixel):
 
 
 class BasModel:
-    """Core state that outlives an iteration: the pixel buffer and the iteration number."""
+    """Core state that outlives an iteration: the iteration number."""
 
     def __init__(self):
         self.pixel_buffer = {}
@@ -423,6 +423,9 @@ class BasModel:
 
     def run(self, config, stream, log=None):
         self.iteration = (self.iteration + 1) & 0xFF
+
+        # both stores are cleared at START
+        self.pixel_buffer = {}
         store = [POSITIVE_ZERO] * (4 * STORE_WORDS)
         result = Result()
 
@@ -476,11 +479,15 @@ class BasModel:
             word = self.pixel_buffer.get(p)
             increment, observed, zeroed = POSITIVE_ZERO, False, False
             if word is not None and word.valid and word.iteration == self.iteration:
-                products = [bf16_mul(word.cross[q + u], rounded[6 * keyframe + u])
-                            for keyframe, q in word.slots() for u in range(6)]
+                # entry u of every pose on lane u, then a fixed tree across the lanes
+                partial = [sequential_sum([bf16_mul(word.cross[q + u], rounded[6 * keyframe + u])
+                                           for keyframe, q in word.slots()])
+                           for u in range(6)]
+                total = fp32_add(fp32_add(fp32_add(partial[0], partial[1]), fp32_add(partial[2], partial[3])),
+                                 fp32_add(partial[4], partial[5]))
                 damped = fp32_add(word.hessian, config.depth_damping)
                 reciprocal = fp32_rcp(damped)
-                value = fp32_mul(fp32_add(word.gradient, neg(sequential_sum(products))), reciprocal)
+                value = fp32_mul(fp32_add(word.gradient, neg(total)), reciprocal)
                 observed = True
                 if is_finite(value):
                     increment = value

@@ -33,17 +33,12 @@ module bas_cholesky
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
   localparam int          MUL_LATENCY   = FP32_MUL_LATENCY;
   localparam int          ADD_LATENCY   = FP32_ADD_LATENCY;
-  localparam int          TOKEN_STAGES  = MUL_LATENCY + ADD_LATENCY;
+  localparam int          TOKEN_STAGES  = 1 + MUL_LATENCY + ADD_LATENCY;
 
   typedef enum logic [3:0] {
     IDLE,
     LOAD,
-    LOAD_WAIT,
     PASS,
-    DRAIN,
-    PIVOT,
-    PIVOT_WAIT,
-    SCALE,
     ROW_END,
     BACK,
     BACK_SUB,
@@ -68,6 +63,7 @@ module bas_cholesky
     logic [1:0]         pair;
     logic [1:0]         lanes;
     logic               first;
+    logic               last;
   } token_t;
 
   // Fetched row: eight entries of words W and W+1 and the rotation that
@@ -102,8 +98,6 @@ module bas_cholesky
   logic [31:0]          inverse      [MAX_UNKNOWNS];
   logic [MAX_UNKNOWNS-1:0] pivot_ok;
   logic [31:0]          solution     [MAX_UNKNOWNS];
-  logic [31:0]          column_k;
-  logic [31:0]          solution_k;
   logic [31:0]          inverse_j;
   logic                 ok_j;
   logic [31:0]          pivot_damped;
@@ -210,6 +204,7 @@ module bas_cholesky
   logic [2:0]           fetch_block;
   logic                 fetch_done;
   logic                 fetch_issue;
+  logic                 fetch_fresh;
   row_t                 fetch_request;
   logic [1:0]           fetch_in_flight;
   logic [2:0]           fetch_pipe_valid;
@@ -232,24 +227,39 @@ module bas_cholesky
   logic [7:0][31:0]     window;
   logic [2:0]           window_shift;
   logic                 load_read;
+  logic                 load_gradient;
   logic [10:0]          load_address;
+  logic [10:0]          diag_address;
+  logic [10:0]          grad_address;
 
   logic                 read_valid;
   logic [8:0]           read_word;
   logic                 write_valid;
 
   assign rows_held   = 2'(row_buffer_full[0]) + 2'(row_buffer_full[1]);
-  assign fetch_issue = fetch_active && !fetch_done && !writeback_pending && !load_read
+  assign fetch_issue = fetch_active && fetch_fresh && !fetch_done && !writeback_pending && !load_read
                        && ((rows_held + fetch_in_flight) < 2'd2 || (row_pop && (rows_held + fetch_in_flight) == 2'd2));
 
-  assign fetch_request = row_address(fetch_row, fetch_block);
+  // The address of the next row is registered. It is stale for one cycle
+  // after the row or block changes, and the fetch waits for it.
+  always_ff @(posedge clk) begin
+    fetch_request <= row_address(fetch_row, fetch_block);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_fresh <= 1'b0;
+    end else begin
+      fetch_fresh <= !(state == LOAD || state == IDLE || state == BACK_NEXT || fetch_issue);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_done <= 1'b0;
       fetch_row  <= '0;
       fetch_block <= '0;
-    end else if (state == LOAD_WAIT || state == IDLE) begin
+    end else if (state == LOAD || state == IDLE) begin
       fetch_done  <= 1'b0;
       fetch_row   <= '0;
       fetch_block <= 3'(j / 6);
@@ -275,8 +285,7 @@ module bas_cholesky
     end
   end
 
-  assign fetch_active = (state == PASS) || (state == DRAIN) || (state == PIVOT) || (state == PIVOT_WAIT)
-                        || (state == SCALE) || (state == BACK);
+  assign fetch_active = (state == PASS) || (state == ROW_END) || (state == BACK);
 
   // A read is presented in the cycle after the issue, the word is in
   // store_rdata two cycles later.
@@ -387,7 +396,10 @@ module bas_cholesky
   token_t               token       [TOKEN_STAGES];
   token_t               issue_token;
   logic [1:0][31:0]     issue_addend;
-  logic [1:0][31:0]     addend          [MUL_LATENCY];
+  logic [1:0][31:0]     addend          [MUL_LATENCY+1];
+  logic [1:0][31:0]     issue_a;
+  logic [1:0][31:0]     issue_b;
+  logic [1:0]           mul_in_valid;
   logic [1:0][31:0]     mul_a;
   logic [1:0][31:0]     mul_b;
   logic [1:0]           mul_out_valid;
@@ -402,15 +414,17 @@ module bas_cholesky
   logic                 damp_issue;
   logic [31:0]          damp_operand;
 
+  // The last flag is read only after the add and the first flag only up to
+  // it, and synthesis drops the flops that carry them further
+  /* verilator lint_off UNUSEDSIGNAL */
   token_t               mul_token;
   token_t               add_token;
-  // The first flag is not used after the add, and synthesis drops its flops
-  /* verilator lint_off UNUSEDSIGNAL */
   token_t               sum_token;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign mul_token = token[MUL_LATENCY-1];
-  assign add_token = token[MUL_LATENCY-1];
+  // Stage 0 is the operand register in front of the multipliers
+  assign mul_token = token[MUL_LATENCY];
+  assign add_token = token[MUL_LATENCY];
   assign sum_token = token[TOKEN_STAGES-1];
 
   always_ff @(posedge clk) begin
@@ -431,16 +445,32 @@ module bas_cholesky
     token[0].pair   <= issue_token.pair;
     token[0].lanes  <= issue_token.lanes;
     token[0].first  <= issue_token.first;
+    token[0].last   <= issue_token.last;
     addend[0]       <= issue_addend;
     for (int s = 1; s < TOKEN_STAGES; s++) begin
       token[s].kind   <= token[s-1].kind;
       token[s].pair   <= token[s-1].pair;
       token[s].lanes  <= token[s-1].lanes;
       token[s].first  <= token[s-1].first;
+      token[s].last   <= token[s-1].last;
     end
-    for (int s = 1; s < MUL_LATENCY; s++) begin
+    for (int s = 1; s <= MUL_LATENCY; s++) begin
       addend[s] <= addend[s-1];
     end
+  end
+
+  // Operand registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mul_in_valid <= '0;
+    end else begin
+      mul_in_valid <= {2{issue_token.valid}} & issue_token.lanes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mul_a <= issue_a;
+    mul_b <= issue_b;
   end
 
   // Running sum of slot (lane, pair), taken from the adder output when the
@@ -458,7 +488,7 @@ module bas_cholesky
       .clk       (clk),
       .rst       (rst),
       .en        (1'b1),
-      .in_valid  (issue_token.valid && issue_token.lanes[p]),
+      .in_valid  (mul_in_valid[p]),
       .a         (mul_a[p]),
       .b         (mul_b[p]),
       .out_valid (mul_out_valid[p]),
@@ -477,31 +507,6 @@ module bas_cholesky
     );
   end
 
-  // multiplier operands
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      mul_a[p] = column_k;
-      mul_b[p] = row_values[2 * int'(issue_token.pair) + p];
-      case (issue_token.kind)
-        TK_PROD: begin
-          if (issue_token.pair == 2'd3) begin
-            mul_b[p] = solution_k;
-          end
-        end
-        TK_SCALE, TK_BSCALE: begin
-          mul_a[p] = value[p][issue_token.pair];
-          mul_b[p] = inverse_j;
-        end
-        TK_BPROD: begin
-          mul_a[p] = row_values[back_k % 6];
-          mul_b[p] = solution_k;
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
-
   // adder operands
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -510,7 +515,7 @@ module bas_cholesky
       add_a[p]        = add_token.first ? NEGATIVE_ZERO : chain[p][add_token.pair];
       add_b[p]        = product[p];
       if (add_token.kind == TK_AROW || add_token.kind == TK_BSUB) begin
-        add_a[p] = addend[MUL_LATENCY-1][p];
+        add_a[p] = addend[MUL_LATENCY][p];
         add_b[p] = add_token.first ? NEGATIVE_ZERO : {~chain[p][add_token.pair][31], chain[p][add_token.pair][30:0]};
         if (!add_token.first && (chain[p][add_token.pair][30:23] == 8'hFF) && (chain[p][add_token.pair][22:0] != '0)) begin
           add_b[p] = 32'h7FC0_0000;
@@ -543,18 +548,31 @@ module bas_cholesky
   logic [31:0] rsqrt_y;
   logic [31:0] pivot_value;
   logic        pivot_accept;
-  logic [5:0]  load_k;
+  logic [1:0]  load_step;
   logic [2:0]  load_pipe_valid;
-  logic [2:0][1:0] load_pipe_kind;
-  logic [2:0][5:0] load_pipe_k;
+  logic [2:0]  load_pipe_gradient;
   logic [2:0][1:0] load_pipe_pos;
   logic [2:0][0:0] load_pipe_macro;
   logic [2:0]  damp_pipe;
+  logic        diag_ready;
   logic        tokens_idle;
   logic        pipe_idle;
   logic        scale_busy;
+  logic        first_pass;
+  logic        row_stall;
   logic [5:0]  back_k;
   logic        back_first;
+
+  // Held results of a finished pass, scaled while the next pass runs
+  logic [1:0][3:0][31:0] hold;
+  logic                  hold_ready;
+  logic                  hold_pending;
+  logic [2:0]            hold_block;
+  logic                  hold_last_pass;
+  logic [1:0]            scale_slot;
+  logic                  scale_go;
+  logic                  inverse_ready;
+  logic                  pivot_busy;
 
   assign free_j      = !fixed[j / 6];
   always_comb begin
@@ -564,7 +582,7 @@ module bas_cholesky
       if (token[s].valid) begin
         pipe_idle = 1'b0;
       end
-      if (token[s].valid && token[s].kind == TK_SCALE && s < MUL_LATENCY) begin
+      if (token[s].valid && token[s].kind == TK_SCALE && s <= MUL_LATENCY) begin
         scale_busy = 1'b1;
       end
     end
@@ -572,9 +590,15 @@ module bas_cholesky
   assign tokens_idle  = pipe_idle && !issue_token.valid;
   assign op_last_slot = last_pass ? 2'd3 : 2'd2;
   assign last_pass    = pass_block == 3'(nkf - 4'd1);
-  assign pivot_value  = value[j[0]][(j % 6) / 2];
+  assign first_pass   = pass_block == first_block;
+  assign pivot_value  = hold[j[0]][(j % 6) / 2];
   assign pivot_accept = free_j && is_finite(pivot_value) && fp32_greater(pivot_value, POSITIVE_ZERO)
                         && fp32_greater(pivot_value, pivot_threshold);
+  assign scale_go     = hold_ready && inverse_ready;
+
+  // The A row of a pass waits until the previous pass is scaled and written
+  // back, since both use the window. The first pass also waits for A[j][j].
+  assign row_stall    = hold_pending || scale_busy || (first_pass && !diag_ready);
 
   // Lanes whose column 6b + 2c + p is at or right of the diagonal
   function automatic logic [1:0] pass_lanes(input logic [2:0] b, input logic [1:0] c, input logic [5:0] row,
@@ -596,62 +620,79 @@ module bas_cholesky
     issue_addend       = '0;
     issue_token.kind   = TK_PROD;
     issue_token.pair   = slot;
+    issue_a            = '0;
+    issue_b            = '0;
     row_pop            = 1'b0;
-    unique case (state)
-      PASS: begin
-        if (row_buffer_full[row_read_ptr] && !(k == j && scale_busy)) begin
-          issue_token.valid = 1'b1;
-          issue_token.kind  = (k == j) ? TK_AROW : TK_PROD;
-          issue_token.lanes = pass_lanes(pass_block, slot, j, 1'b0);
-          issue_token.first = (k == j) ? (j == 6'd0) : (k == 6'd0);
-          for (int p = 0; p < 2; p++) begin
-            issue_addend[p] = row_values[2 * int'(slot) + p];
-            if (6 * int'(pass_block) + 2 * int'(slot) + p == int'(j)) begin
-              issue_addend[p] = pivot_damped;
+    if (scale_go) begin
+      issue_token.valid = 1'b1;
+      issue_token.kind  = TK_SCALE;
+      issue_token.pair  = scale_slot;
+      issue_token.lanes = pass_lanes(hold_block, scale_slot, j, 1'b1);
+      issue_token.first = ok_j;
+      issue_token.last  = scale_slot == (hold_last_pass ? 2'd3 : 2'd2);
+      for (int p = 0; p < 2; p++) begin
+        issue_a[p] = hold[p][scale_slot];
+        issue_b[p] = inverse_j;
+      end
+    end else begin
+      unique case (state)
+        PASS: begin
+          if (row_buffer_full[row_read_ptr] && !(k == j && row_stall)) begin
+            issue_token.valid = 1'b1;
+            issue_token.kind  = (k == j) ? TK_AROW : TK_PROD;
+            issue_token.lanes = pass_lanes(pass_block, slot, j, 1'b0);
+            issue_token.first = (k == j) ? (j == 6'd0) : (k == 6'd0);
+            issue_token.last  = slot == op_last_slot;
+            for (int p = 0; p < 2; p++) begin
+              issue_addend[p] = row_values[2 * int'(slot) + p];
+              if (6 * int'(pass_block) + 2 * int'(slot) + p == int'(j)) begin
+                issue_addend[p] = pivot_damped;
+              end
+              // the first pass reads column j from the fetched rows
+              issue_a[p] = first_pass ? row_values[j % 6] : column[k];
+              issue_b[p] = (slot == 2'd3) ? solution[k] : row_values[2 * int'(slot) + p];
             end
+            if (slot == 2'd3) begin
+              issue_addend[0] = gradient_j;
+            end
+            row_pop = slot == op_last_slot;
           end
-          if (slot == 2'd3) begin
-            issue_addend[0] = gradient_j;
-          end
-          row_pop = slot == op_last_slot;
         end
-      end
-      SCALE: begin
-        issue_token.valid = 1'b1;
-        issue_token.kind  = TK_SCALE;
-        issue_token.lanes = pass_lanes(pass_block, slot, j, 1'b1);
-        issue_token.first = ok_j;
-      end
-      BACK: begin
-        if (row_buffer_full[row_read_ptr] && slot == 2'd0) begin
-          issue_token.valid = 1'b1;
-          issue_token.kind  = TK_BPROD;
+        BACK: begin
+          if (row_buffer_full[row_read_ptr] && slot == 2'd0) begin
+            issue_token.valid = 1'b1;
+            issue_token.kind  = TK_BPROD;
+            issue_token.pair  = 2'd0;
+            issue_token.lanes = 2'b01;
+            issue_token.first = back_first;
+            issue_a[0]        = row_values[back_k % 6];
+            issue_b[0]        = solution[back_k];
+            row_pop           = (back_k % 6 == 5) || (back_k == unknowns - 6'd1);
+          end
+        end
+        BACK_SUB: begin
+          if (slot == 2'd0) begin
+            issue_token.valid = 1'b1;
+            issue_token.kind  = TK_BSUB;
+            issue_token.pair  = 2'd0;
+            issue_token.lanes = 2'b01;
+            issue_token.first = back_i == unknowns - 6'd1;
+            issue_addend[0]   = solution[back_i];
+          end
+        end
+        BACK_SCALE: begin
+          issue_token.valid = pipe_idle;
+          issue_token.kind  = TK_BSCALE;
           issue_token.pair  = 2'd0;
           issue_token.lanes = 2'b01;
-          issue_token.first = back_first;
-          row_pop           = (back_k % 6 == 5) || (back_k == unknowns - 6'd1);
+          issue_token.first = pivot_ok[back_i];
+          issue_a[0]        = value[0][0];
+          issue_b[0]        = inverse_j;
         end
-      end
-      BACK_SUB: begin
-        if (slot == 2'd0) begin
-          issue_token.valid     = 1'b1;
-          issue_token.kind      = TK_BSUB;
-          issue_token.pair      = 2'd0;
-          issue_token.lanes     = 2'b01;
-          issue_token.first     = back_i == unknowns - 6'd1;
-          issue_addend[0] = solution[back_i];
+        default: begin
         end
-      end
-      BACK_SCALE: begin
-        issue_token.valid = pipe_idle;
-        issue_token.kind  = TK_BSCALE;
-        issue_token.pair  = 2'd0;
-        issue_token.lanes = 2'b01;
-        issue_token.first = pivot_ok[back_i];
-      end
-      default: begin
-      end
-    endcase
+      endcase
+    end
   end
 
   // ==========================================================================
@@ -671,6 +712,14 @@ module bas_cholesky
       damp_pipe       <= '0;
       rsqrt_in_valid  <= 1'b0;
       pivot_ok        <= '0;
+      load_step       <= '0;
+      load_gradient   <= 1'b0;
+      diag_ready      <= 1'b0;
+      hold_ready      <= 1'b0;
+      hold_pending    <= 1'b0;
+      scale_slot      <= '0;
+      inverse_ready   <= 1'b0;
+      pivot_busy      <= 1'b0;
       slot            <= '0;
       k               <= '0;
       j               <= '0;
@@ -696,8 +745,7 @@ module bas_cholesky
             finite          <= 1'b1;
             back_phase      <= 1'b0;
             j               <= '0;
-            load_k          <= '0;
-            load_read       <= 1'b1;
+            load_step       <= '0;
             state           <= LOAD;
             for (int i = 0; i < MAX_UNKNOWNS; i++) begin
               solution[i] <= POSITIVE_ZERO;
@@ -705,33 +753,40 @@ module bas_cholesky
           end
         end
 
-        // column j above the diagonal, then A[j][j] and g[j]
+        // A[j][j] and g[j], once their addresses are registered
         LOAD: begin
-          load_k <= load_k + 6'd1;
-          if (load_k == j + 6'd1) begin
-            load_read <= 1'b0;
-            state     <= LOAD_WAIT;
-          end
-        end
-
-        LOAD_WAIT: begin
-          if (load_pipe_valid == '0 && damp_pipe == '0 && !damp_issue && !add_out_valid[0]) begin
-            state       <= PASS;
-            pass_block  <= 3'(j / 6);
-            first_block <= 3'(j / 6);
-            k           <= '0;
-            slot        <= '0;
-          end
+          load_step <= load_step + 2'd1;
+          unique case (load_step)
+            2'd0: begin
+              load_read     <= 1'b1;
+              load_gradient <= 1'b0;
+            end
+            2'd1: begin
+              load_gradient <= 1'b1;
+            end
+            default: begin
+              load_read   <= 1'b0;
+              state       <= PASS;
+              pass_block  <= 3'(j / 6);
+              first_block <= 3'(j / 6);
+              k           <= '0;
+              slot        <= '0;
+            end
+          endcase
         end
 
         PASS: begin
-          if (issue_token.valid) begin
+          if (issue_token.valid && !scale_go) begin
             slot <= slot + 2'd1;
             if (slot == op_last_slot) begin
               slot <= '0;
               if (k == j) begin
-                state <= DRAIN;
-                k     <= '0;
+                k <= '0;
+                if (last_pass) begin
+                  state <= ROW_END;
+                end else begin
+                  pass_block <= pass_block + 3'd1;
+                end
               end else begin
                 k <= k + 6'd1;
               end
@@ -739,66 +794,15 @@ module bas_cholesky
           end
         end
 
-        DRAIN: begin
-          if (tokens_idle) begin
-            if (pass_block == first_block) begin
-              state <= PIVOT;
-            end else begin
-              state <= SCALE;
-              slot  <= '0;
-            end
-          end
-        end
-
-        PIVOT: begin
-          if (pivot_accept) begin
-            rsqrt_in_valid <= 1'b1;
-            state          <= PIVOT_WAIT;
-          end else begin
-            inverse_j   <= POSITIVE_ZERO;
-            inverse[j]  <= POSITIVE_ZERO;
-            ok_j        <= 1'b0;
-            pivot_count <= pivot_count + 6'(free_j);
-            state       <= SCALE;
-            slot        <= '0;
-          end
-        end
-
-        PIVOT_WAIT: begin
-          if (rsqrt_out_valid) begin
-            inverse_j   <= rsqrt_y;
-            inverse[j]  <= rsqrt_y;
-            ok_j        <= 1'b1;
-            pivot_ok[j] <= 1'b1;
-            state       <= SCALE;
-            slot        <= '0;
-          end
-        end
-
-        SCALE: begin
-          slot <= slot + 2'd1;
-          if (slot == op_last_slot) begin
-            slot <= '0;
-            k    <= '0;
-            if (last_pass) begin
-              state <= ROW_END;
-            end else begin
-              pass_block <= pass_block + 3'd1;
-              state      <= PASS;
-            end
-          end
-        end
-
         ROW_END: begin
-          if (tokens_idle && !scale_busy) begin
+          if (tokens_idle && !hold_pending && !scale_busy) begin
             j <= j + 6'd1;
             if (j == unknowns - 6'd1) begin
               back_phase <= 1'b1;
               back_i     <= unknowns - 6'd1;
               state      <= BACK_NEXT;
             end else begin
-              load_k    <= '0;
-              load_read <= 1'b1;
+              load_step <= '0;
               state     <= LOAD;
             end
           end
@@ -866,27 +870,77 @@ module bas_cholesky
         end
       endcase
 
-      // column, pivot and gradient loads
+      // pivot and gradient loads
       if (load_pipe_valid[2]) begin
-        unique case (load_pipe_kind[2])
-          2'd0: column[load_pipe_k[2]] <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
-          2'd1: begin
-            damp_issue   <= 1'b1;
-            damp_operand <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
-            if (!is_finite(store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32])) begin
-              finite <= 1'b0;
-            end
-          end
-          default: begin
-            gradient_j <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
-            if (!is_finite(store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32])) begin
-              finite <= 1'b0;
-            end
-          end
-        endcase
+        if (load_pipe_gradient[2]) begin
+          gradient_j <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
+        end else begin
+          damp_issue   <= 1'b1;
+          damp_operand <= store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32];
+        end
+        if (!is_finite(store_rdata[load_pipe_macro[2]][32*load_pipe_pos[2] +: 32])) begin
+          finite <= 1'b0;
+        end
       end
       if (damp_pipe[2]) begin
         pivot_damped <= sum[0];
+        diag_ready   <= 1'b1;
+      end
+      if (state == LOAD) begin
+        diag_ready <= 1'b0;
+      end
+
+      // column j above the diagonal, from the rows of the first pass
+      if (state == PASS && issue_token.valid && issue_token.kind == TK_PROD && first_pass) begin
+        column[k] <= row_values[j % 6];
+      end
+
+      // results of a pass
+      for (int p = 0; p < 2; p++) begin
+        if (sum_token.valid && add_out_valid[p] && sum_token.kind == TK_AROW) begin
+          hold[p][sum_token.pair] <= sum[p];
+        end
+      end
+      if (sum_token.valid && sum_token.kind == TK_AROW && sum_token.last) begin
+        hold_ready <= 1'b1;
+      end
+      if (state == PASS && issue_token.valid && issue_token.kind == TK_AROW && issue_token.last) begin
+        hold_pending   <= 1'b1;
+        hold_block     <= pass_block;
+        hold_last_pass <= last_pass;
+      end
+      if (scale_go) begin
+        scale_slot <= scale_slot + 2'd1;
+        if (issue_token.last) begin
+          scale_slot   <= '0;
+          hold_ready   <= 1'b0;
+          hold_pending <= 1'b0;
+        end
+      end
+
+      // pivot of the first pass, while the next pass runs
+      if (state == LOAD) begin
+        inverse_ready <= 1'b0;
+      end
+      if (hold_ready && !inverse_ready && !pivot_busy) begin
+        if (pivot_accept) begin
+          rsqrt_in_valid <= 1'b1;
+          pivot_busy     <= 1'b1;
+        end else begin
+          inverse_j     <= POSITIVE_ZERO;
+          inverse[j]    <= POSITIVE_ZERO;
+          ok_j          <= 1'b0;
+          pivot_count   <= pivot_count + 6'(free_j);
+          inverse_ready <= 1'b1;
+        end
+      end
+      if (rsqrt_out_valid) begin
+        inverse_j     <= rsqrt_y;
+        inverse[j]    <= rsqrt_y;
+        ok_j          <= 1'b1;
+        pivot_ok[j]   <= 1'b1;
+        inverse_ready <= 1'b1;
+        pivot_busy    <= 1'b0;
       end
 
       // A entries of the row
@@ -930,35 +984,23 @@ module bas_cholesky
   // Load reads
   // ==========================================================================
 
-  always_comb begin
-    if (load_k < j) begin
-      load_address = entry_address(load_k, j);
-    end else if (load_k == j) begin
-      load_address = entry_address(j, j);
-    end else begin
-      load_address = gradient_address(j);
-    end
+  always_ff @(posedge clk) begin
+    diag_address <= entry_address(j, j);
+    grad_address <= gradient_address(j);
   end
+
+  assign load_address = load_gradient ? grad_address : diag_address;
 
   always_ff @(posedge clk) begin
-    load_pipe_kind[0]  <= (load_k < j) ? 2'd0 : ((load_k == j) ? 2'd1 : 2'd2);
-    load_pipe_k[0]     <= load_k;
-    load_pipe_pos[0]   <= load_address[1:0];
-    load_pipe_macro[0] <= load_address[2];
+    load_pipe_gradient[0] <= load_gradient;
+    load_pipe_pos[0]      <= load_address[1:0];
+    load_pipe_macro[0]    <= load_address[2];
     for (int s = 1; s < 3; s++) begin
-      load_pipe_kind[s]  <= load_pipe_kind[s-1];
-      load_pipe_k[s]     <= load_pipe_k[s-1];
-      load_pipe_pos[s]   <= load_pipe_pos[s-1];
-      load_pipe_macro[s] <= load_pipe_macro[s-1];
+      load_pipe_gradient[s] <= load_pipe_gradient[s-1];
+      load_pipe_pos[s]      <= load_pipe_pos[s-1];
+      load_pipe_macro[s]    <= load_pipe_macro[s-1];
     end
   end
-
-  // ==========================================================================
-  // Operand registers
-  // ==========================================================================
-
-  assign column_k   = column[k];
-  assign solution_k = solution[back_phase ? back_k : k];
 
   // ==========================================================================
   // Scale results and write-back
@@ -991,7 +1033,7 @@ module bas_cholesky
 
   always_ff @(posedge clk) begin
     // capture the A row fetch for the merge
-    if (state == PASS && issue_token.valid && k == j && slot == 2'd0) begin
+    if (state == PASS && issue_token.valid && issue_token.kind == TK_AROW && slot == 2'd0) begin
       window         <= row_current.entries;
       window_shift   <= row_current.shift;
       writeback_word <= row_current.word;
@@ -1025,6 +1067,10 @@ module bas_cholesky
         else $error("cholesky: pivot issued while the reciprocal square root is busy");
       assert (!(write_valid && fetch_issue))
         else $error("cholesky: fetch issued during a write-back");
+      assert (!(damp_issue && add_token.valid))
+        else $error("cholesky: damping add collides with an issued operation");
+      assert (!(write_valid && load_read))
+        else $error("cholesky: load read during a write-back");
     end
   end
 

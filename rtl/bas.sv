@@ -1,0 +1,579 @@
+// ============================================================================
+// bas.sv              Dense bundle-adjustment solver, top level
+// ============================================================================
+
+module bas
+  import bas_pkg::*;
+(
+  // Clocks and resets
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+
+  // Observation stream
+  input  logic [127:0] obs_tdata,
+  input  logic         obs_tvalid,
+  input  logic         obs_tlast,
+  output logic         obs_tready,
+
+  // Increment stream
+  output logic [127:0] inc_tdata,
+  output logic         inc_tvalid,
+  output logic         inc_tlast,
+  input  logic         inc_tready,
+
+  // APB
+  input  logic [11:0]  paddr,
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  input  logic [31:0]  pwdata,
+  output logic [31:0]  prdata,
+  output logic         pready,
+  output logic         pslverr,
+  output logic         irq,
+
+  // Scan
+  input  logic         test_mode,
+  input  logic         scan_en,
+  // Chains are stitched after placement, so the scan inputs have no load in RTL
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]  scan_out,
+
+  // BIST
+  input  logic         bist_mode,
+  input  logic         bist_start,
+  output logic         bist_done,
+  output logic         bist_fail
+);
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic apb_clk;
+  logic rst;
+  logic prst;
+
+  bas_clock_mux u_pclk_mux (
+    .clk_a   (pclk),
+    .clk_b   (core_clk),
+    .select  (test_mode),
+    .clk_out (apb_clk)
+  );
+
+  bas_reset_sync u_core_reset_sync (
+    .clk      (core_clk),
+    .test_mode (test_mode),
+    .rst_n_in (rst_n),
+    .rst_out  (rst)
+  );
+
+  bas_reset_sync u_apb_reset_sync (
+    .clk      (apb_clk),
+    .test_mode (test_mode),
+    .rst_n_in (presetn),
+    .rst_out  (prst)
+  );
+
+  // Chains are stitched after placement
+  assign scan_out = '0;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  logic [3:0]       cfg_nkf;
+  logic [7:0]       cfg_fixed;
+  logic [9:0]       cfg_npix;
+  logic [31:0]      cfg_lm_damping;
+  logic [31:0]      cfg_depth_damping;
+  logic [31:0]      cfg_pivot_threshold;
+  logic             start_pulse;
+  logic             bist_start_pulse;
+  logic             bist_mode_reg;
+  logic             core_busy;
+  logic             bist_busy;
+  logic             iter_done_pulse;
+  logic [31:0]      iter_cycles;
+  logic             bist_done_pulse;
+  // The register block has no input for a refused bist_start pin
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             bist_refused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]       pivot_count;
+  logic             nonfinite;
+  logic [9:0]       grp_count;
+  logic [9:0]       bad_count;
+  logic [19:0]      bist_pass;
+  logic [19:0]      bist_failed;
+  logic [19:0][7:0] bist_fail_addr;
+
+  bas_apb u_apb (
+    .pclk                (apb_clk),
+    .prst                (prst),
+    .paddr               (paddr),
+    .psel                (psel),
+    .penable             (penable),
+    .pwrite              (pwrite),
+    .pwdata              (pwdata),
+    .prdata              (prdata),
+    .pready              (pready),
+    .pslverr             (pslverr),
+    .irq                 (irq),
+    .core_clk            (core_clk),
+    .core_rst            (rst),
+    .cfg_nkf             (cfg_nkf),
+    .cfg_fixed           (cfg_fixed),
+    .cfg_npix            (cfg_npix),
+    .cfg_lm_damping      (cfg_lm_damping),
+    .cfg_depth_damping   (cfg_depth_damping),
+    .cfg_pivot_threshold (cfg_pivot_threshold),
+    .start_pulse         (start_pulse),
+    .bist_start_pulse    (bist_start_pulse),
+    .bist_mode_reg       (bist_mode_reg),
+    .core_busy           (core_busy),
+    .bist_busy           (bist_busy),
+    .iter_done_pulse     (iter_done_pulse),
+    .pivot_count         (pivot_count),
+    .nonfinite           (nonfinite),
+    .grp_count           (grp_count),
+    .bad_count           (bad_count),
+    .iter_cycles         (iter_cycles),
+    .bist_done_pulse     (bist_done_pulse),
+    .bist_pass           (bist_pass),
+    .bist_failed         (bist_failed),
+    .bist_fail_addr      (bist_fail_addr)
+  );
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  logic        acc_open;
+  logic        iter_start;
+  logic        first_beat;
+  logic        last_seen;
+  logic        acc_run;
+  logic        acc_flush;
+  logic [7:0]  iteration;
+  logic        bs_start;
+  logic        acc_idle;
+  logic        bs_done;
+  logic        rmw_idle;
+  logic        clear_start;
+  logic        solve_start;
+  logic        clear_done;
+  logic        solve_done;
+  logic        pix_clear_done;
+  logic        eg_start;
+  logic        eg_done;
+  logic        bist_start_sync;
+  logic        bist_sel;
+  logic        bist_go;
+  logic [3:0]  bist_unit_busy;
+  logic [3:0]  bist_unit_done;
+  logic        lanes_clock_enable;
+  logic        cholesky_clock_enable;
+  logic        bist_clock_enable;
+
+  // Runs through reset so that the sequencer keeps the pin history
+  bas_sync #(
+    .WIDTH (1)
+  ) u_bist_start_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (bist_start),
+    .q   (bist_start_sync)
+  );
+
+  bas_ctrl u_ctrl (
+    .clk                   (core_clk),
+    .rst                   (rst),
+    .start_pulse           (start_pulse),
+    .bist_start_pulse      (bist_start_pulse),
+    .bist_mode_reg         (bist_mode_reg),
+    .core_busy             (core_busy),
+    .bist_busy             (bist_busy),
+    .iter_done_pulse       (iter_done_pulse),
+    .iter_cycles           (iter_cycles),
+    .bist_done_pulse       (bist_done_pulse),
+    .bist_refused          (bist_refused),
+    .acc_open              (acc_open),
+    .iter_start            (iter_start),
+    .first_beat            (first_beat),
+    .last_seen             (last_seen),
+    .acc_run               (acc_run),
+    .acc_flush             (acc_flush),
+    .iteration             (iteration),
+    .bs_start              (bs_start),
+    .acc_idle              (acc_idle),
+    .bs_done               (bs_done),
+    .rmw_idle              (rmw_idle),
+    .clear_start           (clear_start),
+    .solve_start           (solve_start),
+    .clear_done            (clear_done),
+    .solve_done            (solve_done),
+    .pix_clear_done        (pix_clear_done),
+    .eg_start              (eg_start),
+    .eg_done               (eg_done),
+    .bist_mode_pin         (bist_mode),
+    .bist_start_sync       (bist_start_sync),
+    .bist_sel              (bist_sel),
+    .bist_go               (bist_go),
+    .bist_unit_busy        (bist_unit_busy),
+    .bist_unit_done        (bist_unit_done),
+    .bist_unit_fail        (|bist_failed),
+    .bist_done             (bist_done),
+    .bist_fail             (bist_fail),
+    .lanes_clock_enable    (lanes_clock_enable),
+    .cholesky_clock_enable (cholesky_clock_enable),
+    .bist_clock_enable     (bist_clock_enable)
+  );
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  logic lanes_clk;
+  logic cholesky_clk;
+  logic bist_clk;
+
+  bas_clock_gate u_lanes_gate (
+    .clk         (core_clk),
+    .enable      (lanes_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (lanes_clk)
+  );
+
+  bas_clock_gate u_cholesky_gate (
+    .clk         (core_clk),
+    .enable      (cholesky_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (cholesky_clk)
+  );
+
+  bas_clock_gate u_bist_gate (
+    .clk         (core_clk),
+    .enable      (bist_clock_enable),
+    .test_enable (scan_en),
+    .gclk        (bist_clk)
+  );
+
+  // ==========================================================================
+  // Ingress
+  // ==========================================================================
+
+  logic   grp_valid;
+  group_t grp;
+  logic   grp_take;
+
+  bas_ingress u_ingress (
+    .clk        (core_clk),
+    .rst        (rst),
+    .obs_tdata  (obs_tdata),
+    .obs_tvalid (obs_tvalid),
+    .obs_tlast  (obs_tlast),
+    .obs_tready (obs_tready),
+    .acc_open   (acc_open),
+    .iter_start (iter_start),
+    .cfg_npix   (cfg_npix),
+    .cfg_nkf    (cfg_nkf),
+    .first_beat (first_beat),
+    .last_seen  (last_seen),
+    .grp_count  (grp_count),
+    .bad_count  (bad_count),
+    .grp_valid  (grp_valid),
+    .grp        (grp),
+    .grp_take   (grp_take)
+  );
+
+  // ==========================================================================
+  // Lane cluster and pixel buffer
+  // ==========================================================================
+
+  logic [MAX_UNKNOWNS*32-1:0]    dx;
+  logic                          dep_valid;
+  logic [127:0]                  dep_data;
+  logic                          dep_last;
+  logic                          dep_ready;
+  logic [5:0]                    dep_space;
+  logic [2:0]                    bank_bist_ce;
+  logic [2:0]                    bank_bist_we;
+  logic [2:0][7:0]               bank_bist_addr;
+  logic [2:0][63:0]              bank_bist_wdata;
+  logic [2:0][5:0][63:0]         bank_bist_rdata;
+
+  logic                          pix_wr_en;
+  logic [9:0]                    pix_wr_pixel;
+  logic [PIXWORD_BITS-1:0]       pix_wr_data;
+  logic                          acc_rd_en;
+  logic [9:0]                    acc_rd_pixel;
+  logic                          out_rd_en;
+  logic [9:0]                    out_rd_pixel;
+  logic [PIXWORD_BITS-1:0]       pix_rd_data;
+
+  logic [LANES-1:0]              bs_issue;
+  logic [LANES-1:0][15:0]        bs_op_a;
+  logic [LANES-1:0][15:0]        bs_op_b;
+  logic [LANES-1:0][1:0]         bs_slot;
+  logic [LANES-1:0]              bs_first;
+  logic [LANES-1:0]              bs_last;
+  logic [LANES-1:0]              lane_sum_valid;
+  logic [LANES-1:0][31:0]        lane_sum;
+  logic                          bs_recip_start;
+  logic [31:0]                   bs_recip_hess;
+  logic                          bs_recip_valid;
+  logic [31:0]                   bs_recip;
+
+  logic                          rmw_valid;
+  rmw_t                          rmw;
+  logic                          rmw_ready;
+
+  // The lane schedule (with the lanes and the Schur unit) and the
+  // back-substitution run on the gated lane clock, which is open from START
+  // to the end of the output phase
+  bas_lane_sched u_lane_sched (
+    .clk               (lanes_clk),
+    .rst               (rst),
+    .acc_run           (acc_run),
+    .acc_flush         (acc_flush),
+    .cfg_depth_damping (cfg_depth_damping),
+    .iteration         (iteration),
+    .acc_idle          (acc_idle),
+    .grp_valid         (grp_valid),
+    .grp               (grp),
+    .grp_take          (grp_take),
+    .rmw_valid         (rmw_valid),
+    .rmw               (rmw),
+    .rmw_ready         (rmw_ready),
+    .pix_wr_en         (pix_wr_en),
+    .pix_wr_pixel      (pix_wr_pixel),
+    .pix_wr_data       (pix_wr_data),
+    .pix_rd_en         (acc_rd_en),
+    .pix_rd_pixel      (acc_rd_pixel),
+    .pix_rd_data       (pix_rd_data),
+    .bs_issue          (bs_issue),
+    .bs_op_a           (bs_op_a),
+    .bs_op_b           (bs_op_b),
+    .bs_slot           (bs_slot),
+    .bs_first          (bs_first),
+    .bs_last           (bs_last),
+    .lane_sum_valid    (lane_sum_valid),
+    .lane_sum          (lane_sum),
+    .bs_recip_start    (bs_recip_start),
+    .bs_recip_hess     (bs_recip_hess),
+    .bs_recip_valid    (bs_recip_valid),
+    .bs_recip          (bs_recip)
+  );
+
+  bas_backsub u_backsub (
+    .clk            (lanes_clk),
+    .rst            (rst),
+    .bs_start       (bs_start),
+    .cfg_npix       (cfg_npix),
+    .iteration      (iteration),
+    .bs_done        (bs_done),
+    .dx             (dx),
+    .pix_rd_en      (out_rd_en),
+    .pix_rd_pixel   (out_rd_pixel),
+    .pix_rd_data    (pix_rd_data),
+    .bs_issue       (bs_issue),
+    .bs_op_a        (bs_op_a),
+    .bs_op_b        (bs_op_b),
+    .bs_slot        (bs_slot),
+    .bs_first       (bs_first),
+    .bs_last        (bs_last),
+    .lane_sum_valid (lane_sum_valid),
+    .lane_sum       (lane_sum),
+    .bs_recip_start (bs_recip_start),
+    .bs_recip_hess  (bs_recip_hess),
+    .bs_recip_valid (bs_recip_valid),
+    .bs_recip       (bs_recip),
+    .dep_valid      (dep_valid),
+    .dep_data       (dep_data),
+    .dep_last       (dep_last),
+    .dep_ready      (dep_ready),
+    .dep_space      (dep_space)
+  );
+
+  bas_pixbuf u_pixbuf (
+    .clk          (core_clk),
+    .rst          (rst),
+    .test_mode    (test_mode),
+    .clear_start  (clear_start),
+    .clear_done   (pix_clear_done),
+    .wr_en        (pix_wr_en),
+    .wr_pixel     (pix_wr_pixel),
+    .wr_data      (pix_wr_data),
+    .acc_rd_en    (acc_rd_en),
+    .acc_rd_pixel (acc_rd_pixel),
+    .out_rd_en    (out_rd_en),
+    .out_rd_pixel (out_rd_pixel),
+    .rd_data      (pix_rd_data),
+    .bist_sel     (bist_sel),
+    .bist_ce      (bank_bist_ce),
+    .bist_we      (bank_bist_we),
+    .bist_addr    (bank_bist_addr),
+    .bist_wdata   (bank_bist_wdata),
+    .bist_rdata   (bank_bist_rdata)
+  );
+
+  // ==========================================================================
+  // Pose path
+  // ==========================================================================
+
+  logic [1:0]       acc_ce;
+  logic [1:0]       acc_we;
+  logic [1:0][7:0]  acc_row;
+  logic [1:0][127:0] acc_wdata;
+  logic [1:0]       chol_ce;
+  logic [1:0]       chol_we;
+  logic [1:0][7:0]  chol_row;
+  logic [1:0][127:0] chol_wdata;
+  logic [1:0][127:0] store_rdata;
+
+  logic             store_bist_ce;
+  logic             store_bist_we;
+  logic [7:0]       store_bist_addr;
+  logic [127:0]     store_bist_wdata;
+  logic [1:0][127:0] store_bist_rdata;
+
+  bas_pose_acc u_pose_acc (
+    .clk         (core_clk),
+    .rst         (rst),
+    .rmw_valid   (rmw_valid),
+    .rmw         (rmw),
+    .rmw_ready   (rmw_ready),
+    .rmw_idle    (rmw_idle),
+    .store_ce    (acc_ce),
+    .store_we    (acc_we),
+    .store_row   (acc_row),
+    .store_wdata (acc_wdata),
+    .store_rdata (store_rdata)
+  );
+
+  bas_pose_store u_pose_store (
+    .clk         (core_clk),
+    .rst         (rst),
+    .test_mode   (test_mode),
+    .clear_start (clear_start),
+    .clear_done  (clear_done),
+    .acc_ce      (acc_ce),
+    .acc_we      (acc_we),
+    .acc_row     (acc_row),
+    .acc_wdata   (acc_wdata),
+    .chol_ce     (chol_ce),
+    .chol_we     (chol_we),
+    .chol_row    (chol_row),
+    .chol_wdata  (chol_wdata),
+    .rdata       (store_rdata),
+    .bist_sel    (bist_sel),
+    .bist_ce     (store_bist_ce),
+    .bist_we     (store_bist_we),
+    .bist_addr   (store_bist_addr),
+    .bist_wdata  (store_bist_wdata),
+    .bist_rdata  (store_bist_rdata)
+  );
+
+  bas_cholesky u_cholesky (
+    .clk                 (cholesky_clk),
+    .rst                 (rst),
+    .solve_start         (solve_start),
+    .cfg_nkf             (cfg_nkf),
+    .cfg_fixed           (cfg_fixed),
+    .cfg_lm_damping      (cfg_lm_damping),
+    .cfg_pivot_threshold (cfg_pivot_threshold),
+    .solve_done          (solve_done),
+    .pivot_count         (pivot_count),
+    .nonfinite           (nonfinite),
+    .dx                  (dx),
+    .store_ce            (chol_ce),
+    .store_we            (chol_we),
+    .store_row           (chol_row),
+    .store_wdata         (chol_wdata),
+    .store_rdata         (store_rdata)
+  );
+
+  // ==========================================================================
+  // Egress
+  // ==========================================================================
+
+  bas_egress u_egress (
+    .clk        (core_clk),
+    .rst        (rst),
+    .eg_start   (eg_start),
+    .cfg_nkf    (cfg_nkf),
+    .eg_done    (eg_done),
+    .dx         (dx),
+    .dep_valid  (dep_valid),
+    .dep_data   (dep_data),
+    .dep_last   (dep_last),
+    .dep_ready  (dep_ready),
+    .dep_space  (dep_space),
+    .inc_tdata  (inc_tdata),
+    .inc_tvalid (inc_tvalid),
+    .inc_tlast  (inc_tlast),
+    .inc_tready (inc_tready)
+  );
+
+  // ==========================================================================
+  // BIST controllers
+  // ==========================================================================
+
+  logic [2:0][5:0]       bank_pass;
+  logic [2:0][5:0]       bank_fail;
+  logic [2:0][5:0][7:0]  bank_fail_addr;
+  logic [1:0]            store_pass;
+  logic [1:0]            store_fail;
+  logic [1:0][7:0]       store_fail_addr;
+
+  for (genvar b = 0; b < 3; b++) begin : g_bank_bist
+    bas_bist_ctrl #(
+      .MACROS (6),
+      .WIDTH  (64)
+    ) u_bist (
+      .clk        (bist_clk),
+      .rst        (rst),
+      .start      (bist_go),
+      .busy       (bist_unit_busy[b]),
+      .done       (bist_unit_done[b]),
+      .bist_ce    (bank_bist_ce[b]),
+      .bist_we    (bank_bist_we[b]),
+      .bist_addr  (bank_bist_addr[b]),
+      .bist_wdata (bank_bist_wdata[b]),
+      .bist_rdata (bank_bist_rdata[b]),
+      .pass       (bank_pass[b]),
+      .fail       (bank_fail[b]),
+      .fail_addr  (bank_fail_addr[b])
+    );
+  end
+
+  bas_bist_ctrl #(
+    .MACROS (2),
+    .WIDTH  (128)
+  ) u_store_bist (
+    .clk        (bist_clk),
+    .rst        (rst),
+    .start      (bist_go),
+    .busy       (bist_unit_busy[3]),
+    .done       (bist_unit_done[3]),
+    .bist_ce    (store_bist_ce),
+    .bist_we    (store_bist_we),
+    .bist_addr  (store_bist_addr),
+    .bist_wdata (store_bist_wdata),
+    .bist_rdata (store_bist_rdata),
+    .pass       (store_pass),
+    .fail       (store_fail),
+    .fail_addr  (store_fail_addr)
+  );
+
+  // Macro m = 6 * bank + column, then the two pose store macros
+  assign bist_pass      = {store_pass, bank_pass};
+  assign bist_failed    = {store_fail, bank_fail};
+  assign bist_fail_addr = {store_fail_addr, bank_fail_addr};
+
+endmodule

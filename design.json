@@ -1,0 +1,55 @@
+{
+  "top": "bas",
+  "files": [
+    "rtl/bas_pkg.sv",
+    "rtl/bas_sync.sv",
+    "rtl/bas_reset_sync.sv",
+    "rtl/bas_clock_gate.sv",
+    "rtl/bas_clock_mux.sv",
+    "rtl/bas_sram_256x64.sv",
+    "rtl/bas_sram_256x128.sv",
+    "rtl/bas_bf16_mul.sv",
+    "rtl/bas_fp32_add.sv",
+    "rtl/bas_fp32_mul.sv",
+    "rtl/bas_fp32_rcp.sv",
+    "rtl/bas_fp32_rsqrt.sv",
+    "rtl/bas_weight_exp.sv",
+    "rtl/bas_lane.sv",
+    "rtl/bas_term_table.sv",
+    "rtl/bas_ingress.sv",
+    "rtl/bas_lane_sched.sv",
+    "rtl/bas_schur.sv",
+    "rtl/bas_pixbuf.sv",
+    "rtl/bas_backsub.sv",
+    "rtl/bas_pose_acc.sv",
+    "rtl/bas_pose_store.sv",
+    "rtl/bas_cholesky.sv",
+    "rtl/bas_egress.sv",
+    "rtl/bas_ctrl.sv",
+    "rtl/bas_apb.sv",
+    "rtl/bas_bist_ctrl.sv",
+    "rtl/bas.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "bas_tb",
+    "files": ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v", "tb/bas_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bas_model.py",
+  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bas_func.sdc"]},
+  "goal": {"figure": "iteration_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["FPGA Fixed-Point Technology of Exponential Function Achieved by CORDIC Algorithm"]}
+}

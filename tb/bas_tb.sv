@@ -1,0 +1,1180 @@
+// ============================================================================
+// bas_tb.sv           Self-checking top-level testbench of bas
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module bas_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ID              = 12'h000;
+  localparam logic [11:0] CONTROL         = 12'h004;
+  localparam logic [11:0] STATUS          = 12'h008;
+  localparam logic [11:0] WINDOW          = 12'h00C;
+  localparam logic [11:0] LM_DAMPING      = 12'h010;
+  localparam logic [11:0] DEPTH_DAMPING   = 12'h014;
+  localparam logic [11:0] PIVOT_THRESHOLD = 12'h018;
+  localparam logic [11:0] IRQ_STATUS      = 12'h01C;
+  localparam logic [11:0] IRQ_ENABLE      = 12'h020;
+  localparam logic [11:0] PIVOT_COUNT     = 12'h024;
+  localparam logic [11:0] GROUP_COUNT     = 12'h028;
+  localparam logic [11:0] ITER_CYCLES     = 12'h02C;
+  localparam logic [11:0] BIST_PASS       = 12'h040;
+  localparam logic [11:0] BIST_FAILED     = 12'h044;
+  localparam logic [11:0] BIST_ADDR       = 12'h080;
+
+  localparam logic [31:0] ID_VALUE        = 32'h0BA5_0100;
+
+  // CONTROL bits
+  localparam logic [31:0] START           = 32'h0000_0001;
+  localparam logic [31:0] BIST_START      = 32'h0000_0002;
+  localparam logic [31:0] BIST_MODE       = 32'h0000_0100;
+
+  // STATUS bits
+  localparam int ST_BUSY          = 0;
+  localparam int ST_DONE          = 1;
+  localparam int ST_NONFINITE     = 5;
+  localparam int ST_START_DROPPED = 6;
+  localparam int ST_START_REFUSED = 8;
+
+  localparam int MACROS = 20;
+
+  // Minimum reset length, five pclk periods
+  localparam realtime RESET_NS = 50.0;
+  localparam realtime PCLK_NS  = 10.0;
+
+  // ==========================================================================
+  // Clocks, resets and pins
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+
+  logic [127:0] obs_tdata;
+  logic         obs_tvalid;
+  logic         obs_tlast;
+  logic         obs_tready;
+  logic [127:0] inc_tdata;
+  logic         inc_tvalid;
+  logic         inc_tlast;
+  logic         inc_tready;
+
+  logic [11:0]  paddr;
+  logic         psel;
+  logic         penable;
+  logic         pwrite;
+  logic [31:0]  pwdata;
+  logic [31:0]  prdata;
+  logic         pready;
+  logic         pslverr;
+  logic         irq;
+
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         bist_mode;
+  logic         bist_start;
+  logic         bist_done;
+  logic         bist_fail;
+
+  realtime      core_period;
+  realtime      core_high;
+  realtime      core_low;
+  realtime      last_core_edge;
+  realtime      last_pclk_edge;
+
+  // The pclk phase is chosen so that its edges never line up with core_clk
+  initial begin
+    core_period = 1.111;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    core_low  = core_period - core_high;
+    u_source.period      = core_period;
+    u_source.drive_delay = core_period / 5.0;
+    core_clk  = 1'b0;
+    forever begin
+      #(core_low);
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(2.71828);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  always @(posedge core_clk) last_core_edge = $realtime;
+
+  // ==========================================================================
+  // Design and bench agents
+  // ==========================================================================
+
+  bas dut (
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .obs_tdata  (obs_tdata),
+    .obs_tvalid (obs_tvalid),
+    .obs_tlast  (obs_tlast),
+    .obs_tready (obs_tready),
+    .inc_tdata  (inc_tdata),
+    .inc_tvalid (inc_tvalid),
+    .inc_tlast  (inc_tlast),
+    .inc_tready (inc_tready),
+    .paddr      (paddr),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .irq        (irq),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .bist_mode  (bist_mode),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  bas_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  bas_tb_source u_source (
+    .clk    (core_clk),
+    .tdata  (obs_tdata),
+    .tvalid (obs_tvalid),
+    .tlast  (obs_tlast),
+    .tready (obs_tready)
+  );
+
+  bas_tb_sink u_sink (
+    .clk    (core_clk),
+    .rst_n  (rst_n),
+    .tdata  (inc_tdata),
+    .tvalid (inc_tvalid),
+    .tlast  (inc_tlast),
+    .tready (inc_tready)
+  );
+
+  // ==========================================================================
+  // Bookkeeping
+  // ==========================================================================
+
+  string       test_name;
+  int          errors;
+  int          iterations_checked;
+  logic [31:0] cfg [0:7];
+  logic [31:0] expected_status [0:2];
+  bit          obs_window;
+  bit          started;
+  longint      core_cycle;
+  longint      window_close_cycle;
+  int          core_reset_edges;
+  int          apb_reset_edges;
+
+  initial begin
+    rst_n              = 1'b0;
+    presetn            = 1'b0;
+    test_mode          = 1'b0;
+    scan_en            = 1'b0;
+    scan_in            = '0;
+    bist_mode          = 1'b0;
+    bist_start         = 1'b0;
+    errors             = 0;
+    iterations_checked = 0;
+    obs_window         = 1'b0;
+    started            = 1'b0;
+    core_cycle         = 0;
+    window_close_cycle = 0;
+    core_reset_edges   = 0;
+    apb_reset_edges    = 0;
+    last_core_edge     = 0.0;
+    last_pclk_edge     = 0.0;
+    for (int i = 0; i < 8; i++)
+      cfg[i] = '0;
+    for (int i = 0; i < 3; i++)
+      expected_status[i] = '0;
+  end
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s", test_name, message);
+    errors++;
+  endtask
+
+  function automatic int total_errors();
+    return errors + u_apb.errors + u_sink.errors;
+  endfunction
+
+  // ==========================================================================
+  // Port monitors
+  // ==========================================================================
+
+  // Reset pins are counted at rising edges and the ports are sampled at the
+  // falling edge before the next one. A pin falls between two edges and its
+  // synchroniser takes two more, so the ports must be quiet from the third
+  // rising edge with the pin low.
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    core_reset_edges = (rst_n === 1'b1) ? 0 : core_reset_edges + 1;
+  end
+
+  always @(negedge core_clk) begin
+    if (started && test_mode == 1'b0) begin
+      if (core_reset_edges >= 2 && obs_tready !== 1'b0)
+        fail("obs_tready not low while rst_n is held");
+      if (core_reset_edges >= 2 && inc_tvalid !== 1'b0)
+        fail("inc_tvalid not low while rst_n is held");
+      if (core_reset_edges == 0 && (^{obs_tready, inc_tvalid, bist_done, bist_fail} === 1'bx))
+        fail($sformatf("unknown core output: obs_tready %b inc_tvalid %b bist_done %b bist_fail %b",
+                       obs_tready, inc_tvalid, bist_done, bist_fail));
+      if (core_reset_edges == 0 && !obs_window && core_cycle > window_close_cycle && obs_tready === 1'b1)
+        fail("obs_tready high outside an accumulation");
+    end
+  end
+
+  always @(posedge pclk) begin
+    last_pclk_edge = $realtime;
+    apb_reset_edges = (presetn === 1'b1) ? 0 : apb_reset_edges + 1;
+  end
+
+  always @(negedge pclk) begin
+    if (started) begin
+      if (apb_reset_edges >= 2 && pready !== 1'b0)
+        fail("pready not low while presetn is held");
+      if (apb_reset_edges == 0 && (^{pready, irq} === 1'bx))
+        fail($sformatf("unknown APB output: pready %b irq %b", pready, irq));
+    end
+  end
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+
+  // Keep asynchronous pin edges clear of core_clk edges, so that the cycle
+  // in which a synchroniser sees them is the same in every simulator.
+  task automatic clear_of_core_edge();
+    realtime since;
+    since = $realtime - last_core_edge;
+    if (since < 0.05 || since > core_period - 0.05)
+      #(0.15);
+  endtask
+
+  task automatic core_reset_pulse(input realtime length);
+    clear_of_core_edge();
+    rst_n = 1'b0;
+    #(length);
+    clear_of_core_edge();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic clear_of_pclk_edge();
+    realtime since;
+    since = $realtime - last_pclk_edge;
+    if (since < 0.05 || since > PCLK_NS - 0.05)
+      #(0.15);
+  endtask
+
+  task automatic apb_reset_pulse(input realtime length);
+    clear_of_pclk_edge();
+    presetn = 1'b0;
+    #(length);
+    clear_of_pclk_edge();
+    presetn = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(100.0);
+    clear_of_core_edge();
+    rst_n   = 1'b1;
+    #(3.3);
+    presetn = 1'b1;
+    started = 1'b1;
+    u_sink.checking = 1'b1;
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // ==========================================================================
+  // Register helpers
+  // ==========================================================================
+
+  task automatic read_status(output logic [31:0] value);
+    u_apb.read(STATUS, value);
+  endtask
+
+  // Poll STATUS until (value & mask) == expected
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input int max_reads,
+                             input string what);
+    logic [31:0] value;
+    int          reads;
+    reads = 0;
+    forever begin
+      read_status(value);
+      if ((value & mask) == (expected & mask))
+        break;
+      reads++;
+      if (reads >= max_reads) begin
+        fail($sformatf("STATUS never showed %s: last 0x%08h", what, value));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_reset_values();
+    u_apb.expect_reg("ID", ID, 32'hFFFF_FFFF, ID_VALUE);
+    u_apb.expect_reg("WINDOW", WINDOW, 32'h03FF_FF0F, 32'h0100_0108);
+    u_apb.expect_reg("LM_DAMPING", LM_DAMPING, 32'hFFFF_FFFF, 32'h0000_0000);
+    u_apb.expect_reg("DEPTH_DAMPING", DEPTH_DAMPING, 32'hFFFF_FFFF, 32'h3A83_126F);
+    u_apb.expect_reg("PIVOT_THRESHOLD", PIVOT_THRESHOLD, 32'hFFFF_FFFF, 32'h3586_37BD);
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0007, 32'h0);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_01FF, 32'h0);
+  endtask
+
+  task automatic check_unmapped(input logic [11:0] addr);
+    logic [31:0] data;
+    int          result;
+    u_apb.access(1'b0, addr, '0, data, result);
+    if (result != u_apb.SLVERR || data !== 32'h0)
+      fail($sformatf("unmapped 0x%03h read 0x%08h with result %0d, expected 0 and PSLVERR", addr, data, result));
+  endtask
+
+  // START, retried while the APB side still sees the core in reset
+  task automatic write_start_body();
+    logic [31:0] unused;
+    int          result;
+    int          tries;
+    tries = 0;
+    forever begin
+      u_apb.access(1'b1, CONTROL, START, unused, result);
+      if (result == u_apb.OKAY)
+        break;
+      tries++;
+      if (tries > 20) begin
+        fail("START never accepted");
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // One iteration of a case
+  // ==========================================================================
+
+  string  case_dir;
+  int     pose_beats;
+  longint measured_cycles;
+
+  task automatic load_case_body(input string case_name, input int index);
+    case_dir = $sformatf("tests/cases/%s/iter%0d", case_name, index);
+    for (int i = 0; i < 8; i++)
+      cfg[i] = '0;
+    $readmemh({case_dir, "/config.hex"}, cfg);
+    $readmemh({case_dir, "/status.hex"}, expected_status);
+    if (cfg[4] == 0 || cfg[5] == 0)
+      fail($sformatf("case %s has no beats", case_dir));
+    pose_beats = (6 * int'(cfg[0][3:0]) + 3) / 4;
+    u_source.load({case_dir, "/obs.hex"}, int'(cfg[4]));
+    u_sink.load({case_dir, "/inc.hex"}, int'(cfg[5]), pose_beats, $sformatf("%s/iter%0d", case_name, index));
+  endtask
+
+  task automatic program_case_body();
+    u_apb.write(WINDOW, cfg[0]);
+    u_apb.write(LM_DAMPING, cfg[1]);
+    u_apb.write(DEPTH_DAMPING, cfg[2]);
+    u_apb.write(PIVOT_THRESHOLD, cfg[3]);
+    u_apb.write(IRQ_ENABLE, 32'h7);
+    u_apb.write(IRQ_STATUS, 32'h7);
+  endtask
+
+  function automatic longint iteration_budget();
+    longint groups;
+    groups = longint'(cfg[4]) / 4 + 1;
+    return 2000 + groups * 200 + 20000 + longint'(cfg[5]) * 8;
+  endfunction
+
+  // Observations are sent from the START write on, and the window for
+  // obs_tready closes a few cycles after the last beat.
+  task automatic stream_iteration_body(input int back_pressure);
+    bit     done;
+    longint limit;
+
+    limit = iteration_budget() * (back_pressure > 0 ? 4 : 1);
+    fork
+      u_source.send();
+    join_none
+    u_sink.wait_done(limit, done);
+    if (!done)
+      fail($sformatf("%s: no inc_tlast within %0d cycles (%0d of %0d increment beats, %0d of %0d observation beats)",
+                     u_sink.label, limit, u_sink.taken, u_sink.count, u_source.sent, u_source.count));
+    while (u_source.running) begin
+      if (!done) begin
+        u_source.stop = 1'b1;
+      end
+      @(posedge core_clk);
+    end
+    if (done && u_source.sent != u_source.count)
+      fail($sformatf("%s: only %0d of %0d observation beats accepted", u_sink.label, u_source.sent, u_source.count));
+    window_close_cycle = core_cycle + 16;
+    obs_window = 1'b0;
+    measured_cycles = u_sink.last_take_cycle - u_source.first_accept_cycle + 1;
+  endtask
+
+  task automatic check_results_body(input logic [31:0] sticky_expected);
+    logic [31:0] value;
+    logic [31:0] status_expected;
+
+    wait_status(32'h0000_0003, 32'h0000_0002, 200, "DONE without BUSY");
+    status_expected = 32'h0000_0002 | (32'(expected_status[2][0]) << ST_NONFINITE) | sticky_expected;
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_01E7, status_expected);
+    u_apb.expect_reg("PIVOT_COUNT", PIVOT_COUNT, 32'h0000_003F, expected_status[0]);
+    u_apb.expect_reg("GROUP_COUNT", GROUP_COUNT, 32'h03FF_03FF, expected_status[1]);
+    u_apb.read(ITER_CYCLES, value);
+    if (longint'(value) > measured_cycles + 3 || longint'(value) + 3 < measured_cycles)
+      fail($sformatf("%s: ITER_CYCLES %0d, the bench measured %0d", u_sink.label, value, measured_cycles));
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0001, 32'h0000_0001);
+    if (irq !== 1'b1)
+      fail("irq low with IRQ_STATUS[0] and IRQ_ENABLE[0] set");
+    u_apb.write(IRQ_STATUS, 32'h7);
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0007, 32'h0);
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0)
+      fail("irq still high after IRQ_STATUS was cleared");
+    iterations_checked++;
+  endtask
+
+  // Complete iteration: registers, START, streams, results
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  // The steps of an iteration run in one process and are requested by the
+  // tasks below, so that their code exists once however often they are used.
+  localparam int OP_LOAD    = 0;
+  localparam int OP_BEGIN   = 1;
+  localparam int OP_STREAM  = 2;
+  localparam int OP_CHECK   = 3;
+  localparam int OP_FINISH  = 4;
+  localparam int OP_RECOVER = 5;
+  localparam int OP_PREPARE = 6;
+
+  bit          op_request;
+  int          op_code;
+  string       op_case;
+  int          op_index;
+  int          op_argument;
+  logic [31:0] op_value;
+  string       op_text;
+
+  initial begin
+    op_request  = 1'b0;
+    op_code     = OP_LOAD;
+    op_case     = "";
+    op_index    = 0;
+    op_argument = 0;
+    op_value    = '0;
+    op_text     = "";
+  end
+
+  initial begin : sequencer
+    forever begin
+      wait (op_request);
+      case (op_code)
+        OP_LOAD:
+          load_case_body(op_case, op_index);
+        OP_BEGIN: begin
+          load_case_body(op_case, op_index);
+          program_case_body();
+          obs_window = 1'b1;
+          write_start_body();
+        end
+        OP_STREAM:
+          stream_iteration_body(op_argument);
+        OP_CHECK:
+          check_results_body(op_value);
+        OP_FINISH: begin
+          stream_iteration_body(op_argument);
+          check_results_body(op_value);
+        end
+        OP_PREPARE: begin
+          load_case_body(op_case, op_index);
+          program_case_body();
+          obs_window = 1'b1;
+        end
+        default:
+          recover_and_check_body(op_case, op_argument, op_text);
+      endcase
+      op_request = 1'b0;
+    end
+  end
+
+  task automatic request_op(input int code, input string case_name, input int index, input int argument,
+                            input logic [31:0] value, input string text);
+    wait (!op_request);
+    op_code     = code;
+    op_case     = case_name;
+    op_index    = index;
+    op_argument = argument;
+    op_value    = value;
+    op_text     = text;
+    op_request  = 1'b1;
+    wait (!op_request);
+  endtask
+
+  task automatic load_case(input string case_name, input int index);
+    request_op(OP_LOAD, case_name, index, 0, '0, "");
+  endtask
+
+  task automatic begin_case(input string case_name, input int index);
+    request_op(OP_BEGIN, case_name, index, 0, '0, "");
+  endtask
+
+  task automatic stream_iteration(input int back_pressure);
+    request_op(OP_STREAM, "", 0, back_pressure, '0, "");
+  endtask
+
+  task automatic check_results(input logic [31:0] sticky_expected);
+    request_op(OP_CHECK, "", 0, 0, sticky_expected, "");
+  endtask
+
+  task automatic finish_case(input int back_pressure, input logic [31:0] sticky_expected);
+    request_op(OP_FINISH, "", 0, back_pressure, sticky_expected, "");
+  endtask
+
+  task automatic prepare_case(input string case_name, input int index);
+    request_op(OP_PREPARE, case_name, index, 0, '0, "");
+  endtask
+
+  task automatic recover_and_check(input string case_name, input int dropped_expected, input string what);
+    request_op(OP_RECOVER, case_name, 0, dropped_expected, '0, what);
+  endtask
+
+  // Complete iteration: registers, START, streams, results
+  task automatic run_case(input string case_name, input int index, input int back_pressure);
+    begin_case(case_name, index);
+    finish_case(back_pressure, 32'h0);
+    $display("checked %s/iter%0d: %0d observation beats, %0d increment beats, %0d cycles",
+             case_name, index, u_source.count, u_sink.count, measured_cycles);
+  endtask
+
+  task automatic run_all_iterations(input string case_name, input int back_pressure);
+    load_case(case_name, 0);
+    for (int k = 0; k < int'(cfg[6]); k++)
+      run_case(case_name, k, back_pressure);
+  endtask
+
+  // ==========================================================================
+  // BIST
+  // ==========================================================================
+
+  longint bist_cycles;
+
+  task automatic wait_bist_done_pin(input longint limit, output bit done);
+    longint start;
+    start = core_cycle;
+    done  = 1'b0;
+    while (core_cycle - start < limit) begin
+      @(negedge core_clk);
+      if (bist_done === 1'b1) begin
+        done = 1'b1;
+        break;
+      end
+    end
+    bist_cycles = core_cycle - start;
+  endtask
+
+  task automatic check_bist_results(input int failing_macro);
+    logic [31:0] pass_expected;
+    logic [31:0] fail_expected;
+    logic [31:0] value;
+
+    fail_expected = (failing_macro >= 0) ? (32'h1 << failing_macro) : 32'h0;
+    pass_expected = 32'h000F_FFFF & ~fail_expected;
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_001C, (failing_macro >= 0) ? 32'h18 : 32'h08);
+    u_apb.expect_reg("BIST_PASS", BIST_PASS, 32'h000F_FFFF, pass_expected);
+    u_apb.expect_reg("BIST_FAILED", BIST_FAILED, 32'h000F_FFFF, fail_expected);
+    for (int m = 0; m < MACROS; m++) begin
+      u_apb.read(BIST_ADDR + 12'(4 * m), value);
+      if (m == failing_macro) begin
+        // March C- reads address 0 first in its first background
+        if (value[31] !== 1'b1 || value[7:0] > 8'd1)
+          fail($sformatf("BIST_ADDR_%0d 0x%08h, expected the failed flag and address 0 or 1", m, value));
+        else
+          $display("BIST_ADDR_%0d 0x%08h", m, value);
+      end
+      else if (value[31] !== 1'b0)
+        fail($sformatf("BIST_ADDR_%0d 0x%08h shows a failure in a good macro", m, value));
+    end
+    if (bist_done !== 1'b1)
+      fail("bist_done pin low after BIST");
+    if (bist_fail !== (failing_macro >= 0))
+      fail($sformatf("bist_fail pin %b, expected %0d", bist_fail, failing_macro >= 0));
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0002, 32'h0000_0002);
+    u_apb.write(IRQ_STATUS, 32'h7);
+  endtask
+
+  task automatic bist_over_apb(input int failing_macro);
+    bit done;
+    u_apb.write(IRQ_ENABLE, 32'h2);
+    u_apb.write(IRQ_STATUS, 32'h7);
+    u_apb.write(CONTROL, BIST_MODE);
+    u_apb.expect_reg("CONTROL", CONTROL, 32'h0000_0100, BIST_MODE);
+    u_apb.write(CONTROL, BIST_MODE | BIST_START);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_0004, 32'h0000_0004);
+    wait_bist_done_pin(20000, done);
+    if (!done)
+      fail("BIST over APB never raised bist_done");
+    wait_status(32'h0000_000C, 32'h0000_0008, 50, "BIST_DONE without BIST_BUSY");
+    if (irq !== 1'b1)
+      fail("irq low after BIST with IRQ_ENABLE[1] set");
+    check_bist_results(failing_macro);
+    u_apb.write(CONTROL, 32'h0);
+    u_apb.expect_reg("CONTROL", CONTROL, 32'h0000_0100, 32'h0);
+  endtask
+
+  task automatic bist_over_pins(input int failing_macro);
+    bit done;
+    u_apb.write(IRQ_STATUS, 32'h7);
+    @(posedge core_clk);
+    #(0.37);
+    bist_mode = 1'b1;
+    repeat (4) @(posedge core_clk);
+    #(0.41);
+    bist_start = 1'b1;
+    wait_bist_done_pin(20000, done);
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (!done)
+      fail("bist_start pin never raised bist_done");
+    else if (bist_cycles > 12000)
+      fail($sformatf("BIST took %0d cycles, more than 12000", bist_cycles));
+    bist_start = 1'b0;
+    wait_status(32'h0000_000C, 32'h0000_0008, 50, "BIST_DONE without BIST_BUSY");
+    check_bist_results(failing_macro);
+    bist_mode = 1'b0;
+  endtask
+
+  // Macro number from an instance name such as u_bank1_col3.u_macro
+  function automatic int macro_number(input string name);
+    if (name.len() >= 11 && name.substr(0, 5) == "u_bank" && name.substr(7, 10) == "_col")
+      return 6 * (name.getc(6) - "0") + (name.getc(11) - "0");
+    if (name.len() >= 8 && name.substr(0, 6) == "u_store")
+      return 18 + (name.getc(7) - "0");
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Expected START_DROPPED after a core reset
+  localparam int DROPPED_NO  = 0;
+  localparam int DROPPED_YES = 1;
+  localparam int DROPPED_ANY = 2;
+
+  bit dropped_seen;
+
+  // The source offers the first beat from the release on and a STATUS read
+  // starts in the next pclk cycle. Nothing may run until the new START.
+  task automatic recover_and_check_body(input string case_name, input int dropped_expected, input string what);
+    logic [31:0] value;
+
+    load_case_body(case_name, 0);
+    u_sink.expecting = 1'b0;
+    fork
+      u_source.send();
+    join_none
+    read_status(value);
+    wait_status(32'h0000_0080, 32'h0, 50, "the core out of reset");
+    read_status(value);
+    dropped_seen = value[ST_START_DROPPED];
+    if (dropped_expected != DROPPED_ANY && dropped_seen != dropped_expected[0])
+      fail($sformatf("%s: START_DROPPED %0d after the reset, expected %0d (STATUS 0x%08h)", what, dropped_seen,
+                     dropped_expected, value));
+    if (value[ST_BUSY] !== 1'b0 || value[ST_DONE] !== 1'b0)
+      fail($sformatf("%s: BUSY or DONE after the reset, STATUS 0x%08h", what, value));
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0004, {29'h0, dropped_seen, 2'b00});
+    u_apb.write(IRQ_STATUS, 32'h7);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_0140, 32'h0);
+    if (u_source.sent != 0)
+      fail($sformatf("%s: an observation beat was taken before START", what));
+
+    obs_window = 1'b1;
+    write_start_body();
+    u_sink.load({case_dir, "/inc.hex"}, int'(cfg[5]), pose_beats, {case_name, " after ", what});
+    stream_iteration_running_body();
+    check_results_body(32'h0);
+  endtask
+
+  // The source is already running; wait for its end and the last beat
+  task automatic stream_iteration_running_body();
+    bit     done;
+    longint limit;
+    limit = iteration_budget();
+    u_sink.wait_done(limit, done);
+    if (!done)
+      fail($sformatf("%s: no inc_tlast within %0d cycles (%0d of %0d increment beats, %0d of %0d observation beats)",
+                     u_sink.label, limit, u_sink.taken, u_sink.count, u_source.sent, u_source.count));
+    while (u_source.running) begin
+      if (!done)
+        u_source.stop = 1'b1;
+      @(posedge core_clk);
+    end
+    window_close_cycle = core_cycle + 16;
+    obs_window = 1'b0;
+    measured_cycles = u_sink.last_take_cycle - u_source.first_accept_cycle + 1;
+  endtask
+
+  // Abandon the streams of an iteration that a core reset ends. The design
+  // may still take or offer a beat in the two cycles its synchroniser needs.
+  task automatic abandon_streams();
+    u_source.stop = 1'b1;
+    u_sink.expecting = 1'b0;
+    u_sink.tolerate = 1'b1;
+    while (u_source.running)
+      @(posedge core_clk);
+    obs_window = 1'b0;
+  endtask
+
+  task automatic core_reset_now(input string what, input int dropped_expected);
+    fork
+      core_reset_pulse(RESET_NS);
+    join_none
+    #(0.01);
+    abandon_streams();
+    @(posedge rst_n);
+    u_sink.tolerate = 1'b0;
+    recover_and_check("small", dropped_expected, what);
+  endtask
+
+  // rst_n during observations or output: the acknowledged iteration is
+  // abandoned without a dropped request
+  task automatic core_reset_in_traffic(input bit output_phase, input int beats_before);
+    begin_case("small", 0);
+    fork
+      u_source.send();
+    join_none
+    if (output_phase)
+      while (u_sink.taken < beats_before)
+        @(posedge core_clk);
+    else
+      while (u_source.sent < beats_before)
+        @(posedge core_clk);
+    #(0.29);
+    core_reset_now($sformatf("rst_n after %0d %s beats", beats_before, output_phase ? "increment" : "observation"),
+                   DROPPED_NO);
+  endtask
+
+  // rst_n at an offset from the pclk edge that completes the START write.
+  // Before that edge the core is already in reset, so an accepted START
+  // must be reported dropped; well after it the request has been
+  // acknowledged and only the iteration is lost.
+  bit acknowledged_seen;
+
+  task automatic core_reset_in_start(input realtime offset);
+    logic [31:0] unused;
+    int          result;
+    int          expected;
+
+    prepare_case("small", 0);
+    @(posedge pclk);
+    fork
+      begin
+        #(3.0 * PCLK_NS + offset);
+        core_reset_pulse(RESET_NS);
+      end
+    join_none
+    u_apb.access(1'b1, CONTROL, START, unused, result);
+    if (rst_n === 1'b1)
+      @(negedge rst_n);
+    #(0.01);
+    abandon_streams();
+    @(posedge rst_n);
+    u_sink.tolerate = 1'b0;
+    if (result == u_apb.SLVERR)
+      expected = DROPPED_ANY;
+    else if (offset <= -4.0)
+      expected = DROPPED_YES;
+    else if (offset >= 40.0)
+      expected = DROPPED_NO;
+    else
+      expected = DROPPED_ANY;
+    recover_and_check("small", expected, $sformatf("rst_n %0.2f ns from START", offset));
+    if (result == u_apb.OKAY && !dropped_seen)
+      acknowledged_seen = 1'b1;
+    if (result == u_apb.OKAY && dropped_seen && acknowledged_seen)
+      fail($sformatf("rst_n %0.2f ns from START: dropped, but an earlier reset found the request acknowledged", offset));
+    $display("rst_n %6.2f ns from START: %s, START_DROPPED %0d", offset,
+             result == u_apb.OKAY ? "OKAY" : "PSLVERR", dropped_seen);
+  endtask
+
+  // Held core reset: CONTROL refuses START and BIST_START with PSLVERR
+  task automatic core_reset_held_access();
+    logic [31:0] unused;
+    int          result;
+    clear_of_core_edge();
+    rst_n = 1'b0;
+    repeat (8) @(posedge pclk);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_0081, 32'h0000_0080);
+    u_apb.access(1'b1, CONTROL, START, unused, result);
+    if (result != u_apb.SLVERR)
+      fail("START during a core reset did not end with PSLVERR");
+    u_apb.access(1'b1, CONTROL, BIST_START, unused, result);
+    if (result != u_apb.SLVERR)
+      fail("BIST_START during a core reset did not end with PSLVERR");
+    u_apb.write(WINDOW, 32'h0100_0108);
+    u_apb.expect_reg("WINDOW", WINDOW, 32'h03FF_FF0F, 32'h0100_0108);
+    clear_of_core_edge();
+    rst_n = 1'b1;
+    repeat (8) @(posedge pclk);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_01C1, 32'h0);
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0004, 32'h0);
+  endtask
+
+  // After presetn the running iteration still finishes exactly, but its
+  // status copy is discarded: no DONE and no interrupt afterwards.
+  task automatic check_after_apb_reset(input string what);
+    repeat (12) @(posedge pclk);
+    u_apb.expect_reg({what, ": STATUS"}, STATUS, 32'h0000_0143, 32'h0);
+    u_apb.expect_reg({what, ": IRQ_STATUS"}, IRQ_STATUS, 32'h0000_0007, 32'h0);
+    if (irq !== 1'b0)
+      fail($sformatf("%s: irq high after presetn", what));
+  endtask
+
+  task automatic apb_reset_in_iteration(input int phase);
+    bit    done;
+    string what;
+
+    begin_case("small", 0);
+    fork
+      u_source.send();
+    join_none
+    case (phase)
+      0: begin
+        what = "presetn during observations";
+        while (u_source.sent < 6)
+          @(posedge core_clk);
+        u_source.hold = 1'b1;
+      end
+      1: begin
+        what = "presetn during the solve";
+        while (u_source.running)
+          @(posedge core_clk);
+        repeat (300) @(posedge core_clk);
+      end
+      default: begin
+        what = "presetn during output";
+        while (u_sink.taken < 3)
+          @(posedge core_clk);
+      end
+    endcase
+    #(0.53);
+    apb_reset_pulse(RESET_NS);
+    u_source.hold = 1'b0;
+    u_apb.expect_reg("ID", ID, 32'hFFFF_FFFF, ID_VALUE);
+    u_sink.wait_done(iteration_budget(), done);
+    if (!done)
+      fail($sformatf("%s: the running iteration did not finish (%0d of %0d increment beats)", what,
+                     u_sink.taken, u_sink.count));
+    while (u_source.running)
+      @(posedge core_clk);
+    obs_window = 1'b0;
+    window_close_cycle = core_cycle + 16;
+    check_after_apb_reset(what);
+    check_reset_values();
+    run_case("small", 0, 0);
+  endtask
+
+  // presetn at an offset from the edge that completes the START write. The
+  // iteration runs exactly with the window written before the reset, or, if
+  // the request had not reached the core, not at all.
+  task automatic apb_reset_in_start(input realtime offset);
+    logic [31:0] unused;
+    int          result;
+    bit          done;
+    bit          ran;
+
+    prepare_case("small", 0);
+    @(posedge pclk);
+    fork
+      begin
+        #(3.0 * PCLK_NS + offset);
+        apb_reset_pulse(RESET_NS);
+      end
+      u_source.send();
+    join_none
+    u_apb.access(1'b1, CONTROL, START, unused, result);
+    if (presetn === 1'b1)
+      @(negedge presetn);
+    @(posedge presetn);
+    u_apb.expect_reg("WINDOW", WINDOW, 32'h03FF_FF0F, 32'h0100_0108);
+    repeat (1500) begin
+      if (u_source.first_accept_cycle >= 0)
+        break;
+      @(posedge core_clk);
+    end
+    ran = (u_source.first_accept_cycle >= 0);
+    if (ran) begin
+      u_sink.wait_done(iteration_budget(), done);
+      if (!done)
+        fail($sformatf("presetn %0.2f ns from START: the iteration started but did not finish", offset));
+      while (u_source.running)
+        @(posedge core_clk);
+    end
+    else begin
+      abandon_streams();
+      u_sink.tolerate = 1'b0;
+      if (offset >= 6.0)
+        fail($sformatf("presetn %0.2f ns from START: the acknowledged iteration did not run", offset));
+    end
+    obs_window = 1'b0;
+    window_close_cycle = core_cycle + 16;
+    $display("presetn %6.2f ns from START: write %s, %s", offset, result == u_apb.OKAY ? "completed" : "abandoned",
+             ran ? "iteration ran" : "no iteration");
+    check_after_apb_reset($sformatf("presetn %0.2f ns from START", offset));
+    run_case("small", 0, 0);
+  endtask
+
+  // Both resets together in mid-traffic, then every register at reset
+  task automatic both_resets();
+    begin_case("small", 0);
+    fork
+      u_source.send();
+    join_none
+    while (u_source.sent < 9)
+      @(posedge core_clk);
+    #(0.33);
+    fork
+      core_reset_pulse(RESET_NS);
+      begin
+        #(0.77);
+        apb_reset_pulse(RESET_NS);
+      end
+    join_none
+    #(0.01);
+    abandon_streams();
+    @(posedge presetn);
+    u_sink.tolerate = 1'b0;
+    u_apb.expect_reg("ID", ID, 32'hFFFF_FFFF, ID_VALUE);
+    wait_status(32'h0000_0080, 32'h0, 50, "the core out of reset");
+    check_reset_values();
+    run_case("small", 0, 0);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    check_reset_values();
+    check_unmapped(12'h030);
+    check_unmapped(12'hFFC);
+    run_case("workload", 0, 0);
+    $display("FIGURE iteration_cycles %0d", measured_cycles);
+    if (measured_cycles > 60000)
+      fail($sformatf("iteration took %0d cycles, more than 60000", measured_cycles));
+  endtask
+
+  task automatic run_bist();
+    bist_over_pins(-1);
+    bist_over_apb(-1);
+    run_case("small", 0, 0);
+  endtask
+
+  task automatic run_bist_fault();
+    string name;
+    int    macro;
+    if (!$value$plusargs("stuck_macro=%s", name))
+      name = "";
+    macro = macro_number(name);
+    if (macro < 0 || macro >= MACROS)
+      fail($sformatf("+stuck_macro=%s names no macro", name));
+    bist_over_apb(macro);
+  endtask
+
+  task automatic run_limits();
+    run_all_iterations("window_one_kf", 0);
+    run_all_iterations("window_fixed", 0);
+    run_all_iterations("window_full", 0);
+  endtask
+
+  task automatic run_degenerate();
+    run_all_iterations("degenerate_pixels", 0);
+    run_all_iterations("pivot_unobserved", 0);
+    run_all_iterations("pivot_gauge", 0);
+  endtask
+
+  task automatic run_malformed();
+    run_all_iterations("malformed", 0);
+  endtask
+
+  task automatic run_overflow();
+    run_all_iterations("overflow", 0);
+  endtask
+
+  // Random gaps and ready, with long stalls of inc_tready in between
+  task automatic run_backpressure();
+    u_source.gap_percent = 30;
+    u_source.max_gap     = 6;
+    fork
+      begin
+        run_all_iterations("hazard", 1);
+        run_all_iterations("small", 1);
+      end
+      begin
+        forever begin
+          u_sink.ready_percent = 45;
+          repeat (200 + $urandom % 400) @(posedge core_clk);
+          u_sink.ready_percent = 0;
+          repeat (1 + $urandom % 120) @(posedge core_clk);
+          u_sink.ready_percent = 90;
+          repeat (50 + $urandom % 100) @(posedge core_clk);
+        end
+      end
+    join_any
+    disable fork;
+    u_sink.ready_percent = 100;
+    u_source.gap_percent = 0;
+  endtask
+
+  // Back-to-back iterations, then requests refused while busy
+  task automatic run_iterations();
+    logic [31:0] unused;
+    int          result;
+
+    run_all_iterations("two_iterations", 0);
+
+    begin_case("hazard", 0);
+    fork
+      stream_iteration(0);
+      begin
+        while (u_source.sent < 40)
+          @(posedge core_clk);
+        u_apb.access(1'b1, CONTROL, START, unused, result);
+        if (result != u_apb.OKAY)
+          fail("START while busy did not end with OKAY");
+        wait_status(32'h0000_0101, 32'h0000_0101, 20, "START_REFUSED while BUSY");
+        u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0004, 32'h0000_0004);
+        u_apb.write(IRQ_STATUS, 32'h4);
+        u_apb.expect_reg("STATUS", STATUS, 32'h0000_0100, 32'h0);
+        u_apb.access(1'b1, CONTROL, BIST_START, unused, result);
+        if (result != u_apb.OKAY)
+          fail("BIST_START while busy did not end with OKAY");
+        wait_status(32'h0000_0105, 32'h0000_0101, 20, "BIST_START refused while BUSY");
+      end
+    join
+    check_results(32'h1 << ST_START_REFUSED);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_0140, 32'h0);
+    run_all_iterations("small", 0);
+  endtask
+
+  task automatic run_resets_core();
+    core_reset_held_access();
+    run_case("small", 0, 0);
+    core_reset_in_traffic(1'b0, 1);
+    core_reset_in_traffic(1'b0, 13);
+    core_reset_in_traffic(1'b1, 1);
+    core_reset_in_traffic(1'b1, 5);
+    acknowledged_seen = 1'b0;
+    for (realtime offset = -30.0; offset < 45.0; offset += 1.37)
+      core_reset_in_start(offset);
+  endtask
+
+  task automatic run_resets_apb();
+    apb_reset_in_iteration(0);
+    apb_reset_in_iteration(1);
+    apb_reset_in_iteration(2);
+    both_resets();
+    for (realtime offset = -30.0; offset < 45.0; offset += 1.37)
+      apb_reset_in_start(offset);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  longint watchdog_ns;
+  int     seed;
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("%0d iterations checked at %0.1f ns", iterations_checked, $realtime);
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    case (test_name)
+      "workload":     watchdog_ns = 150_000;
+      "limits":       watchdog_ns = 300_000;
+      "resets_core":  watchdog_ns = 1_500_000;
+      "resets_apb":   watchdog_ns = 1_500_000;
+      "backpressure": watchdog_ns = 400_000;
+      default:        watchdog_ns = 400_000;
+    endcase
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: no end after %0d ns", watchdog_ns));
+    finish_run();
+  end
+
+  initial begin
+    #(0.001);
+    power_on_reset();
+    case (test_name)
+      "workload":     run_workload();
+      "bist":         run_bist();
+      "bist_fault":   run_bist_fault();
+      "limits":       run_limits();
+      "degenerate":   run_degenerate();
+      "malformed":    run_malformed();
+      "overflow":     run_overflow();
+      "backpressure": run_backpressure();
+      "iterations":   run_iterations();
+      "resets_core":  run_resets_core();
+      "resets_apb":   run_resets_apb();
+      default:        fail("unknown +test");
+    endcase
+    repeat (20) @(posedge pclk);
+    finish_run();
+  end
+
+endmodule

@@ -32,24 +32,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bas_tb",
-    "files": ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v", "tb/bas_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/bas_tb_apb.sv",
+      "tb/bas_tb_source.sv",
+      "tb/bas_tb_sink.sv",
+      "tb/bas_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault +stuck_macro=u_bank1_col3.u_macro +stuck_bit=17 +stuck_value=1",
+      "+test=bist_fault +stuck_macro=u_store1.u_macro +stuck_bit=100 +stuck_value=0",
+      "+test=limits",
+      "+test=degenerate",
+      "+test=malformed",
+      "+test=overflow",
+      "+test=backpressure +seed=3",
+      "+test=iterations",
+      "+test=resets_core",
+      "+test=resets_apb"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bas_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bas_func.sdc"]},
-  "goal": {"figure": "iteration_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["FPGA Fixed-Point Technology of Exponential Function Achieved by CORDIC Algorithm"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bas_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FPGA Fixed-Point Technology of Exponential Function Achieved by CORDIC Algorithm"
+    ]
+  }
 }

@@ -100,10 +100,7 @@ module bas
   logic             iter_done_pulse;
   logic [31:0]      iter_cycles;
   logic             bist_done_pulse;
-  // The register block has no input for a refused bist_start pin
-  /* verilator lint_off UNUSEDSIGNAL */
   logic             bist_refused;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]       pivot_count;
   logic             nonfinite;
   logic [9:0]       grp_count;
@@ -146,7 +143,8 @@ module bas
     .bist_done_pulse     (bist_done_pulse),
     .bist_pass           (bist_pass),
     .bist_failed         (bist_failed),
-    .bist_fail_addr      (bist_fail_addr)
+    .bist_fail_addr      (bist_fail_addr),
+    .pin_refused         (bist_refused)
   );
 
   // ==========================================================================
@@ -575,5 +573,70 @@ module bas
   assign bist_pass      = {store_pass, bank_pass};
   assign bist_failed    = {store_fail, bank_fail};
   assign bist_fail_addr = {store_fail_addr, bank_fail_addr};
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // Pixel-buffer read (edge 0, the read address register) to the depth beat
+  // in the egress output register, at most INCREMENT_LIMIT cycles while
+  // inc_tready is high. With inc_tready high every valid cycle on the port
+  // carries a beat loaded at the edge before, and dep_space is nonzero only
+  // while depth beats are sent. The read is found by its pixel index, since
+  // each pixel is read once per iteration. The delayed copies exist only in
+  // simulation.
+  localparam int INCREMENT_LIMIT = 36;
+
+  logic [10:0] read_request;
+  logic [10:0] beat_request;
+  logic        depth_beat;
+
+  assign read_request = {out_rd_en, out_rd_pixel};
+  assign beat_request = {1'b1, inc_tdata[41:32]};
+  assign depth_beat   = inc_tvalid && dep_space != 6'd0;
+
+  /* verilator lint_off TICKCOUNT */
+  a_latency_increment : assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+      !(depth_beat && inc_tready &&
+          $past(inc_tready, 1) && $past(inc_tready, 2) && $past(inc_tready, 3) && $past(inc_tready, 4) &&
+          $past(inc_tready, 5) && $past(inc_tready, 6) && $past(inc_tready, 7) && $past(inc_tready, 8) &&
+          $past(inc_tready, 9) && $past(inc_tready, 10) && $past(inc_tready, 11) && $past(inc_tready, 12) &&
+          $past(inc_tready, 13) && $past(inc_tready, 14) && $past(inc_tready, 15) && $past(inc_tready, 16) &&
+          $past(inc_tready, 17) && $past(inc_tready, 18) && $past(inc_tready, 19) && $past(inc_tready, 20) &&
+          $past(inc_tready, 21) && $past(inc_tready, 22) && $past(inc_tready, 23) && $past(inc_tready, 24) &&
+          $past(inc_tready, 25) && $past(inc_tready, 26) && $past(inc_tready, 27) && $past(inc_tready, 28) &&
+          $past(inc_tready, 29) && $past(inc_tready, 30) && $past(inc_tready, 31) && $past(inc_tready, 32) &&
+          $past(inc_tready, 33) && $past(inc_tready, 34) && $past(inc_tready, 35) && $past(inc_tready, 36) &&
+          $past(inc_tready, 37))
+      ||
+      $past(read_request, 1) == beat_request || $past(read_request, 2) == beat_request ||
+      $past(read_request, 3) == beat_request || $past(read_request, 4) == beat_request ||
+      $past(read_request, 5) == beat_request || $past(read_request, 6) == beat_request ||
+      $past(read_request, 7) == beat_request || $past(read_request, 8) == beat_request ||
+      $past(read_request, 9) == beat_request || $past(read_request, 10) == beat_request ||
+      $past(read_request, 11) == beat_request || $past(read_request, 12) == beat_request ||
+      $past(read_request, 13) == beat_request || $past(read_request, 14) == beat_request ||
+      $past(read_request, 15) == beat_request || $past(read_request, 16) == beat_request ||
+      $past(read_request, 17) == beat_request || $past(read_request, 18) == beat_request ||
+      $past(read_request, 19) == beat_request || $past(read_request, 20) == beat_request ||
+      $past(read_request, 21) == beat_request || $past(read_request, 22) == beat_request ||
+      $past(read_request, 23) == beat_request || $past(read_request, 24) == beat_request ||
+      $past(read_request, 25) == beat_request || $past(read_request, 26) == beat_request ||
+      $past(read_request, 27) == beat_request || $past(read_request, 28) == beat_request ||
+      $past(read_request, 29) == beat_request || $past(read_request, 30) == beat_request ||
+      $past(read_request, 31) == beat_request || $past(read_request, 32) == beat_request ||
+      $past(read_request, 33) == beat_request || $past(read_request, 34) == beat_request ||
+      $past(read_request, 35) == beat_request || $past(read_request, 36) == beat_request ||
+      $past(read_request, 37) == beat_request);
+
+  for (genvar k = 1; k <= INCREMENT_LIMIT + 1; k++) begin : g_latency_print
+    always_ff @(posedge core_clk) begin
+      if (!rst && depth_beat && beat_request == 11'h400 && $past(read_request, k) == beat_request) begin
+        a_latency_print : assert (k - 1 <= INCREMENT_LIMIT)
+          $display("LATENCY pixbuf_increment %0d", k - 1);
+      end
+    end
+  end
+  /* verilator lint_on TICKCOUNT */
 
 endmodule

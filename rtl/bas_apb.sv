@@ -39,7 +39,8 @@ module bas_apb (
   input  logic              bist_done_pulse,
   input  logic [19:0]       bist_pass,
   input  logic [19:0]       bist_failed,
-  input  logic [19:0][7:0]  bist_fail_addr
+  input  logic [19:0][7:0]  bist_fail_addr,
+  input  logic              pin_refused
 );
 
   localparam logic [31:0] ID_VALUE              = 32'h0BA5_0100;
@@ -98,6 +99,8 @@ module bas_apb (
   logic         bist_req;
   bist_report_t bist_report;
   logic         bist_ack;
+  logic         pin_refused_req;
+  logic         pin_refused_ack;
   logic         bist_mode;
 
   logic         core_in_reset;
@@ -106,31 +109,35 @@ module bas_apb (
   logic         bist_req_apb;
   logic         core_busy_apb;
   logic         bist_busy_apb;
+  logic         pin_refused_req_apb;
 
   logic         apb_in_reset;
   logic         command_req_core;
   logic         iter_ack_core;
   logic         bist_ack_core;
+  logic         pin_refused_ack_core;
 
   // Both synchronisers run without reset. They must follow their inputs
   // through either reset, so that a receiver leaving reset takes the live
   // request level as its last-seen copy.
   bas_sync #(
-    .WIDTH (6)
+    .WIDTH (7)
   ) u_sync_to_apb (
     .clk (pclk),
     .rst (1'b0),
-    .d   ({core_rst, command_ack, iter_req, bist_req, core_busy, bist_busy}),
-    .q   ({core_in_reset, command_ack_apb, iter_req_apb, bist_req_apb, core_busy_apb, bist_busy_apb})
+    .d   ({core_rst, command_ack, iter_req, bist_req, pin_refused_req, core_busy, bist_busy}),
+    .q   ({core_in_reset, command_ack_apb, iter_req_apb, bist_req_apb, pin_refused_req_apb,
+           core_busy_apb, bist_busy_apb})
   );
 
   bas_sync #(
-    .WIDTH (5)
+    .WIDTH (6)
   ) u_sync_to_core (
     .clk (core_clk),
     .rst (1'b0),
-    .d   ({prst, command_req, iter_ack, bist_ack, bist_mode}),
-    .q   ({apb_in_reset, command_req_core, iter_ack_core, bist_ack_core, bist_mode_reg})
+    .d   ({prst, command_req, iter_ack, bist_ack, pin_refused_ack, bist_mode}),
+    .q   ({apb_in_reset, command_req_core, iter_ack_core, bist_ack_core, pin_refused_ack_core,
+           bist_mode_reg})
   );
 
   // ==========================================================================
@@ -393,24 +400,30 @@ module bas_apb (
   logic iter_event;
   logic bist_seen;
   logic bist_event;
+  logic pin_refused_seen;
+  logic pin_refused_event;
 
   // The last-seen copies follow the synchronised requests through reset, so
   // a request standing at release is not taken as new.
   always_ff @(posedge pclk) begin
-    iter_seen <= iter_req_apb;
-    bist_seen <= bist_req_apb;
+    iter_seen        <= iter_req_apb;
+    bist_seen        <= bist_req_apb;
+    pin_refused_seen <= pin_refused_req_apb;
   end
 
-  assign iter_event = iter_req_apb && !iter_seen && !prst;
-  assign bist_event = bist_req_apb && !bist_seen && !prst;
+  assign iter_event        = iter_req_apb && !iter_seen && !prst;
+  assign bist_event        = bist_req_apb && !bist_seen && !prst;
+  assign pin_refused_event = pin_refused_req_apb && !pin_refused_seen && !prst;
 
   always_ff @(posedge pclk) begin
     if (prst) begin
-      iter_ack <= 1'b0;
-      bist_ack <= 1'b0;
+      iter_ack        <= 1'b0;
+      bist_ack        <= 1'b0;
+      pin_refused_ack <= 1'b0;
     end else begin
-      iter_ack <= iter_req_apb && (iter_ack || iter_event);
-      bist_ack <= bist_req_apb && (bist_ack || bist_event);
+      iter_ack        <= iter_req_apb && (iter_ack || iter_event);
+      bist_ack        <= bist_req_apb && (bist_ack || bist_event);
+      pin_refused_ack <= pin_refused_req_apb && (pin_refused_ack || pin_refused_event);
     end
   end
 
@@ -444,7 +457,7 @@ module bas_apb (
   assign bist_answer_lost  = answered && !command_bist_taken;
   assign refused   = (answered && !command_dropped && ((command_start && !command_start_taken) ||
                                                        (command_bist && !command_bist_taken))) ||
-                     (start_write && !channel_free);
+                     (start_write && !channel_free) || pin_refused_event;
   assign irq_clear = (write && (target == REG_IRQ_STATUS)) ? pwdata[2:0] : 3'd0;
   assign irq_set   = {refused || dropped, bist_event, iter_event};
 
@@ -514,6 +527,7 @@ module bas_apb (
   logic command_take;
   logic iter_pending;
   logic bist_pending;
+  logic pin_refused_pending;
 
   always_ff @(posedge core_clk) begin
     command_seen <= command_req_core;
@@ -575,10 +589,12 @@ module bas_apb (
   // APB reset drops the report in flight and those that come during it.
   always_ff @(posedge core_clk) begin
     if (apb_in_reset) begin
-      iter_pending <= 1'b0;
-      iter_req     <= 1'b0;
-      bist_pending <= 1'b0;
-      bist_req     <= 1'b0;
+      iter_pending        <= 1'b0;
+      iter_req            <= 1'b0;
+      bist_pending        <= 1'b0;
+      bist_req            <= 1'b0;
+      pin_refused_pending <= 1'b0;
+      pin_refused_req     <= 1'b0;
     end else begin
       if (iter_done_pulse) begin
         iter_pending <= 1'b1;
@@ -600,6 +616,18 @@ module bas_apb (
         bist_req <= 1'b1;
       end else if (bist_ack_core) begin
         bist_req <= 1'b0;
+      end
+
+      // A refusal during a handshake waits and is reported by the next one
+      if (pin_refused) begin
+        pin_refused_pending <= 1'b1;
+      end else if (pin_refused_pending && !pin_refused_req && !pin_refused_ack_core) begin
+        pin_refused_pending <= 1'b0;
+      end
+      if (pin_refused_pending && !pin_refused_req && !pin_refused_ack_core) begin
+        pin_refused_req <= 1'b1;
+      end else if (pin_refused_ack_core) begin
+        pin_refused_req <= 1'b0;
       end
     end
   end

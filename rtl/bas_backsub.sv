@@ -396,25 +396,28 @@ module bas_backsub
   // Checks
   // ==========================================================================
 
-  a_lane_timing : assert property (@(posedge clk) disable iff (rst)
-      state != BS_IDLE |-> pipe_valid[AT_LANES-1] == lane_sum_valid[0] && (lane_sum_valid == '0 || lane_sum_valid == '1));
+  // The lanes also serve the accumulation, so their sums reach this unit
+  // outside the back-substitution as well. Only the sums of its own reads
+  // are checked, which is every sum while the sequencer is out of BS_IDLE.
+  a_lane_timing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      state == BS_IDLE || (pipe_valid[AT_LANES-1] == lane_sum_valid[0]
+                           && (lane_sum_valid == '0 || lane_sum_valid == '1)));
 
-  a_recip_timing : assert property (@(posedge clk) disable iff (rst)
+  a_recip_timing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       pipe_valid[AT_RECIP-1] == bs_recip_valid);
 
-  a_result_timing : assert property (@(posedge clk) disable iff (rst)
-      pipe_valid[AT_RESULT-1] == result_valid);
+  a_result_timing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      state == BS_IDLE || pipe_valid[AT_RESULT-1] == result_valid);
 
-  a_pairs_aligned : assert property (@(posedge clk) disable iff (rst)
-      pair_valid == '0 || pair_valid == '1);
+  a_pairs_aligned : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      state == BS_IDLE || pair_valid == '0 || pair_valid == '1);
 
-  a_no_overrun : assert property (@(posedge clk) disable iff (rst)
-      (dep_valid && !dep_ready) |-> !pipe_valid[AT_RESULT-1]);
+  a_no_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(dep_valid && !dep_ready && pipe_valid[AT_RESULT-1]));
 
-  // Read address register (edge 0) to the lane operand register; the depth
-  // beat register follows at edge AT_RESULT (a_result_timing).
-  a_latency_operand : assert property (@(posedge clk) disable iff (rst)
-      $past(issue, AT_SOURCE) |-> bs_issue[0] && bs_first[0]);
+  // Read address register (edge 0) to the lane operand register
+  a_latency_operand : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !$past(issue, AT_SOURCE) || (bs_issue[0] && bs_first[0]));
 
   always_ff @(posedge clk) begin
     if (!rst && $past(issue && pixel == 10'd0, AT_SOURCE)) begin

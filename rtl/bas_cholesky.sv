@@ -699,6 +699,18 @@ module bas_cholesky
   // Sequencer
   // ==========================================================================
 
+  // Inverse of row back_i, decoded over the 48 entries only
+  logic [31:0] inverse_back;
+
+  always_comb begin
+    inverse_back = POSITIVE_ZERO;
+    for (int i = 0; i < MAX_UNKNOWNS; i++) begin
+      if (back_i == 6'(i)) begin
+        inverse_back = inverse[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= IDLE;
@@ -812,7 +824,7 @@ module bas_cholesky
           back_k     <= back_i + 6'd1;
           back_first <= 1'b1;
           slot       <= 2'd1;
-          inverse_j  <= inverse[back_i];
+          inverse_j  <= inverse_back;
           state      <= (back_i == unknowns - 6'd1) ? BACK_SUB : BACK;
         end
 
@@ -1065,6 +1077,11 @@ module bas_cholesky
       end
       assert (!rsqrt_in_valid || rsqrt_ready)
         else $error("cholesky: pivot issued while the reciprocal square root is busy");
+      // The delayed copy serves only this check.
+      /* verilator lint_off TICKCOUNT */
+      assert (rsqrt_out_valid == $past(rsqrt_in_valid && rsqrt_ready, RSQRT_LATENCY))
+        else $error("cholesky: reciprocal square root latency differs from RSQRT_LATENCY");
+      /* verilator lint_on TICKCOUNT */
       assert (!(write_valid && fetch_issue))
         else $error("cholesky: fetch issued during a write-back");
       assert (!(damp_issue && add_token.valid))

@@ -224,7 +224,10 @@ module bas_ctrl (
   // release does not start a run
   logic pin_seen;
   logic pin_rise;
+  logic pin_pending;
+  logic pin_go;
   logic bist_running;
+  logic bist_running_next;
 
   always_ff @(posedge clk) begin
     pin_seen <= bist_start_sync;
@@ -232,31 +235,35 @@ module bas_ctrl (
 
   assign pin_rise = bist_start_sync & ~pin_seen & ~rst;
 
-  // Register requests come only while the core is idle. The pin is checked here.
-  assign bist_go  = bist_start_pulse | (pin_rise & ~core_busy & ~bist_running);
-  assign bist_sel = bist_mode_pin | bist_mode_reg;
+  // Register requests come only while the core is idle. A pin edge is decided
+  // one cycle later, when a START taken by the register block in the cycle of
+  // the edge shows as start_pulse, so that the iteration wins. bist_busy
+  // covers the pending edge and keeps the register block from taking a START
+  // in the cycle of the decision.
+  assign pin_go            = pin_pending & ~start_pulse & ~core_busy & ~bist_running;
+  assign bist_go           = bist_start_pulse | pin_go;
+  assign bist_running_next = bist_go | (bist_running & (|bist_unit_busy));
+  assign bist_sel          = bist_mode_pin | bist_mode_reg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pin_pending     <= 1'b0;
       bist_running    <= 1'b0;
+      bist_busy       <= 1'b0;
       bist_done_pulse <= 1'b0;
       bist_refused    <= 1'b0;
       bist_done       <= 1'b0;
       bist_fail       <= 1'b0;
     end else begin
-      bist_refused    <= pin_rise & (core_busy | bist_running);
+      pin_pending     <= pin_rise;
+      bist_running    <= bist_running_next;
+      bist_busy       <= bist_running_next | pin_rise;
+      bist_refused    <= pin_pending & (start_pulse | core_busy | bist_running);
       bist_done_pulse <= bist_running & ~(|bist_unit_busy);
-      if (bist_go) begin
-        bist_running <= 1'b1;
-      end else if (~(|bist_unit_busy)) begin
-        bist_running <= 1'b0;
-      end
-      bist_done <= &bist_unit_done;
-      bist_fail <= bist_unit_fail;
+      bist_done       <= &bist_unit_done;
+      bist_fail       <= bist_unit_fail;
     end
   end
-
-  assign bist_busy = bist_running;
 
   // ==========================================================================
   // Clock enables

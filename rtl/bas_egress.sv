@@ -69,6 +69,11 @@ module bas_egress
   // Phases
   // ==========================================================================
 
+  // Pose beats padded to sixteen, so that any pose_beat selects a word
+  logic [15:0][127:0]      pose_words;
+
+  assign pose_words = 2048'(dx);
+
   // ceil(6 * NKF / 4) - 1
   always_comb begin
     pose_last_beat = 4'((6 * int'(cfg_nkf) + 3) / 4 - 1);
@@ -186,7 +191,7 @@ module bas_egress
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (pose_phase) begin
-        out_data <= dx[128*int'(pose_beat) +: 128];
+        out_data <= pose_words[pose_beat];
       end else if (pop) begin
         out_data <= {78'd0, head.flags, 6'd0, head.pixel, head.increment};
       end else begin

@@ -145,7 +145,7 @@ module bas_lane
                         & ((add_busy[0] & (add_side[0][1:0] == product_slot))
                          | (add_busy[1] & (add_side[1][1:0] == product_slot)));
 
-  a_spacing : assert property (@(posedge clk) disable iff (rst) !spacing_hazard);
+  a_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0) !spacing_hazard);
 
   // ==========================================================================
   // Finished sums

@@ -586,8 +586,8 @@ module bas_lane_sched
   // Checks
   // ==========================================================================
 
-  a_buffer_room : assert property (@(posedge clk) disable iff (rst)
-      push |-> (fifo_count < 2'(FIFO_DEPTH)) || pop);
+  a_buffer_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !push || fifo_count < 2'(FIFO_DEPTH) || pop);
 
   logic [LANES-1:0] hold_write;
   logic [LANES-1:0] scaled_issue;
@@ -599,16 +599,16 @@ module bas_lane_sched
     end
   end
 
-  a_hold_free : assert property (@(posedge clk) disable iff (rst)
+  a_hold_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (hold_write & hold_valid & ~hold_release) == '0);
 
-  a_rb_ready : assert property (@(posedge clk) disable iff (rst)
-      (lane_enable && row_fold_read && |scaled_issue) |-> rb_valid);
+  a_rb_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(lane_enable && row_fold_read && |scaled_issue) || rb_valid);
 
-  a_bs_exclusive : assert property (@(posedge clk) disable iff (rst)
-      |bs_issue |-> row == '0 && !running);
+  a_bs_exclusive : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(|bs_issue) || (row == '0 && !running));
 
-  a_pixbuf_ports : assert property (@(posedge clk) disable iff (rst)
+  a_pixbuf_ports : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(pix_wr_en && pix_rd_en));
 
 endmodule

@@ -424,10 +424,10 @@ module bas_pixbuf
     rd_data <= bank_rdata[read_bank[2]];
   end
 
-  a_one_port : assert property (@(posedge clk) disable iff (rst)
+  a_one_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(acc_rd_en && out_rd_en) && !(wr_en && rd_en && wr_bank == rd_bank));
 
-  a_idle_in_clear : assert property (@(posedge clk) disable iff (rst)
+  a_idle_in_clear : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(clearing && (wr_en || rd_en)));
 
 endmodule

@@ -9,9 +9,9 @@ package bas_pkg;
   // ==========================================================================
 
   localparam int LANES        = 6;
-  localparam int SLOT_CYCLES  = 768 / LANES;
-  localparam int MAX_KF       = 8;
   localparam int MAX_PIX      = 768;
+  localparam int SLOT_CYCLES  = MAX_PIX / LANES;
+  localparam int MAX_KF       = 8;
   localparam int MAX_UNKNOWNS = 6 * MAX_KF;
 
   // ==========================================================================
@@ -24,10 +24,6 @@ package bas_pkg;
   localparam int RCP_LATENCY      = 11;
   localparam int RSQRT_LATENCY    = 26;
   localparam int EXP_LATENCY      = 13;
-
-  // bas_fp32_rsqrt takes one input at a time and is ready again RSQRT_LATENCY
-  // cycles after it took one.
-  localparam int RSQRT_INTERVAL   = RSQRT_LATENCY;
 
   // Lane: operands at the lane inputs to a finished sum at out_*; products of
   // one accumulator slot at least LANE_SPACING cycles apart, unless first
@@ -58,7 +54,6 @@ package bas_pkg;
   // Pose store
   // ==========================================================================
 
-  localparam int STORE_WORDS    = 316;
   localparam int GRADIENT_BASE  = 300;
 
   // Read-modify-write request: add term j into entry j where enable j is set

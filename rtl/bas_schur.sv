@@ -127,7 +127,7 @@ module bas_schur
   assign bs_recip_valid = recip_out_valid & owner_bs[RECIP_DEPTH-1];
   assign bs_recip       = recip_out;
 
-  a_recip_shared : assert property (@(posedge clk) disable iff (rst)
+  a_recip_shared : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(load_done && bs_recip_start));
 
 endmodule

@@ -36,6 +36,8 @@ module bas_tb;
   // STATUS bits
   localparam int ST_BUSY          = 0;
   localparam int ST_DONE          = 1;
+  localparam int ST_BIST_BUSY     = 2;
+  localparam int ST_BIST_DONE     = 3;
   localparam int ST_NONFINITE     = 5;
   localparam int ST_START_DROPPED = 6;
   localparam int ST_START_REFUSED = 8;
@@ -201,6 +203,11 @@ module bas_tb;
   longint      window_close_cycle;
   int          core_reset_edges;
   int          apb_reset_edges;
+  longint      core_fall_cycle;
+  longint      apb_fall_cycle;
+  longint      apb_rise_cycle;
+  longint      reference_cycles;
+  longint      interrupted_cycles;
 
   initial begin
     rst_n              = 1'b0;
@@ -218,6 +225,11 @@ module bas_tb;
     window_close_cycle = 0;
     core_reset_edges   = 0;
     apb_reset_edges    = 0;
+    core_fall_cycle    = -1;
+    apb_fall_cycle     = -1;
+    apb_rise_cycle     = -1;
+    reference_cycles   = 0;
+    interrupted_cycles = 0;
     last_core_edge     = 0.0;
     last_pclk_edge     = 0.0;
     for (int i = 0; i < 8; i++)
@@ -292,6 +304,7 @@ module bas_tb;
   task automatic core_reset_pulse(input realtime length);
     clear_of_core_edge();
     rst_n = 1'b0;
+    core_fall_cycle = core_cycle;
     #(length);
     clear_of_core_edge();
     rst_n = 1'b1;
@@ -307,9 +320,11 @@ module bas_tb;
   task automatic apb_reset_pulse(input realtime length);
     clear_of_pclk_edge();
     presetn = 1'b0;
+    apb_fall_cycle = core_cycle;
     #(length);
     clear_of_pclk_edge();
     presetn = 1'b1;
+    apb_rise_cycle = core_cycle;
   endtask
 
   task automatic power_on_reset();
@@ -351,12 +366,18 @@ module bas_tb;
     end
   endtask
 
-  task automatic check_reset_values();
+  task automatic check_config_reset();
     u_apb.expect_reg("ID", ID, 32'hFFFF_FFFF, ID_VALUE);
+    u_apb.expect_reg("CONTROL", CONTROL, 32'h0000_0100, 32'h0);
     u_apb.expect_reg("WINDOW", WINDOW, 32'h03FF_FF0F, 32'h0100_0108);
     u_apb.expect_reg("LM_DAMPING", LM_DAMPING, 32'hFFFF_FFFF, 32'h0000_0000);
     u_apb.expect_reg("DEPTH_DAMPING", DEPTH_DAMPING, 32'hFFFF_FFFF, 32'h3A83_126F);
     u_apb.expect_reg("PIVOT_THRESHOLD", PIVOT_THRESHOLD, 32'hFFFF_FFFF, 32'h3586_37BD);
+    u_apb.expect_reg("IRQ_ENABLE", IRQ_ENABLE, 32'h0000_0007, 32'h0);
+  endtask
+
+  task automatic check_reset_values();
+    check_config_reset();
     u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0007, 32'h0);
     u_apb.expect_reg("STATUS", STATUS, 32'h0000_01FF, 32'h0);
   endtask
@@ -532,7 +553,7 @@ module bas_tb;
           obs_window = 1'b1;
         end
         default:
-          recover_and_check_body(op_case, op_argument, op_text);
+          recover_and_check_body(op_case, op_argument, op_index, op_text);
       endcase
       op_request = 1'b0;
     end
@@ -575,8 +596,9 @@ module bas_tb;
     request_op(OP_PREPARE, case_name, index, 0, '0, "");
   endtask
 
-  task automatic recover_and_check(input string case_name, input int dropped_expected, input string what);
-    request_op(OP_RECOVER, case_name, 0, dropped_expected, '0, what);
+  task automatic recover_and_check(input string case_name, input int dropped_expected, input int done_expected,
+                                   input string what);
+    request_op(OP_RECOVER, case_name, done_expected, dropped_expected, '0, what);
   endtask
 
   // Complete iteration: registers, START, streams, results
@@ -696,17 +718,37 @@ module bas_tb;
   // Resets
   // ==========================================================================
 
-  // Expected START_DROPPED after a core reset
+  // Expected START_DROPPED, DONE or BIST_DONE after a reset
   localparam int DROPPED_NO  = 0;
   localparam int DROPPED_YES = 1;
   localparam int DROPPED_ANY = 2;
+  localparam int REPORT_NO   = 0;
+  localparam int REPORT_YES  = 1;
+  localparam int REPORT_ANY  = 2;
 
   bit dropped_seen;
 
-  // The source offers the first beat from the release on and a STATUS read
-  // starts in the next pclk cycle. Nothing may run until the new START.
-  task automatic recover_and_check_body(input string case_name, input int dropped_expected, input string what);
+  function automatic string outcome_name(input int outcome);
+    return outcome == REPORT_YES ? "reported" : outcome == REPORT_NO ? "not reported" : "either";
+  endfunction
+
+  task automatic check_counts(input string what, input longint cycles);
     logic [31:0] value;
+    u_apb.expect_reg({what, ": PIVOT_COUNT"}, PIVOT_COUNT, 32'h0000_003F, expected_status[0]);
+    u_apb.expect_reg({what, ": GROUP_COUNT"}, GROUP_COUNT, 32'h03FF_03FF, expected_status[1]);
+    u_apb.read(ITER_CYCLES, value);
+    if (longint'(value) > cycles + 3 || longint'(value) + 3 < cycles)
+      fail($sformatf("%s: ITER_CYCLES %0d, the bench measured %0d", what, value, cycles));
+  endtask
+
+  // The source offers the first beat from the release on and a STATUS read
+  // starts in the next pclk cycle. Nothing may run until the new START. An
+  // iteration that had finished before the reset is reported in full, with
+  // the counts of the same case.
+  task automatic recover_and_check_body(input string case_name, input int dropped_expected, input int done_expected,
+                                        input string what);
+    logic [31:0] value;
+    bit          done_seen;
 
     load_case_body(case_name, 0);
     u_sink.expecting = 1'b0;
@@ -717,12 +759,20 @@ module bas_tb;
     wait_status(32'h0000_0080, 32'h0, 50, "the core out of reset");
     read_status(value);
     dropped_seen = value[ST_START_DROPPED];
+    done_seen    = value[ST_DONE];
     if (dropped_expected != DROPPED_ANY && dropped_seen != dropped_expected[0])
       fail($sformatf("%s: START_DROPPED %0d after the reset, expected %0d (STATUS 0x%08h)", what, dropped_seen,
                      dropped_expected, value));
-    if (value[ST_BUSY] !== 1'b0 || value[ST_DONE] !== 1'b0)
-      fail($sformatf("%s: BUSY or DONE after the reset, STATUS 0x%08h", what, value));
-    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0004, {29'h0, dropped_seen, 2'b00});
+    if (done_expected != REPORT_ANY && done_seen != done_expected[0])
+      fail($sformatf("%s: DONE %0d after the reset, expected %0d (STATUS 0x%08h)", what, done_seen,
+                     done_expected, value));
+    if (value[ST_BUSY] !== 1'b0)
+      fail($sformatf("%s: BUSY after the reset, STATUS 0x%08h", what, value));
+    if (done_seen)
+      check_counts(what, interrupted_cycles);
+    if (done_expected != REPORT_NO)
+      $display("%s: %s (expected %s)", what, done_seen ? "reported" : "not reported", outcome_name(done_expected));
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0005, {29'h0, dropped_seen, 1'b0, done_seen});
     u_apb.write(IRQ_STATUS, 32'h7);
     u_apb.expect_reg("STATUS", STATUS, 32'h0000_0140, 32'h0);
     if (u_source.sent != 0)
@@ -773,7 +823,7 @@ module bas_tb;
     abandon_streams();
     @(posedge rst_n);
     u_sink.tolerate = 1'b0;
-    recover_and_check("small", dropped_expected, what);
+    recover_and_check("small", dropped_expected, REPORT_NO, what);
   endtask
 
   // rst_n during observations or output: the acknowledged iteration is
@@ -806,6 +856,7 @@ module bas_tb;
     int          expected;
 
     prepare_case("small", 0);
+    interrupted_cycles = measured_cycles;
     @(posedge pclk);
     fork
       begin
@@ -828,7 +879,9 @@ module bas_tb;
       expected = DROPPED_NO;
     else
       expected = DROPPED_ANY;
-    recover_and_check("small", expected, $sformatf("rst_n %0.2f ns from START", offset));
+    // A START ended with PSLVERR changes nothing, so DONE of the last iteration stays
+    recover_and_check("small", expected, result == u_apb.SLVERR ? REPORT_YES : REPORT_NO,
+                      $sformatf("rst_n %0.2f ns from START", offset));
     if (result == u_apb.OKAY && !dropped_seen)
       acknowledged_seen = 1'b1;
     if (result == u_apb.OKAY && dropped_seen && acknowledged_seen)
@@ -853,21 +906,66 @@ module bas_tb;
       fail("BIST_START during a core reset did not end with PSLVERR");
     u_apb.write(WINDOW, 32'h0100_0108);
     u_apb.expect_reg("WINDOW", WINDOW, 32'h03FF_FF0F, 32'h0100_0108);
+    bist_start = 1'b1;
+    repeat (2) @(posedge pclk);
     clear_of_core_edge();
     rst_n = 1'b1;
     repeat (8) @(posedge pclk);
-    u_apb.expect_reg("STATUS", STATUS, 32'h0000_01C1, 32'h0);
-    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0004, 32'h0);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_01C5, 32'h0);
+    u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0006, 32'h0);
+    if (bist_done !== 1'b0)
+      fail("bist_start held across the release of rst_n started BIST");
+    bist_start = 1'b0;
   endtask
 
-  // After presetn the running iteration still finishes exactly, but its
-  // status copy is discarded: no DONE and no interrupt afterwards.
-  task automatic check_after_apb_reset(input string what);
+  // An iteration or BIST run that ends at least 24 core_clk cycles after
+  // presetn rises is reported; one that ends no later than 4 cycles after
+  // the rise leaves nothing, because its report was lost or cleared. In
+  // between, the reset synchronisers decide.
+  function automatic int apb_report_outcome(input longint end_cycle);
+    if (end_cycle >= apb_rise_cycle + 24)
+      return REPORT_YES;
+    if (end_cycle <= apb_rise_cycle + 4)
+      return REPORT_NO;
+    return REPORT_ANY;
+  endfunction
+
+  // After presetn the registers are at reset, and the iteration's results
+  // are there in full or not at all
+  task automatic check_apb_report(input string what, input int expected);
+    logic [31:0] value;
+    bit          reported;
+
     repeat (12) @(posedge pclk);
-    u_apb.expect_reg({what, ": STATUS"}, STATUS, 32'h0000_0143, 32'h0);
-    u_apb.expect_reg({what, ": IRQ_STATUS"}, IRQ_STATUS, 32'h0000_0007, 32'h0);
-    if (irq !== 1'b0)
-      fail($sformatf("%s: irq high after presetn", what));
+    wait_status(32'h0000_0001, 32'h0, 50, "BUSY clear after the iteration");
+    check_config_reset();
+    read_status(value);
+    reported = value[ST_DONE];
+    if (expected != REPORT_ANY && reported != expected[0])
+      fail($sformatf("%s: DONE %0d after presetn, expected %0d (STATUS 0x%08h)", what, reported, expected, value));
+    if (reported) begin
+      u_apb.expect_reg({what, ": STATUS"}, STATUS, 32'h0000_01FF,
+                       32'h0000_0002 | (32'(expected_status[2][0]) << ST_NONFINITE));
+      check_counts(what, interrupted_cycles);
+      u_apb.expect_reg({what, ": IRQ_STATUS"}, IRQ_STATUS, 32'h0000_0007, 32'h0000_0001);
+      if (irq !== 1'b0)
+        fail($sformatf("%s: irq high with IRQ_ENABLE at reset", what));
+      u_apb.write(IRQ_ENABLE, 32'h1);
+      repeat (2) @(posedge pclk);
+      if (irq !== 1'b1)
+        fail($sformatf("%s: irq low with IRQ_STATUS[0] and IRQ_ENABLE[0] set", what));
+    end
+    else begin
+      u_apb.expect_reg({what, ": STATUS"}, STATUS, 32'h0000_01FF, 32'h0);
+      u_apb.expect_reg({what, ": PIVOT_COUNT"}, PIVOT_COUNT, 32'hFFFF_FFFF, 32'h0);
+      u_apb.expect_reg({what, ": GROUP_COUNT"}, GROUP_COUNT, 32'hFFFF_FFFF, 32'h0);
+      u_apb.expect_reg({what, ": ITER_CYCLES"}, ITER_CYCLES, 32'hFFFF_FFFF, 32'h0);
+      u_apb.expect_reg({what, ": IRQ_STATUS"}, IRQ_STATUS, 32'h0000_0007, 32'h0);
+      if (irq !== 1'b0)
+        fail($sformatf("%s: irq high after presetn", what));
+    end
+    u_apb.write(IRQ_STATUS, 32'h7);
+    $display("%s: %s (expected %s)", what, reported ? "reported" : "not reported", outcome_name(expected));
   endtask
 
   task automatic apb_reset_in_iteration(input int phase);
@@ -909,8 +1007,8 @@ module bas_tb;
       @(posedge core_clk);
     obs_window = 1'b0;
     window_close_cycle = core_cycle + 16;
-    check_after_apb_reset(what);
-    check_reset_values();
+    interrupted_cycles = u_sink.tlast_cycle - u_source.first_accept_cycle + 1;
+    check_apb_report(what, apb_report_outcome(u_sink.tlast_cycle));
     run_case("small", 0, 0);
   endtask
 
@@ -960,7 +1058,9 @@ module bas_tb;
     window_close_cycle = core_cycle + 16;
     $display("presetn %6.2f ns from START: write %s, %s", offset, result == u_apb.OKAY ? "completed" : "abandoned",
              ran ? "iteration ran" : "no iteration");
-    check_after_apb_reset($sformatf("presetn %0.2f ns from START", offset));
+    interrupted_cycles = u_sink.tlast_cycle - u_source.first_accept_cycle + 1;
+    check_apb_report($sformatf("presetn %0.2f ns from START", offset),
+                     ran ? apb_report_outcome(u_sink.tlast_cycle) : REPORT_NO);
     run_case("small", 0, 0);
   endtask
 
@@ -988,6 +1088,216 @@ module bas_tb;
     wait_status(32'h0000_0080, 32'h0, 50, "the core out of reset");
     check_reset_values();
     run_case("small", 0, 0);
+  endtask
+
+
+  // ==========================================================================
+  // Resets at the end of an iteration or a BIST run
+  // ==========================================================================
+
+  // The reset is placed at an offset from the cycle in which the reference
+  // run of the same case took its last increment beat, counted from the
+  // first accepted observation beat.
+  task automatic wait_for_end(input longint offset);
+    longint target;
+    while (u_source.first_accept_cycle < 0)
+      @(posedge core_clk);
+    target = u_source.first_accept_cycle + reference_cycles - 1 + offset;
+    while (core_cycle < target)
+      @(posedge core_clk);
+    #(0.29);
+  endtask
+
+  // rst_n around the last increment beat. An iteration that has sent its
+  // last beat at least 5 cycles before rst_n falls has finished and is
+  // reported; one that never sent it was abandoned.
+  task automatic core_reset_at_end(input longint offset);
+    int    expected;
+    string what;
+
+    what = $sformatf("rst_n %0d cycles from the end", offset);
+    begin_case("small", 0);
+    fork
+      u_source.send();
+    join_none
+    wait_for_end(offset);
+    fork
+      core_reset_pulse(RESET_NS);
+    join_none
+    #(0.01);
+    abandon_streams();
+    @(posedge rst_n);
+    u_sink.tolerate = 1'b0;
+    if (u_sink.tlast_cycle < 0)
+      expected = REPORT_NO;
+    else if (core_fall_cycle >= u_sink.tlast_cycle + 5)
+      expected = REPORT_YES;
+    else
+      expected = REPORT_ANY;
+    interrupted_cycles = u_sink.tlast_cycle - u_source.first_accept_cycle + 1;
+    $display("%s: last beat %s", what, u_sink.tlast_cycle < 0 ? "not taken" :
+             $sformatf("taken %0d cycles before the reset", core_fall_cycle - u_sink.tlast_cycle));
+    recover_and_check("small", DROPPED_NO, expected, what);
+  endtask
+
+  // presetn around the end of an iteration, offset in ns from the last beat
+  task automatic apb_reset_at_end(input realtime offset);
+    bit    done;
+    string what;
+
+    what = $sformatf("presetn %0.1f ns from the end", offset);
+    begin_case("small", 0);
+    fork
+      u_source.send();
+    join_none
+    wait_for_end(longint'($floor(offset / core_period)));
+    apb_reset_pulse(RESET_NS);
+    u_sink.wait_done(iteration_budget(), done);
+    if (!done)
+      fail($sformatf("%s: the running iteration did not finish", what));
+    while (u_source.running)
+      @(posedge core_clk);
+    obs_window = 1'b0;
+    window_close_cycle = core_cycle + 16;
+    interrupted_cycles = u_sink.tlast_cycle - u_source.first_accept_cycle + 1;
+    check_apb_report(what, apb_report_outcome(u_sink.tlast_cycle));
+  endtask
+
+  // BIST from the pins, with bist_done watched from the start on
+  longint bist_start_cycle;
+  longint bist_done_cycle;
+  longint bist_reference;
+  bit     bist_watch;
+
+  initial begin
+    bist_start_cycle = 0;
+    bist_done_cycle  = -1;
+    bist_reference   = 0;
+    bist_watch       = 1'b0;
+  end
+
+  // bist_done of the previous run falls a few cycles after the start
+  always @(negedge core_clk)
+    if (bist_watch && bist_done_cycle < 0 && core_cycle > bist_start_cycle + 16 && bist_done === 1'b1)
+      bist_done_cycle = core_cycle;
+
+  // Over APB the start is known to within a cycle of the write, which is
+  // close enough to aim a reset; the outcome is judged from bist_done.
+  task automatic bist_run_start(input bit over_apb);
+    if (over_apb) begin
+      u_apb.write(CONTROL, BIST_MODE | BIST_START);
+    end
+    else begin
+      @(posedge core_clk);
+      #(0.37);
+      bist_mode = 1'b1;
+      repeat (4) @(posedge core_clk);
+      #(0.41);
+      bist_start = 1'b1;
+    end
+    bist_start_cycle = core_cycle;
+    bist_done_cycle  = -1;
+    bist_watch       = 1'b1;
+  endtask
+
+  // BIST results after a reset: reported in full or not at all. Without a
+  // report the results of the last finished run stay after rst_n, and
+  // presetn returns them to zero. A run started from the pin leaves
+  // BIST_DONE of an earlier run as it was, so IRQ_STATUS[1] is the report.
+  task automatic check_bist_report(input string what, input int expected, input bit apb_reset, input bit over_apb,
+                                   input logic [31:0] pass_before);
+    logic [31:0] value;
+    logic [31:0] irq_value;
+    bit          reported;
+
+    repeat (12) @(posedge pclk);
+    wait_status(32'h0000_0084, 32'h0, 50, "BIST_BUSY clear");
+    read_status(value);
+    u_apb.read(IRQ_STATUS, irq_value);
+    reported = irq_value[1];
+    if (expected != REPORT_ANY && reported != expected[0])
+      fail($sformatf("%s: BIST report %0d, expected %0d (STATUS 0x%08h)", what, reported, expected, value));
+    if ((over_apb || apb_reset) && value[ST_BIST_DONE] != reported)
+      fail($sformatf("%s: BIST_DONE %0d with IRQ_STATUS[1] %0d", what, value[ST_BIST_DONE], reported));
+    if (reported) begin
+      u_apb.expect_reg({what, ": STATUS"}, STATUS, 32'h0000_01F4, 32'h0000_0000);
+      u_apb.expect_reg({what, ": BIST_PASS"}, BIST_PASS, 32'hFFFF_FFFF, 32'h000F_FFFF);
+      u_apb.expect_reg({what, ": BIST_FAILED"}, BIST_FAILED, 32'hFFFF_FFFF, 32'h0);
+      u_apb.expect_reg({what, ": IRQ_STATUS"}, IRQ_STATUS, 32'h0000_0006, 32'h0000_0002);
+      if (irq !== !apb_reset)
+        fail($sformatf("%s: irq %b after the BIST report", what, irq));
+    end
+    else begin
+      u_apb.expect_reg({what, ": STATUS"}, STATUS, 32'h0000_01F4, 32'h0);
+      u_apb.expect_reg({what, ": BIST_PASS"}, BIST_PASS, 32'hFFFF_FFFF, apb_reset ? 32'h0 : pass_before);
+      u_apb.expect_reg({what, ": BIST_FAILED"}, BIST_FAILED, 32'hFFFF_FFFF, 32'h0);
+      u_apb.expect_reg({what, ": IRQ_STATUS"}, IRQ_STATUS, 32'h0000_0006, 32'h0);
+      if (!apb_reset && expected == REPORT_NO && bist_done !== 1'b0)
+        fail($sformatf("%s: bist_done high after an abandoned run", what));
+    end
+    u_apb.write(IRQ_STATUS, 32'h7);
+    if (over_apb)
+      u_apb.write(CONTROL, 32'h0);
+    $display("%s: %s (expected %s)", what, reported ? "reported" : "not reported", outcome_name(expected));
+  endtask
+
+  // A BIST run ended by one reset at an offset in core_clk cycles from its
+  // reference end, or run without a reset to measure that end. Runs for
+  // rst_n start over APB, and runs for presetn from the pins, because
+  // presetn clears CONTROL.BIST_MODE.
+  localparam int BIST_NO_RESET   = 0;
+  localparam int BIST_CORE_RESET = 1;
+  localparam int BIST_APB_RESET  = 2;
+
+  task automatic bist_reset_at_end(input int kind, input longint offset, input bit over_apb);
+    logic [31:0] pass_before;
+    longint      target;
+    int          expected;
+    string       what;
+
+    what = $sformatf("%s %0d cycles from the BIST end", kind == BIST_APB_RESET ? "presetn" : "rst_n", offset);
+    u_apb.write(IRQ_ENABLE, 32'h7);
+    u_apb.write(IRQ_STATUS, 32'h7);
+    u_apb.read(BIST_PASS, pass_before);
+    bist_run_start(over_apb);
+    if (kind == BIST_NO_RESET) begin
+      while (bist_done_cycle < 0 && core_cycle < bist_start_cycle + 20000)
+        @(posedge core_clk);
+      bist_reference = bist_done_cycle - bist_start_cycle;
+      expected       = REPORT_YES;
+      what           = over_apb ? "BIST over APB" : "BIST from the pins";
+    end
+    else begin
+      target = bist_start_cycle + bist_reference + offset;
+      while (core_cycle < target)
+        @(posedge core_clk);
+      #(0.29);
+      if (kind == BIST_CORE_RESET) begin
+        core_reset_pulse(RESET_NS);
+        if (bist_done_cycle < 0)
+          expected = REPORT_NO;
+        else if (core_fall_cycle >= bist_done_cycle + 4)
+          expected = REPORT_YES;
+        else
+          expected = REPORT_ANY;
+        wait_status(32'h0000_0080, 32'h0, 50, "the core out of reset");
+      end
+      else begin
+        apb_reset_pulse(RESET_NS);
+        while (bist_done_cycle < 0 && core_cycle < bist_start_cycle + 20000)
+          @(posedge core_clk);
+        expected = apb_report_outcome(bist_done_cycle);
+        check_config_reset();
+      end
+    end
+    if (kind != BIST_CORE_RESET && bist_done_cycle < 0)
+      fail($sformatf("%s: bist_done never rose", what));
+    bist_watch = 1'b0;
+    bist_start = 1'b0;
+    @(posedge core_clk);
+    #(0.37);
+    bist_mode = 1'b0;
+    check_bist_report(what, expected, kind == BIST_APB_RESET, over_apb, pass_before);
   endtask
 
   // ==========================================================================
@@ -1090,6 +1400,16 @@ module bas_tb;
         if (result != u_apb.OKAY)
           fail("BIST_START while busy did not end with OKAY");
         wait_status(32'h0000_0105, 32'h0000_0101, 20, "BIST_START refused while BUSY");
+        u_apb.write(IRQ_STATUS, 32'h4);
+        u_apb.expect_reg("STATUS", STATUS, 32'h0000_0100, 32'h0);
+        @(posedge core_clk);
+        #(0.41);
+        bist_start = 1'b1;
+        wait_status(32'h0000_0105, 32'h0000_0101, 20, "a bist_start edge refused while BUSY");
+        u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0004, 32'h0000_0004);
+        if (bist_done !== 1'b0)
+          fail("bist_done high after a bist_start edge during an iteration");
+        bist_start = 1'b0;
       end
     join
     check_results(32'h1 << ST_START_REFUSED);
@@ -1097,19 +1417,40 @@ module bas_tb;
     run_all_iterations("small", 0);
   endtask
 
+  // The first case leaves valid pixel words of iteration 1, which the core
+  // reset makes the number of the next iteration again. The small case
+  // leaves pixel 5 out, so a stale word would show as OBSERVED.
   task automatic run_resets_core();
+    run_case("window_fixed", 0, 0);
     core_reset_held_access();
     run_case("small", 0, 0);
+    reference_cycles = measured_cycles;
     core_reset_in_traffic(1'b0, 1);
     core_reset_in_traffic(1'b0, 13);
     core_reset_in_traffic(1'b1, 1);
     core_reset_in_traffic(1'b1, 5);
+    for (longint offset = -9; offset <= 15; offset += 3)
+      core_reset_at_end(offset);
+    bist_reset_at_end(BIST_NO_RESET, 0, 1'b1);
+    bist_reset_at_end(BIST_CORE_RESET, -2500, 1'b1);
+    for (longint offset = -6; offset <= 8; offset += 2)
+      bist_reset_at_end(BIST_CORE_RESET, offset, 1'b1);
+    run_case("small", 0, 0);
     acknowledged_seen = 1'b0;
     for (realtime offset = -30.0; offset < 45.0; offset += 1.37)
       core_reset_in_start(offset);
   endtask
 
   task automatic run_resets_apb();
+    run_case("small", 0, 0);
+    reference_cycles = measured_cycles;
+    for (realtime offset = -85.0; offset <= 6.0; offset += 9.1)
+      apb_reset_at_end(offset);
+    bist_reset_at_end(BIST_NO_RESET, 0, 1'b0);
+    bist_reset_at_end(BIST_APB_RESET, -2500, 1'b0);
+    for (realtime offset = -85.0; offset <= 6.0; offset += 13.0)
+      bist_reset_at_end(BIST_APB_RESET, longint'($floor(offset / core_period)), 1'b0);
+    run_case("small", 0, 0);
     apb_reset_in_iteration(0);
     apb_reset_in_iteration(1);
     apb_reset_in_iteration(2);

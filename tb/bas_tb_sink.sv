@@ -29,6 +29,7 @@ module bas_tb_sink (
   longint       cycle;
   longint       first_take_cycle;
   longint       last_take_cycle;
+  longint       tlast_cycle;
   string        label;
 
   // Previous edge, for the stability rule
@@ -50,6 +51,7 @@ module bas_tb_sink (
     cycle            = 0;
     first_take_cycle = -1;
     last_take_cycle  = -1;
+    tlast_cycle      = -1;
     label            = "";
     held_pending     = 1'b0;
     held_beat        = '0;
@@ -68,6 +70,7 @@ module bas_tb_sink (
     mismatches       = 0;
     first_take_cycle = -1;
     last_take_cycle  = -1;
+    tlast_cycle      = -1;
     expecting        = 1'b1;
   endtask
 
@@ -134,6 +137,10 @@ module bas_tb_sink (
                  held_beat, {tlast, tdata}));
         end
       end
+
+      // A last beat taken around a reset still ends the iteration
+      if (tvalid === 1'b1 && tready === 1'b1 && tlast === 1'b1)
+        tlast_cycle = cycle;
 
       if (tvalid === 1'b1 && tready === 1'b1) begin
         if (!expecting) begin

@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_bank1_col3.u_macro +stuck_bit=17 +stuck_value=1",
-      "+test=bist_fault +stuck_macro=u_store1.u_macro +stuck_bit=100 +stuck_value=0",
+      "+test=bist_fault +stuck_macro=u_store1.u_macro +stuck_bit=100 +stuck_value=0 +bridge_macro=u_store0.u_macro,u_bank2_col4.u_macro +bridge_bit=40",
       "+test=limits",
       "+test=degenerate",
       "+test=malformed",

@@ -122,6 +122,11 @@ module bas_tb;
 
   always @(posedge core_clk) last_core_edge = $realtime;
 
+  // The APB master follows the clock of the pclk domain
+  logic         apb_clk;
+
+  assign apb_clk = test_mode ? core_clk : pclk;
+
   // ==========================================================================
   // Design and bench agents
   // ==========================================================================
@@ -159,7 +164,7 @@ module bas_tb;
   );
 
   bas_tb_apb u_apb (
-    .pclk    (pclk),
+    .pclk    (apb_clk),
     .presetn (presetn),
     .paddr   (paddr),
     .psel    (psel),
@@ -281,7 +286,7 @@ module bas_tb;
 
   always @(negedge pclk) begin
     if (started) begin
-      if (apb_reset_edges >= 2 && pready !== 1'b0)
+      if (apb_reset_edges >= 2 && test_mode == 1'b0 && pready !== 1'b0)
         fail("pready not low while presetn is held");
       if (apb_reset_edges == 0 && (^{pready, irq} === 1'bx))
         fail($sformatf("unknown APB output: pready %b irq %b", pready, irq));
@@ -635,23 +640,47 @@ module bas_tb;
     bist_cycles = core_cycle - start;
   endtask
 
-  task automatic check_bist_results(input int failing_macro);
+  // Expected result of each macro: the failed flag and the first failing
+  // address (-1 for any). With shared_failing_address set, the macros of one
+  // controller must report the same address, as they see the same inputs.
+  logic [MACROS-1:0] expect_failed;
+  int                expect_address [0:MACROS-1];
+  bit                shared_failing_address;
+
+  task automatic expect_all_pass();
+    expect_failed          = '0;
+    shared_failing_address = 1'b0;
+    for (int m = 0; m < MACROS; m++)
+      expect_address[m] = -1;
+  endtask
+
+  initial expect_all_pass();
+
+  task automatic check_bist_results();
     logic [31:0] pass_expected;
     logic [31:0] fail_expected;
     logic [31:0] value;
+    logic [7:0]  reported [0:MACROS-1];
+    int          first;
 
-    fail_expected = (failing_macro >= 0) ? (32'h1 << failing_macro) : 32'h0;
+    fail_expected = 32'(expect_failed);
     pass_expected = 32'h000F_FFFF & ~fail_expected;
-    u_apb.expect_reg("STATUS", STATUS, 32'h0000_001C, (failing_macro >= 0) ? 32'h18 : 32'h08);
+    u_apb.expect_reg("STATUS", STATUS, 32'h0000_001C, (expect_failed != '0) ? 32'h18 : 32'h08);
     u_apb.expect_reg("BIST_PASS", BIST_PASS, 32'h000F_FFFF, pass_expected);
     u_apb.expect_reg("BIST_FAILED", BIST_FAILED, 32'h000F_FFFF, fail_expected);
     for (int m = 0; m < MACROS; m++) begin
       u_apb.read(BIST_ADDR + 12'(4 * m), value);
-      if (m == failing_macro) begin
-        // March C- reads address 0 first in its first background
-        if (value[31] !== 1'b1 || value[7:0] > 8'd1)
-          fail($sformatf("BIST_ADDR_%0d 0x%08h, expected the failed flag and address 0 or 1", m, value));
-        else
+      reported[m] = value[7:0];
+      first       = 6 * (m / 6);
+      if (expect_failed[m]) begin
+        if (value[31] !== 1'b1)
+          fail($sformatf("BIST_ADDR_%0d 0x%08h, expected the failed flag", m, value));
+        else if (expect_address[m] >= 0 && value[7:0] != 8'(expect_address[m]))
+          fail($sformatf("BIST_ADDR_%0d 0x%08h, expected first failing address %0d", m, value, expect_address[m]));
+        else if (shared_failing_address && m != first && value[7:0] != reported[first])
+          fail($sformatf("BIST_ADDR_%0d 0x%08h, macro %0d of the same controller failed first at %0d", m, value,
+                         first, reported[first]));
+        else if (!shared_failing_address || m == first)
           $display("BIST_ADDR_%0d 0x%08h", m, value);
       end
       else if (value[31] !== 1'b0)
@@ -659,13 +688,13 @@ module bas_tb;
     end
     if (bist_done !== 1'b1)
       fail("bist_done pin low after BIST");
-    if (bist_fail !== (failing_macro >= 0))
-      fail($sformatf("bist_fail pin %b, expected %0d", bist_fail, failing_macro >= 0));
+    if (bist_fail !== (expect_failed != '0))
+      fail($sformatf("bist_fail pin %b, expected %0d", bist_fail, expect_failed != '0));
     u_apb.expect_reg("IRQ_STATUS", IRQ_STATUS, 32'h0000_0002, 32'h0000_0002);
     u_apb.write(IRQ_STATUS, 32'h7);
   endtask
 
-  task automatic bist_over_apb(input int failing_macro);
+  task automatic bist_over_apb();
     bit done;
     u_apb.write(IRQ_ENABLE, 32'h2);
     u_apb.write(IRQ_STATUS, 32'h7);
@@ -679,12 +708,12 @@ module bas_tb;
     wait_status(32'h0000_000C, 32'h0000_0008, 50, "BIST_DONE without BIST_BUSY");
     if (irq !== 1'b1)
       fail("irq low after BIST with IRQ_ENABLE[1] set");
-    check_bist_results(failing_macro);
+    check_bist_results();
     u_apb.write(CONTROL, 32'h0);
     u_apb.expect_reg("CONTROL", CONTROL, 32'h0000_0100, 32'h0);
   endtask
 
-  task automatic bist_over_pins(input int failing_macro);
+  task automatic bist_over_pins();
     bit done;
     u_apb.write(IRQ_STATUS, 32'h7);
     @(posedge core_clk);
@@ -701,7 +730,7 @@ module bas_tb;
       fail($sformatf("BIST took %0d cycles, more than 12000", bist_cycles));
     bist_start = 1'b0;
     wait_status(32'h0000_000C, 32'h0000_0008, 50, "BIST_DONE without BIST_BUSY");
-    check_bist_results(failing_macro);
+    check_bist_results();
     bist_mode = 1'b0;
   endtask
 
@@ -1301,6 +1330,93 @@ module bas_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // test_mode is static, so it changes only while both resets are held. In
+  // test mode the pclk domain runs on core_clk and the bus is driven in step
+  // with core_clk, while pclk keeps running to show that it is ignored.
+  task automatic switch_test_mode(input bit value);
+    clear_of_core_edge();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(RESET_NS);
+    clear_of_core_edge();
+    test_mode      = value;
+    u_apb.drive_ns = value ? core_period / 5.0 : 1.0;
+    #(RESET_NS);
+    clear_of_core_edge();
+    rst_n = 1'b1;
+    #(3.3);
+    clear_of_core_edge();
+    presetn = 1'b1;
+    repeat (4) @(posedge apb_clk);
+  endtask
+
+  // A reset pin that falls between two core_clk edges holds its domain in
+  // reset from the first edge, because the synchroniser is bypassed
+  task automatic test_mode_reset(input bit core);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    if (core)
+      rst_n = 1'b0;
+    else
+      presetn = 1'b0;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (core && (obs_tready !== 1'b0 || inc_tvalid !== 1'b0))
+      fail($sformatf("test mode: obs_tready %b inc_tvalid %b one edge after rst_n fell", obs_tready, inc_tvalid));
+    if (!core && pready !== 1'b0)
+      fail($sformatf("test mode: pready %b one edge after presetn fell", pready));
+    #(RESET_NS);
+    clear_of_core_edge();
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // Registers over the core_clk bus, both resets, then BIST, in which every
+  // macro fails because the read-data registers capture the folded inputs
+  task automatic run_test_mode();
+    longint start;
+
+    switch_test_mode(1'b1);
+    check_reset_values();
+    check_unmapped(12'h030);
+    u_apb.write(WINDOW, 32'h0203_5A05);
+    u_apb.write(LM_DAMPING, 32'h3F80_0000);
+    u_apb.write(DEPTH_DAMPING, 32'h4049_0FDB);
+    u_apb.write(PIVOT_THRESHOLD, 32'h2F80_0001);
+    u_apb.write(IRQ_ENABLE, 32'h5);
+    u_apb.expect_reg("WINDOW", WINDOW, 32'h03FF_FF0F, 32'h0203_5A05);
+    u_apb.expect_reg("LM_DAMPING", LM_DAMPING, 32'hFFFF_FFFF, 32'h3F80_0000);
+    u_apb.expect_reg("DEPTH_DAMPING", DEPTH_DAMPING, 32'hFFFF_FFFF, 32'h4049_0FDB);
+    u_apb.expect_reg("PIVOT_THRESHOLD", PIVOT_THRESHOLD, 32'hFFFF_FFFF, 32'h2F80_0001);
+    u_apb.expect_reg("IRQ_ENABLE", IRQ_ENABLE, 32'h0000_0007, 32'h5);
+    u_apb.expect_reg("ID", ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    test_mode_reset(1'b0);
+    check_reset_values();
+
+    u_apb.write(CONTROL, START);
+    start = core_cycle;
+    while (obs_tready !== 1'b1 && core_cycle < start + 2000)
+      @(negedge core_clk);
+    if (obs_tready !== 1'b1)
+      fail("test mode: obs_tready never rose after START");
+    test_mode_reset(1'b1);
+    wait_status(32'h0000_0081, 32'h0, 50, "the core idle and out of reset");
+
+    expect_all_pass();
+    expect_failed          = '1;
+    shared_failing_address = 1'b1;
+    bist_over_apb();
+    expect_all_pass();
+
+    switch_test_mode(1'b0);
+    check_reset_values();
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1315,20 +1431,56 @@ module bas_tb;
   endtask
 
   task automatic run_bist();
-    bist_over_pins(-1);
-    bist_over_apb(-1);
+    expect_all_pass();
+    bist_over_pins();
+    bist_over_apb();
+    run_case("small", 0, 0);
+    run_test_mode();
     run_case("small", 0, 0);
   endtask
 
+  // Mark the macros of a comma-separated list of instance names as failing
+  // first at the given address
+  task automatic expect_fault(input string plusarg, input string names, input int address);
+    int first;
+    int macro;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        macro = (i > first) ? macro_number(names.substr(first, i - 1)) : -1;
+        if (macro < 0 || macro >= MACROS)
+          fail($sformatf("+%s=%s names no macro", plusarg, names));
+        else if (expect_failed[macro])
+          fail($sformatf("+%s=%s plants a second fault in macro %0d", plusarg, names, macro));
+        else begin
+          expect_failed[macro]  = 1'b1;
+          expect_address[macro] = address;
+        end
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // March C- on the solid background finds a stuck bit at word 0, in the
+  // first read of element 1 or 2. A bridge that reads bit N as bit N AND
+  // bit N+1 passes the solid background, where the two bits are equal. On
+  // the checkerboard (bit i of word a is i[0] xor a[0]) the first read of
+  // element 1 expects 0 in word 0 and 1 in word 1 at even N, so the first
+  // failing word is 1 at even N and 0 at odd N.
   task automatic run_bist_fault();
-    string name;
-    int    macro;
-    if (!$value$plusargs("stuck_macro=%s", name))
-      name = "";
-    macro = macro_number(name);
-    if (macro < 0 || macro >= MACROS)
-      fail($sformatf("+stuck_macro=%s names no macro", name));
-    bist_over_apb(macro);
+    string names;
+    int    bridge_bit;
+    expect_all_pass();
+    if ($value$plusargs("stuck_macro=%s", names))
+      expect_fault("stuck_macro", names, 0);
+    if ($value$plusargs("bridge_macro=%s", names)) begin
+      if (!$value$plusargs("bridge_bit=%d", bridge_bit))
+        bridge_bit = 0;
+      expect_fault("bridge_macro", names, (bridge_bit % 2 == 0) ? 1 : 0);
+    end
+    if (expect_failed == '0)
+      fail("no fault planted");
+    bist_over_apb();
   endtask
 
   task automatic run_limits();

@@ -22,8 +22,10 @@ module bas_tb_apb (
   localparam int SLVERR  = 1;
   localparam int ABORTED = 2;
 
-  localparam int      MAX_WAITS = 64;
-  localparam realtime DRIVE_NS  = 1.0;
+  localparam int MAX_WAITS = 64;
+
+  // Output delay after a rising edge, shortened when the bus runs on core_clk
+  realtime drive_ns;
 
   int unsigned accesses;
   int unsigned errors;
@@ -38,6 +40,7 @@ module bas_tb_apb (
     accesses = 0;
     errors   = 0;
     busy     = 1'b0;
+    drive_ns = 1.0;
   end
 
   task automatic fail(input string message);
@@ -84,7 +87,7 @@ module bas_tb_apb (
       response       = OKAY;
 
       @(posedge pclk);
-      #(DRIVE_NS);
+      #(drive_ns);
       psel    = 1'b1;
       penable = 1'b0;
       pwrite  = request_write;
@@ -92,7 +95,7 @@ module bas_tb_apb (
       pwdata  = request_write ? request_wdata : 32'hDEAD_BEEF;
 
       @(posedge pclk);
-      #(DRIVE_NS);
+      #(drive_ns);
       penable = 1'b1;
 
       waits = 0;
@@ -125,7 +128,7 @@ module bas_tb_apb (
         end
       end
 
-      #(DRIVE_NS);
+      #(drive_ns);
       psel    = 1'b0;
       penable = 1'b0;
       pwrite  = 1'b0;

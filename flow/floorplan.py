@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan.py        Die, memories, pins, taps and power grid
+# ============================================================================
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+# ============================================================================
+# Kit and plan figures (um)
+# ============================================================================
+
+SITE_WIDTH      = 0.054
+ROW_HEIGHT      = 0.270
+CORE_MARGIN     = 2.16
+TRACK_X         = 0.432
+TRACK_Y         = 2.16
+HALF_TRACK      = 0.024
+
+UTILISATION     = 0.53
+ASPECT          = 2.5
+HALO            = 1.5
+CHANNEL         = 10.0
+TAP_ROW_LIMIT   = 14.0
+
+RAM64           = "fakeram_256x64"
+RAM128          = "fakeram_256x128"
+BANKS           = 3
+COLUMNS         = 6
+STORES          = 2
+
+
+def lef_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def netlist_area(netlist, sizes):
+    cells = 0
+    area = 0.0
+    macros = 0.0
+    pattern = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[\w.\[\]$]+)\s*\(")
+    for line in Path(netlist).read_text().splitlines():
+        match = pattern.match(line)
+        if not match or match.group(1) not in sizes:
+            continue
+        width, height = sizes[match.group(1)]
+        if match.group(1) in (RAM64, RAM128):
+            macros += width * height
+        else:
+            cells += 1
+            area += width * height
+    return cells, area, macros
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
+
+
+def snap_up(value, grid):
+    return round(math.ceil(value / grid - 1e-9) * grid, 4)
+
+
+# ============================================================================
+# Geometry
+# ============================================================================
+
+def plan(cell_area, sizes):
+    ram64 = sizes[RAM64]
+    ram128 = sizes[RAM128]
+    macro_area = BANKS * COLUMNS * ram64[0] * ram64[1] + STORES * ram128[0] * ram128[1]
+    core_area = (cell_area + macro_area) / UTILISATION
+    width = math.sqrt(core_area * ASPECT)
+
+    # Seven pairs must fit along the north edge, and a band of logic must
+    # stay between the north and south rows.
+    pair = 2 * ram64[0] + CHANNEL + 2 * HALO
+    width = max(width, 7 * pair + 2 * HALO)
+    height = max(width / ASPECT, 2 * (ram64[1] + 2 * HALO) + 20.0)
+    width = snap(width, SITE_WIDTH)
+    height = snap(height, ROW_HEIGHT)
+    return width, height, pair
+
+
+def macro_slots(width, height, pair, sizes):
+    ram64 = sizes[RAM64]
+    ram128 = sizes[RAM128]
+    origin = CORE_MARGIN
+    north64 = origin + height - HALO - ram64[1]
+    north128 = origin + height - HALO - ram128[1]
+    south = origin + HALO
+    slots = {}
+
+    # Each pair puts its left memory mirrored, so that both pin edges face
+    # the channel between them.
+    def pair_slots(left, y, flipped):
+        mirror, plain = ("R180", "MX") if flipped else ("MY", "R0")
+        return [(left + HALO, y, mirror), (left + HALO + ram64[0] + CHANNEL, y, plain)]
+
+    # Bank 0 starts at the west edge and bank 1 ends at the pose store, so
+    # the width left over opens a channel at the middle of the north row.
+    store_left = origin + width - pair
+    for b, (first, y, flipped) in enumerate([
+        (origin, north64, False),
+        (store_left - 3 * pair, north64, False),
+        (origin + width / 2 - 1.5 * pair, south, True),
+    ]):
+        for p in range(3):
+            for side, slot in enumerate(pair_slots(first + p * pair, y, flipped)):
+                slots[("bank", b, 2 * p + side)] = slot
+
+    for k, slot in enumerate(pair_slots(store_left, north128, False)):
+        slots[("store", 0, k)] = slot
+
+    placed = {}
+    for key, (x, y, orient) in slots.items():
+        # Snap towards the middle of the core, so halos stay inside it.
+        if x < origin + width / 2:
+            x = snap_up(x, TRACK_X)
+        else:
+            x = snap_down(x, TRACK_X)
+        if y > south:
+            y = snap_down(y - origin, TRACK_Y) + origin
+        else:
+            y = snap_up(y - origin, TRACK_Y) + origin
+        # Flipped about x, a memory's pins fall half an M4 track off the grid.
+        if orient in ("MX", "R180"):
+            y += HALF_TRACK
+        placed[key] = (round(x, 4), round(y, 4), orient)
+    return placed
+
+
+# ============================================================================
+# Scripts
+# ============================================================================
+
+def macro_script(slots):
+    lines = [
+        "# memory slots by kind, bank and column: x y orientation",
+        "set memory_slots [dict create \\",
+    ]
+    for (kind, index, column), (x, y, orient) in sorted(slots.items()):
+        lines.append(f"  {kind},{index},{column} {{{x:.4f} {y:.4f} {orient}}} \\")
+    lines += [
+        "]",
+        "",
+        "# find each memory by its wrapper's path",
+        "set placed 0",
+        "foreach inst [[ord::get_db_block] getInsts] {",
+        "  if {![[$inst getMaster] isBlock]} continue",
+        "  set name [$inst getName]",
+        "  if {[regexp {bank(\\d+)_col(\\d+)} $name -> index column]} {",
+        "    set key bank,$index,$column",
+        "  } elseif {[regexp {store(\\d+)} $name -> column]} {",
+        "    set key store,0,$column",
+        "  } else {",
+        "    set key none",
+        "  }",
+        "  if {![dict exists $memory_slots $key]} {",
+        "    error \"memory $name has no slot in the floorplan\"",
+        "  }",
+        "  lassign [dict get $memory_slots $key] x y orient",
+        "  place_macro -macro_name $name -location [list $x $y] -orientation $orient",
+        "  incr placed",
+        "}",
+        f"if {{$placed != {BANKS * COLUMNS + STORES}}} {{",
+        "  error \"$placed memories placed\"",
+        "}",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def tap_script():
+    return f"""# stock taps and end caps, rows cut at the halos
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \\
+  -halo_width_x {HALO} -halo_width_y {HALO}
+
+# The stock rule leaves rows under {TAP_ROW_LIMIT:g} um without taps, which
+# are the rows of the channels between facing memories: give each such row
+# one tap in its middle.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set limit [ord::microns_to_dbu {TAP_ROW_LIMIT}]
+set taps {{}}
+foreach inst [$block getInsts] {{
+  if {{[$inst getMaster] eq $master}} {{
+    lappend taps [$inst getBBox]
+  }}
+}}
+set added 0
+foreach row [$block getRows] {{
+  set box [$row getBBox]
+  if {{[$box dx] >= $limit}} continue
+  set covered 0
+  foreach tap $taps {{
+    if {{[$tap yMin] == [$box yMin] && [$tap xMin] >= [$box xMin] && [$tap xMax] <= [$box xMax]}} {{
+      set covered 1
+      break
+    }}
+  }}
+  if {{$covered}} continue
+  set sites [expr {{[$box dx] / $site_width}}]
+  set x [expr {{[$box xMin] + ($sites / 2) * $site_width}}]
+  set tap [odb::dbInst_create $block $master "CHANNEL_TAP_$added"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus LOCKED
+  incr added
+}}
+puts "channel taps: $added"
+"""
+
+
+def pdn_script():
+    return f"""# supplies
+add_global_connection -net VDD -inst_pattern {{.*}} -pin_pattern {{^VDD$}} -power
+add_global_connection -net VSS -inst_pattern {{.*}} -pin_pattern {{^VSS$}} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The block's supply pins are the M9 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# straps, M5 and M6 also over the memories
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+
+# mesh
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+add_pdn_connect -grid core -layers {{M1 M2}}
+add_pdn_connect -grid core -layers {{M2 M5}}
+add_pdn_connect -grid core -layers {{M5 M6}}
+
+# The default via arrays above M6 break the cut spacing rules, so these
+# connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {{M6 M7}} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {{M7 M8}}
+add_pdn_connect -grid core -layers {{M8 M9}} -cut_pitch 0.114
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+# Each memory's M4 supply stripes meet the M5 straps that cross it.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {{{RAM64} {RAM128}}} \\
+  -halo {{{HALO} {HALO} {HALO} {HALO}}}
+add_pdn_connect -grid memories -layers {{M4 M5}}
+"""
+
+
+def pin_script(width, height, slots, sizes):
+    ram64 = sizes[RAM64]
+    ram128 = sizes[RAM128]
+    top = height
+    north_band = top - ram64[1] - 2 * HALO
+    east_band = top - ram128[1] - 2 * HALO
+    south_west = min(x for (kind, b, c), (x, y, o) in slots.items() if kind == "bank" and b == 2) - CORE_MARGIN
+    south_east = max(x for (kind, b, c), (x, y, o) in slots.items() if kind == "bank" and b == 2) \
+        + ram64[0] - CORE_MARGIN
+    clock_low = slots[("bank", 2, 2)][0] + ram64[0] + 1.0 - CORE_MARGIN
+    clock_high = slots[("bank", 2, 3)][0] - 1.0 - CORE_MARGIN
+    fmt = lambda v: f"{v + CORE_MARGIN:.3f}"
+    return f"""# Pins by interface and edge, on the die's outline. The observation stream
+# enters west below bank 0, the increments leave east below the pose store,
+# and APB, scan and BIST come from the south. Clocks and resets enter through
+# the channel of bank 2's middle pair.
+set_io_pin_constraint -region left:{fmt(2.0)}-{fmt(north_band - 2.0)} \\
+  -pin_names [get_ports {{obs_tdata[*] obs_tvalid obs_tlast obs_tready}}]
+set_io_pin_constraint -region right:{fmt(2.0)}-{fmt(east_band - 2.0)} \\
+  -pin_names [get_ports {{inc_tdata[*] inc_tvalid inc_tlast inc_tready}}]
+set_io_pin_constraint -region bottom:{fmt(2.0)}-{fmt(south_west - 4.0)} \\
+  -pin_names [get_ports {{paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq}}]
+set_io_pin_constraint -region bottom:{fmt(clock_low)}-{fmt(clock_high)} \\
+  -pin_names [get_ports {{core_clk rst_n pclk presetn}}]
+set_io_pin_constraint -region bottom:{fmt(south_east + 4.0)}-{fmt(width - 2.0)} \\
+  -pin_names [get_ports {{test_mode scan_en scan_in[*] scan_out[*] bist_mode bist_start bist_done bist_fail}}]
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", help="synthesised netlist, for the cell area")
+    parser.add_argument("--cell-area", type=float, help="cell area in um2, in place of a netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    for name in (RAM64, RAM128):
+        if name not in sizes:
+            sys.exit(f"floorplan: no LEF size for {name}")
+    if args.netlist:
+        cells, cell_area, macro_area = netlist_area(args.netlist, sizes)
+        if cells == 0:
+            sys.exit(f"floorplan: no cells found in {args.netlist}")
+    elif args.cell_area:
+        cells, cell_area, macro_area = 0, args.cell_area, 0.0
+    else:
+        sys.exit("floorplan: give --netlist or --cell-area")
+
+    width, height, pair = plan(cell_area, sizes)
+    slots = macro_slots(width, height, pair, sizes)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    die = (width + 2 * CORE_MARGIN, height + 2 * CORE_MARGIN)
+    (out / "floorplan.mk").write_text(
+        f"export DIE_AREA  = 0 0 {die[0]:.3f} {die[1]:.3f}\n"
+        f"export CORE_AREA = {CORE_MARGIN} {CORE_MARGIN} {width + CORE_MARGIN:.3f} {height + CORE_MARGIN:.3f}\n"
+        f"export MACRO_ROWS_HALO_X = {HALO}\n"
+        f"export MACRO_ROWS_HALO_Y = {HALO}\n")
+    (out / "macros.tcl").write_text(macro_script(slots))
+    (out / "taps.tcl").write_text(tap_script())
+    (out / "pdn.tcl").write_text(pdn_script())
+    (out / "pins.tcl").write_text(pin_script(width, height, slots, sizes))
+    (out / "floorplan.txt").write_text(
+        f"cells {cells}\ncell_area_um2 {cell_area:.1f}\ncore_width_um {width:.3f}\n"
+        f"core_height_um {height:.3f}\nutilisation_target {UTILISATION}\nhalo_um {HALO}\n")
+    print(f"floorplan: {cells} cells, {cell_area:.0f} um2, core {width:.2f} x {height:.2f} um")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,22 @@
+# ============================================================================
+# report_timing.tcl   Slow-corner setup of a placed stage
+# ============================================================================
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_DB)
+read_sdc $::env(STAGE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 400 -format end > $::env(REPORT_DIR)/setup_ends.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} > $::env(REPORT_DIR)/setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $::env(REPORT_DIR)/hold_ends.rpt

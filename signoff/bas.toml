@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# bas.toml              Sign-off configuration of the bas block
+# ---------------------------------------------------------------------------
+
+include  = "signoff/bas.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/bas/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/bas/base/6_final.def"
+gds   = "build/flow/results/asap7/bas/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bas_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bas_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/bas_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bas_bist.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after placement"

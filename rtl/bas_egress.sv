@@ -130,6 +130,23 @@ module bas_egress
   assign pop       = depth_phase && (count != '0) && out_free;
   assign push      = dep_valid && dep_ready && !bypass;
 
+  // inc_tready arrives late, so every register it reaches picks one of two
+  // values built from registered state: the pointers, the count and the free
+  // entries with the output register taking a beat (out_free) or holding.
+  logic       draining;
+  logic       filling;
+  logic [5:0] count_held;
+  logic [5:0] count_moved;
+  logic       push_moved;
+  logic [5:0] count_next;
+
+  assign draining    = depth_phase && (count != '0);
+  assign filling     = dep_valid && dep_ready;
+  assign push_moved  = filling && !(depth_phase && (count == '0));
+  assign count_held  = count + 6'(filling);
+  assign count_moved = count + 6'(push_moved) - 6'(draining);
+  assign count_next  = out_free ? count_moved : count_held;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
@@ -142,22 +159,30 @@ module bas_egress
       if (pop) begin
         read_ptr <= read_ptr + 5'd1;
       end
-      count <= count + 6'(push) - 6'(pop);
+      count <= count_next;
     end
   end
 
+  // The entry at write_ptr is free, so a beat that bypasses may be written
+  // there too, and the write does not wait for inc_tready.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (filling) begin
       fifo[write_ptr] <= incoming;
     end
   end
 
   // Free entries, none until the pose beats have been taken
+  logic [5:0] space_held;
+  logic [5:0] space_moved;
+
+  assign space_held  = 6'(DEPTH) - count_held;
+  assign space_moved = 6'(DEPTH) - count_moved;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dep_space <= '0;
     end else if (depth_phase && !(taken && out_last)) begin
-      dep_space <= 6'(DEPTH) - (count + 6'(push) - 6'(pop));
+      dep_space <= out_free ? space_moved : space_held;
     end else begin
       dep_space <= '0;
     end
@@ -167,6 +192,8 @@ module bas_egress
   // Output register
   // ==========================================================================
 
+  // The output register loads on out_free, and its next beat is chosen from
+  // registered state only
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -175,10 +202,10 @@ module bas_egress
       if (pose_phase) begin
         out_valid <= 1'b1;
         out_last  <= 1'b0;
-      end else if (pop) begin
+      end else if (draining) begin
         out_valid <= 1'b1;
         out_last  <= head.last;
-      end else if (bypass && dep_valid) begin
+      end else if (depth_phase && dep_valid) begin
         out_valid <= 1'b1;
         out_last  <= dep_last;
       end else begin
@@ -192,7 +219,7 @@ module bas_egress
     if (out_free) begin
       if (pose_phase) begin
         out_data <= pose_words[pose_beat];
-      end else if (pop) begin
+      end else if (draining) begin
         out_data <= {78'd0, head.flags, 6'd0, head.pixel, head.increment};
       end else begin
         out_data <= {78'd0, incoming.flags, 6'd0, incoming.pixel, incoming.increment};

@@ -17,6 +17,10 @@ module bas_fp32_add (
   // Stage 1: classify, order by magnitude
   // ==========================================================================
 
+  // The shift amount comes from both exponent differences, formed beside
+  // the magnitude compare, so that no subtraction waits for the swap.
+  logic [7:0]  a_exp;
+  logic [7:0]  b_exp;
   logic        a_zero;
   logic        b_zero;
   logic        a_top;
@@ -25,27 +29,38 @@ module bas_fp32_add (
   logic        b_inf;
   logic        a_nan;
   logic        b_nan;
-  logic [30:0] a_mag;
-  logic [30:0] b_mag;
+  logic [23:0] a_sig;
+  logic [23:0] b_sig;
+  logic [8:0]  a_minus_b;
+  logic [7:0]  b_minus_a;
+  logic        b_later;
+  logic [4:0]  a_shift;
+  logic [4:0]  b_shift;
   logic        swap;
-  logic [30:0] big_mag;
-  logic [30:0] small_mag;
-  logic [7:0]  exp_diff;
 
-  assign a_zero    = (a[30:23] == 8'd0);
-  assign b_zero    = (b[30:23] == 8'd0);
-  assign a_top     = (a[30:23] == 8'hFF);
-  assign b_top     = (b[30:23] == 8'hFF);
+  assign a_exp     = a[30:23];
+  assign b_exp     = b[30:23];
+  assign a_zero    = (a_exp == 8'd0);
+  assign b_zero    = (b_exp == 8'd0);
+  assign a_top     = (a_exp == 8'hFF);
+  assign b_top     = (b_exp == 8'hFF);
   assign a_inf     = a_top & (a[22:0] == 23'd0);
   assign b_inf     = b_top & (b[22:0] == 23'd0);
   assign a_nan     = a_top & (a[22:0] != 23'd0);
   assign b_nan     = b_top & (b[22:0] != 23'd0);
-  assign a_mag     = a_zero ? 31'd0 : a[30:0];
-  assign b_mag     = b_zero ? 31'd0 : b[30:0];
-  assign swap      = (b_mag > a_mag);
-  assign big_mag   = swap ? b_mag : a_mag;
-  assign small_mag = swap ? a_mag : b_mag;
-  assign exp_diff  = big_mag[30:23] - small_mag[30:23];
+  assign a_sig     = a_zero ? 24'd0 : {1'b1, a[22:0]};
+  assign b_sig     = b_zero ? 24'd0 : {1'b1, b[22:0]};
+
+  // Shift of a when a is the smaller operand, and of b when b is
+  assign a_minus_b = {1'b0, a_exp} - {1'b0, b_exp};
+  assign b_minus_a = b_exp - a_exp;
+  assign b_later   = a_minus_b[8];
+  assign a_shift   = (b_minus_a[7:5] != 3'd0) ? 5'd31 : b_minus_a[4:0];
+  assign b_shift   = (a_minus_b[7:5] != 3'd0) ? 5'd31 : a_minus_b[4:0];
+
+  // A flushed b never swaps, and a flushed a loses to any other b, so the
+  // raw fields compare without the flush in front
+  assign swap      = !b_zero & (b[30:0] > a[30:0]);
 
   logic        s1_valid;
   logic [23:0] s1_big;
@@ -69,10 +84,10 @@ module bas_fp32_add (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s1_big       <= {big_mag[30:23] != 8'd0, big_mag[22:0]};
-      s1_small     <= {small_mag[30:23] != 8'd0, small_mag[22:0]};
-      s1_shift     <= (exp_diff[7:5] != 3'd0) ? 5'd31 : exp_diff[4:0];
-      s1_exp       <= big_mag[30:23];
+      s1_big       <= swap ? b_sig : a_sig;
+      s1_small     <= swap ? a_sig : b_sig;
+      s1_shift     <= b_later ? a_shift : b_shift;
+      s1_exp       <= b_later ? b_exp : a_exp;
       s1_sign      <= swap ? b[31] : a[31];
       s1_sub       <= a[31] ^ b[31];
       s1_zero_sign <= a[31] & b[31];
@@ -86,20 +101,26 @@ module bas_fp32_add (
   // Stage 2: align with sticky, add or subtract
   // ==========================================================================
 
-  // Bits [2:0] below the significand are guard, round and sticky.
+  // Bits [2:0] below the significand are guard, round and sticky. No carry
+  // leaves them, so the sticky bit only sets the borrow of a subtraction,
+  // which picks one of two sums formed beside it.
   logic [26:0] small_ext;
   logic [26:0] shifted;
-  logic [26:0] lost_mask;
   logic        sticky;
-  logic [27:0] big_ext;
-  logic [27:0] aligned;
+  logic [2:0]  low;
+  logic        borrow;
+  logic [24:0] upper_sum;
+  logic [24:0] upper_difference;
+  logic [24:0] upper_less;
 
-  assign small_ext = {s1_small, 3'b000};
-  assign shifted   = small_ext >> s1_shift;
-  assign lost_mask = ~(27'h7FF_FFFF << s1_shift);
-  assign sticky    = |(small_ext & lost_mask);
-  assign big_ext   = {1'b0, s1_big, 3'b000};
-  assign aligned   = {1'b0, shifted[26:1], shifted[0] | sticky};
+  assign small_ext        = {s1_small, 3'b000};
+  assign shifted          = small_ext >> s1_shift;
+  assign sticky           = |(small_ext & ~(27'h7FF_FFFF << s1_shift));
+  assign low              = {shifted[2:1], shifted[0] | sticky};
+  assign borrow           = (low != 3'd0);
+  assign upper_sum        = {1'b0, s1_big} + {1'b0, shifted[26:3]};
+  assign upper_difference = {1'b0, s1_big} - {1'b0, shifted[26:3]};
+  assign upper_less       = {1'b0, s1_big} + ~{1'b0, shifted[26:3]};
 
   logic        s2_valid;
   logic [27:0] s2_sum;
@@ -120,7 +141,11 @@ module bas_fp32_add (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s2_sum       <= s1_sub ? (big_ext - aligned) : (big_ext + aligned);
+      if (s1_sub) begin
+        s2_sum <= {borrow ? upper_less : upper_difference, 3'd0 - low};
+      end else begin
+        s2_sum <= {upper_sum, low};
+      end
       s2_exp       <= s1_exp;
       s2_sign      <= s1_sign;
       s2_zero_sign <= s1_zero_sign;

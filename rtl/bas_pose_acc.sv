@@ -22,10 +22,12 @@ module bas_pose_acc
   input  logic [1:0][127:0]     store_rdata
 );
 
-  // A read presented in cycle 0 returns in cycle 2, where the adders start.
-  // The write is presented in an odd cycle, so that requests alternating
-  // between the macros never meet a write on the port they read.
-  localparam int  SUM_STAGE   = 2 + FP32_ADD_LATENCY;
+  // A read presented in cycle 0 returns in cycle 2. The word of the macro
+  // read is registered beside the term, so that the adders start in cycle 3
+  // from registers alone. The write is presented in an odd cycle, so that
+  // requests alternating between the macros never meet a write on the port
+  // they read.
+  localparam int  SUM_STAGE   = 3 + FP32_ADD_LATENCY;
   localparam bit  WRITE_REG   = (SUM_STAGE % 2) == 0;
   localparam int  WRITE_STAGE = WRITE_REG ? SUM_STAGE + 1 : SUM_STAGE;
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
@@ -38,7 +40,8 @@ module bas_pose_acc
 
   logic [WRITE_STAGE:0]          stage_valid;
   logic [WRITE_STAGE:0][8:0]     stage_addr;
-  logic [2:0][3:0][31:0]         stage_term;
+  logic [3:0][3:0][31:0]         stage_term;
+  logic [3:0][31:0]              stored;
 
   logic [3:0]                    sum_valid;
   logic [3:0][31:0]              sum;
@@ -106,6 +109,8 @@ module bas_pose_acc
     stage_term[0] <= request_term;
     stage_term[1] <= stage_term[0];
     stage_term[2] <= stage_term[1];
+    stage_term[3] <= stage_term[2];
+    stored        <= store_rdata[stage_addr[2][0]];
   end
 
   // ==========================================================================
@@ -117,9 +122,9 @@ module bas_pose_acc
       .clk       (clk),
       .rst       (rst),
       .en        (1'b1),
-      .in_valid  (stage_valid[2]),
-      .a         (store_rdata[stage_addr[2][0]][32*j+31:32*j]),
-      .b         (stage_term[2][j]),
+      .in_valid  (stage_valid[3]),
+      .a         (stored[j]),
+      .b         (stage_term[3][j]),
       .out_valid (sum_valid[j]),
       .y         (sum[j])
     );

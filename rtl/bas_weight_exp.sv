@@ -31,12 +31,35 @@ module bas_weight_exp (
 
   localparam int ITERATIONS [15] = '{1, 2, 3, 4, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 13};
 
-  // A register precedes these iterations and follows the last one
-  localparam logic [14:0] REGISTER_BEFORE = 15'b010_1010_1010_1000;
-  localparam int          CORDIC_STAGES = 7;
+  // One iteration per stage from iteration 1 on; iteration 0 ends stage 5
+  localparam int CORDIC_STAGES = 14;
+
+  // Iteration 0 starts from a positive angle and the constant inverse gain,
+  // so it only adds x/2 to x and takes atanh(1/2) from the angle. That angle
+  // is split into a multiple of 16, folded into the gamma product, and the
+  // four low bits, which the gamma word (four zero bits below) takes as is.
+  localparam int          FIRST_ATANH  = int'(EXP_ATANH[ITERATIONS[0]]);
+  localparam int          ANGLE_OFFSET = (FIRST_ATANH + 15) / 16;
+  localparam logic [3:0]  ANGLE_LOW    = 4'(16 * ANGLE_OFFSET - FIRST_ATANH);
+  localparam logic [32:0] GAMMA_OFFSET = ~(33'(ANGLE_OFFSET) << 16) + 33'd1;
+  localparam logic [21:0] X_FIRST      = 22'(EXP_INV_GAIN + (EXP_INV_GAIN >> ITERATIONS[0]));
 
   localparam logic [22:0] THETA_MAX = 23'(88 << 16);
   localparam logic [22:0] THETA_MIN = 23'(96 << 16);
+
+  // ==========================================================================
+  // Carry-save adder
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [40:0] sum;
+    logic [40:0] carry;
+  } saved_t;
+
+  function automatic saved_t carry_save(input logic [40:0] x, input logic [40:0] y, input logic [40:0] z);
+    carry_save.sum   = x ^ y ^ z;
+    carry_save.carry = {(x[39:0] & y[39:0]) | (x[39:0] & z[39:0]) | (y[39:0] & z[39:0]), 1'b0};
+  endfunction
 
   // ==========================================================================
   // Valid pipeline
@@ -90,35 +113,45 @@ module bas_weight_exp (
   // Stages 2 and 3: theta * 94548 = theta/ln2 * 2^32, signed
   // ==========================================================================
 
-  // 94548 = 2^16 + 2^15 - 2^12 + 2^8 + 2^6 + 2^4 + 2^2
-  logic [39:0] wide_magnitude;
+  // 94548 = 2^16 + 2^15 - 2^12 + 2^8 + 2^6 + 2^4 + 2^2, summed modulo 2^41 in
+  // carry-save form. The +1 of the negated term enters a free carry bit, and
+  // the sign applies as -(u + v) = ~u + ~v + 2.
+  logic [40:0] theta;
+  saved_t      theta_high;
+  saved_t      theta_low;
+  saved_t      theta_mid;
+  saved_t      theta_join;
+  saved_t      theta_all;
+  saved_t      theta_signed;
+  logic [40:0] flip;
 
-  assign wide_magnitude = {17'd0, s1_magnitude};
+  assign theta        = 41'(s1_magnitude);
+  assign theta_high   = carry_save(theta << 16, theta << 15, ~(theta << 12));
+  assign theta_low    = carry_save(theta << 8, theta << 6, theta << 4);
+  assign theta_mid    = carry_save(theta_high.sum, theta_high.carry | 41'd1, theta_low.sum);
+  assign theta_join   = carry_save(theta_mid.sum, theta_mid.carry, theta_low.carry);
+  assign theta_all    = carry_save(theta_join.sum, theta_join.carry, theta << 2);
+  assign flip         = {41{s1_sign}};
+  assign theta_signed = carry_save(theta_all.sum ^ flip, theta_all.carry ^ flip, {39'd0, s1_sign, 1'b0});
 
-  logic [39:0] s2_upper;
-  logic [39:0] s2_lower;
-  logic        s2_sign;
+  logic [40:0] s2_sum;
+  logic [40:0] s2_carry;
   logic        s2_nan;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s2_upper <= (wide_magnitude << 16) + (wide_magnitude << 15) - (wide_magnitude << 12);
-      s2_lower <= (wide_magnitude << 8) + (wide_magnitude << 6)
-                + (wide_magnitude << 4) + (wide_magnitude << 2);
-      s2_sign  <= s1_sign;
+      s2_sum   <= theta_signed.sum;
+      s2_carry <= theta_signed.carry;
       s2_nan   <= s1_nan;
     end
   end
 
-  // -(u + v) = ~u + ~v + 2
   // Product bits [15:0] only feed carries
-  logic [40:0] flip;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [40:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign flip    = {41{s2_sign}};
-  assign product = ({1'b0, s2_upper} ^ flip) + ({1'b0, s2_lower} ^ flip) + {39'd0, s2_sign, 1'b0};
+  assign product = s2_sum + s2_carry;
 
   logic [8:0]  s3_power;
   logic [15:0] s3_fraction;
@@ -133,25 +166,38 @@ module bas_weight_exp (
   end
 
   // ==========================================================================
-  // Stages 4 and 5: gamma = fraction * 45426 / 2^16
+  // Stages 4 and 5: gamma = fraction * 45426 / 2^16, then iteration 0
   // ==========================================================================
 
-  // 45426 = 2^15 + 2^13 + 2^12 + 2^8 + 2^6 + 2^5 + 2^4 + 2^1
-  logic [31:0] wide_fraction;
+  // 45426 = 2^15 + 2^13 + 2^12 + 2^8 + 2^6 + 2^5 + 2^4 + 2^1, with the angle
+  // offset of iteration 0, summed modulo 2^33 in carry-save form
+  logic [40:0] fraction;
+  saved_t      gamma_high;
+  saved_t      gamma_mid;
+  saved_t      gamma_low;
+  saved_t      gamma_left;
+  saved_t      gamma_right;
+  saved_t      gamma_join;
+  saved_t      gamma_all;
 
-  assign wide_fraction = {16'd0, s3_fraction};
+  assign fraction    = 41'(s3_fraction);
+  assign gamma_high  = carry_save(fraction << 15, fraction << 13, fraction << 12);
+  assign gamma_mid   = carry_save(fraction << 8, fraction << 6, fraction << 5);
+  assign gamma_low   = carry_save(fraction << 4, fraction << 1, 41'(GAMMA_OFFSET));
+  assign gamma_left  = carry_save(gamma_high.sum, gamma_high.carry, gamma_mid.sum);
+  assign gamma_right = carry_save(gamma_mid.carry, gamma_low.sum, gamma_low.carry);
+  assign gamma_join  = carry_save(gamma_left.sum, gamma_left.carry, gamma_right.sum);
+  assign gamma_all   = carry_save(gamma_join.sum, gamma_join.carry, gamma_right.carry);
 
-  logic [31:0] s4_upper;
-  logic [31:0] s4_lower;
+  logic [32:0] s4_sum;
+  logic [32:0] s4_carry;
   logic [8:0]  s4_power;
   logic        s4_nan;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s4_upper <= (wide_fraction << 15) + (wide_fraction << 13)
-                + (wide_fraction << 12) + (wide_fraction << 8);
-      s4_lower <= (wide_fraction << 6) + (wide_fraction << 5)
-                + (wide_fraction << 4) + (wide_fraction << 1);
+      s4_sum   <= gamma_all.sum[32:0];
+      s4_carry <= gamma_all.carry[32:0];
       s4_power <= s3_power;
       s4_nan   <= s3_nan;
     end
@@ -159,18 +205,19 @@ module bas_weight_exp (
 
   // Bits [15:0] only feed carries
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] gamma_wide;
+  logic [32:0] gamma_wide;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign gamma_wide = s4_upper + s4_lower;
+  assign gamma_wide = s4_sum + s4_carry;
 
+  // Angle after iteration 0
   logic [20:0] s5_angle;
   logic [8:0]  s5_power;
   logic        s5_nan;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      s5_angle <= {1'b0, gamma_wide[31:16], 4'd0};
+      s5_angle <= {gamma_wide[32:16], ANGLE_LOW};
       s5_power <= s4_power;
       s5_nan   <= s4_nan;
     end
@@ -181,7 +228,7 @@ module bas_weight_exp (
   // ==========================================================================
 
   // x stays below 2^22 and |z| below 2^20 for every gamma in [0, ln2)
-  for (genvar k = 0; k < 15; k++) begin : g_iteration
+  for (genvar k = 1; k < 15; k++) begin : g_iteration
     localparam int SHIFT = ITERATIONS[k];
 
     logic [21:0] x_in;
@@ -195,19 +242,16 @@ module bas_weight_exp (
     logic [20:0] z_next;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    if (k == 0) begin : g_first
-      assign x_in = 22'(EXP_INV_GAIN);
+    if (k == 1) begin : g_first
+      assign x_in = X_FIRST;
       assign z_in = s5_angle;
-    end else if (REGISTER_BEFORE[k]) begin : g_registered
+    end else begin : g_registered
       always_ff @(posedge clk) begin
         if (en) begin
           x_in <= g_iteration[k-1].x_next;
           z_in <= g_iteration[k-1].z_next;
         end
       end
-    end else begin : g_chained
-      assign x_in = g_iteration[k-1].x_next;
-      assign z_in = g_iteration[k-1].z_next;
     end
 
     assign down   = z_in[20];

@@ -24,9 +24,9 @@ SYNTH_LIBS    = $(foreach vt,LVT RVT SLVT, \
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*
 SYNTH_DONT_USE = $(DONT_USE)
 
-SYNTHESIZE = NUM_CORES=$(THREADS) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" \
+SYNTHESIZE = rm -rf $(B)/synth/stages && NUM_CORES=$(THREADS) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" \
              SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-             SYNTH_SDC=$(FUNC_SDC) SYNTH_NETLIST=$(1) \
+             SYNTH_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(1) SYNTH_STAGES=$(B)/synth/stages \
              gatesyn tools/synth.tcl > $(2) 2>&1
 
 SYNTH_SETTINGS = $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(THREADS)
@@ -60,6 +60,45 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
             $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram_256x128.lib
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 
+# Stage timing is read by OpenROAD from the DEF, as sign-off reads it. In
+# laypnr, case analysis on scan_en slowed cells far from any scan pin (up to
+# 190 ps on one path), while its timing without that case matched OpenROAD.
 REPORT_TIMING = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-                STAGE_DB=$(1) STAGE_SDC=$(2) REPORT_DIR=$(3) \
-                $(PNR_EXE) -threads $(THREADS) -exit flow/report_timing.tcl > $(3)/timing.log 2>&1
+                TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef STAGE_LEFS="$(LEFS)" \
+                STAGE_DEF=$(1) STAGE_SDC=$(2) REPORT_DIR=$(3) STAGE_CLOCKS=$(4) \
+                openroad -threads $(THREADS) -exit -no_splash flow/report_timing.tcl > $(3)/timing.log 2>&1
+
+# A stage fails on an unconstrained endpoint or on a constraint that names
+# nothing, which the timer only warns about, and on an illegal placement or
+# an open supply, which stop the script.
+STAGE_FAULTS = unconstrained endpoints|not found\.|does nothing
+CHECK_STAGE = SLOW_LIBS="$(SLOW_LIBS)" STAGE_DB=$(1) STAGE_SDC=$(2) \
+              $(PNR_EXE) -threads $(THREADS) -exit flow/check_stage.tcl > $(3) 2>&1 \
+              && ! grep -E "$(STAGE_FAULTS)" $(3)
+
+# Hand-off views: constraints of one mode (4), or the layout views with the
+# timing view of one corner (5).
+WRITE_HANDOFF_MODE = STAGE_LIBS="$(SLOW_LIBS)" STAGE_DB=$(1) STAGE_SDC=$(2) HANDOFF_DIR=$(3) \
+                     HANDOFF_MODE=$(4) $(PNR_EXE) -threads $(THREADS) -exit flow/write_handoff.tcl \
+                     > $(3)/logs/sdc_$(4).log 2>&1
+WRITE_HANDOFF_VIEWS = STAGE_LIBS="$(if $(filter fast,$(4)),$(FAST_LIBS),$(SLOW_LIBS))" \
+                      STAGE_DB=$(1) STAGE_SDC=$(2) HANDOFF_DIR=$(3) HANDOFF_CORNER=$(4) \
+                      PLATFORM_DIR=$(PLATFORM_DIR) \
+                      $(PNR_EXE) -threads $(THREADS) -exit flow/write_handoff.tcl > $(3)/logs/views_$(4).log 2>&1
+
+# Verdict of an early sign-off run: partial, and no failed item.
+EARLY_SIGNOFF = signoff run signoff/bas.toml --early $(1) --out $(2) -j $(THREADS) > $(2).log 2>&1; \
+                tail -1 $(2).log | grep -q "^SIGNOFF PARTIAL" && ! grep -E "^ *FAIL" $(2).log
+
+# ============================================================================
+# Tool check
+# ============================================================================
+
+# CI installs nothing of these four: they come with the machine, and a
+# missing one fails the run.
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "found $$tool"; \
+	done

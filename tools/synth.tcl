@@ -28,23 +28,12 @@ read_rtl -top $::env(SYNTH_TOP) -ignore_assertions {*}$::env(SYNTH_FILES)
 link_design $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# This timer does not stop core_clk at the test clock mux under case
-# analysis, so the APB registers count as core_clk registers too, and the
-# crossing bound would be read against pclk's port budgets. Cut between the
-# clocks, the APB logic is still built for core_clk as scan capture needs.
-set_false_path -from [get_clocks core_clk] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -to [get_clocks core_clk]
-
-# For the same reason the reset bypasses stay open here, and the reset pins
-# would be bounded through them to the port gates. Outside test those paths
-# do not exist.
-set_false_path -from [get_ports {rst_n presetn}] -to [all_outputs]
-
 # ============================================================================
 # Build
 # ============================================================================
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $::env(SYNTH_STAGES)
 
 report_results
 report_design_area

@@ -2,12 +2,19 @@
 # Makefile            Malappuram-BAS layout build
 # ============================================================================
 
+.DEFAULT_GOAL := all
+
 DESIGN    = bas
 BUILD    ?= build/flow
 B        := $(abspath $(BUILD))
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOW_SDC  = constraints/bas_flow.sdc
 FUNC_SDC  = constraints/bas_func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
+MODES     = func shift capture bist
+HANDOFF  ?= build/handoff
+H        := $(abspath $(HANDOFF))
+CI       := $(abspath build/ci)
 
 include tools/flow.mk
 
@@ -18,13 +25,17 @@ LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
           $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: all synth floorplan place cts route final check picture timing clean FORCE
-all: final
+# The equivalence check reads the stage paths above.
+include tools/equiv.mk
+
+.PHONY: all synth floorplan place cts grt route final check picture timing handoff ci ci-function ci-flow ci-checks clean FORCE
+all: final timing handoff
 
 synth:     $(B)/done/synth
 floorplan: $(B)/done/floorplan
 place:     $(B)/done/place
 cts:       $(B)/done/cts
+grt:       $(B)/done/grt
 route:     $(B)/done/route
 final:     $(B)/done/final
 
@@ -53,7 +64,10 @@ $(B)/stamp/place: $(B)/done/floorplan FORCE
 $(B)/stamp/cts: $(B)/done/place FORCE
 	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl,)
 
-$(B)/stamp/route: $(B)/done/cts FORCE
+$(B)/stamp/grt: $(B)/done/cts FORCE
+	$(call stamp,$<,)
+
+$(B)/stamp/route: $(B)/done/grt FORCE
 	$(call stamp,$<,)
 
 $(B)/stamp/final: $(B)/done/route FORCE
@@ -67,7 +81,7 @@ $(B)/done/synth: $(B)/stamp/synth
 	@mkdir -p $(RESULTS) $(@D) $(B)/synth
 	$(call SYNTHESIZE,$(B)/synth/$(DESIGN).v,$(B)/synth/synth.log)
 	cp $(B)/synth/$(DESIGN).v $(RESULTS)/1_2_yosys.v
-	echo 'source $(abspath $(FUNC_SDC))' > $(RESULTS)/1_2_yosys.sdc
+	echo 'source $(abspath $(FLOW_SDC))' > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	cp $< $@
 
@@ -99,14 +113,21 @@ check:
 	python3 scripts/check_floorplan.py --def $(B)/place.def --lef $(LEFS) \
 	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
 
-timing:
-	@mkdir -p $(B)/reports
-	$(call REPORT_TIMING,$(RESULTS)/3_place.odb,$(RESULTS)/3_place.sdc,$(B)/reports)
-	@grep -E "^(worst|tns)" $(B)/reports/timing.log
+# Worst slack of a stage's DEF in the flow's constraints and in each
+# sign-off mode's: TIMING_STAGE is place or cts.
+TIMING_STAGE ?= place
+TIMING_CLOCKS = $(if $(filter place,$(TIMING_STAGE)),ideal,propagated)
 
-picture:
+timing: $(B)/done/$(TIMING_STAGE)
+	@for mode in flow $(MODES); do \
+	  mkdir -p $(B)/reports/$(TIMING_STAGE)/$$mode; \
+	  $(call REPORT_TIMING,$(B)/$(TIMING_STAGE).def,constraints/bas_$$mode.sdc,$(B)/reports/$(TIMING_STAGE)/$$mode,$(TIMING_CLOCKS)) || exit 1; \
+	  echo "$$mode: $$(grep -E '^(worst|tns)' $(B)/reports/$(TIMING_STAGE)/$$mode/timing.log | tr '\n' ' ')"; \
+	done
+
+picture: $(B)/done/place
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/place.def LAYOUT_LEFS="$(LEFS)" \
-	  LAYOUT_TECH=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef LAYOUT_PNG=$(B)/place.png \
+	  LAYOUT_TECH=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef LAYOUT_PNG=$(B)/layout.png \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(B)/picture.log 2>&1
 
 # ============================================================================
@@ -115,15 +136,70 @@ picture:
 
 $(B)/done/cts: $(B)/stamp/cts
 	$(ORFS) do-cts
+	$(call WRITE_DEF,$(RESULTS)/4_cts.odb,$(B)/cts.def)
+	cp $< $@
+
+$(B)/done/grt: $(B)/stamp/grt
+	$(ORFS) do-grt
 	cp $< $@
 
 $(B)/done/route: $(B)/stamp/route
-	$(ORFS) do-grt do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(B)/done/final: $(B)/stamp/final
 	$(ORFS) do-finish
 	cp $< $@
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Views of the latest stage: netlist, DEF, abstract, the slow and fast
+# timing views, and the constraints of each mode resolved on the netlist.
+# The GDS joins them once the final stage exists.
+HANDOFF_DB = $(or $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb \
+               $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)),$(RESULTS)/3_place.odb)
+
+handoff: $(B)/done/place
+	@rm -rf $(H) && mkdir -p $(H)/logs
+	for mode in $(MODES); do \
+	  $(call WRITE_HANDOFF_MODE,$(HANDOFF_DB),constraints/bas_$$mode.sdc,$(H),$$mode) || exit 1; \
+	done
+	$(call WRITE_HANDOFF_VIEWS,$(HANDOFF_DB),$(FUNC_SDC),$(H),slow)
+	$(call WRITE_HANDOFF_VIEWS,$(HANDOFF_DB),$(FUNC_SDC),$(H),fast)
+	$(if $(wildcard $(RESULTS)/6_final.gds),cp $(RESULTS)/6_final.gds $(H)/bas.gds)
+	echo "$(notdir $(HANDOFF_DB))" > $(H)/stage
+	@ls $(H)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The test command: the function checks, then the flow through placement.
+ci: ci-function ci-flow
+
+# Lock, design, testbench, coverage and mutants. An open item that stands in
+# signoff/pending leaves the verdict OPEN, which passes; FAIL or ERROR stops.
+ci-function:
+	@mkdir -p build
+	signoff run signoff/bas.toml --only lock,design,bench,coverage,mutants -j 6 \
+	  --out build/ci-function
+
+# Synthesis and placement from an empty folder, then the stage checks, the
+# floorplan and threshold checks, the early sign-off run and the
+# equivalence of the placed netlist.
+ci-flow:
+	rm -rf $(CI)
+	$(MAKE) --no-print-directory BUILD=$(CI) place ci-checks equiv
+
+ci-checks: $(B)/done/place
+	@mkdir -p $(B)/reports
+	$(call CHECK_STAGE,$(RESULTS)/3_place.odb,$(FLOW_SDC),$(B)/reports/check_place.log)
+	python3 scripts/check_floorplan.py --def $(B)/place.def --lef $(LEFS) \
+	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
+	python3 scripts/check_vt.py $(B)/place.def
+	$(call EARLY_SIGNOFF,$(B)/place.def,$(B)/early)
 
 clean:
 	rm -rf $(B)

@@ -96,7 +96,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/bas_func.sdc"
+      "constraints/bas_flow.sdc"
     ]
   },
   "goal": {

@@ -48,16 +48,19 @@ proc port_loads {port} {
 # analysis on test_mode does not stop the unselected clock. That clock is
 # stopped at the mux output, the one cell that both clock ports reach, so
 # the APB registers see pclk outside test and core_clk in the scan modes.
-set core_loads [port_loads core_clk]
-set mux_outputs {}
-dict for {name pins} [port_loads pclk] {
-  if {[dict exists $core_loads $name]} {
-    lappend mux_outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+# The flow leaves test_mode free and names both clocks, and neither stops.
+if {[llength $apb_clock] == 1} {
+  set core_loads [port_loads core_clk]
+  set mux_outputs {}
+  dict for {name pins} [port_loads pclk] {
+    if {[dict exists $core_loads $name]} {
+      lappend mux_outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    }
   }
-}
-set unselected [expr {$apb_clock eq "pclk" ? "core_clk" : "pclk"}]
-if {[llength $mux_outputs]} {
-  set_sense -type clock -stop_propagation -clocks [get_clocks $unselected] $mux_outputs
+  set unselected [expr {$apb_clock eq "pclk" ? "core_clk" : "pclk"}]
+  if {[llength $mux_outputs]} {
+    set_sense -type clock -stop_propagation -clocks [get_clocks $unselected] $mux_outputs
+  }
 }
 
 # ============================================================================
@@ -83,7 +86,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # synchroniser. One core_clk period bounds the skew between the bits of a word
 # and keeps the synchroniser's settling time, and hold does not apply between
 # asynchronous clocks.
-if {$apb_clock eq "pclk"} {
+if {"pclk" in $apb_clock} {
   set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
   set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

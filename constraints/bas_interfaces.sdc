@@ -9,15 +9,18 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the registers. Where both
+# clocks reach the APB registers (the flow), the APB ports take core_clk's
+# budget, which is the tighter one and covers pclk's.
 source /opt/signoff/sdc.tcl
+set apb_port_clock [expr {"core_clk" in $apb_clock ? "core_clk" : "pclk"}]
 set core_outside [at_mean_arrival core_clk]
-set apb_outside  [at_mean_arrival $apb_clock]
+set apb_outside  [at_mean_arrival $apb_port_clock]
 
 # In shift the 40% share of the slow clock exceeds the stream budgets, and
 # the larger one binds.
 set core_share [expr {0.4 * $core_period}]
-set apb_share  [expr {0.4 * [get_property [get_clocks $apb_clock] period]}]
+set apb_share  [expr {0.4 * [get_property [get_clocks $apb_port_clock] period]}]
 set obs_budget [expr {max(500.0, $core_share)}]
 set inc_budget [expr {max(550.0, $core_share)}]
 
@@ -78,8 +81,9 @@ set_false_path -hold -from [get_ports bist_start]
 # rst_n and presetn are asynchronous and pass their domain's two-stage
 # synchroniser: one core_clk period bounds the wire to the first stage, and
 # hold has no meaning. Their delays name the clock alone, as for bist_start.
-# In the scan modes the synchronisers are bypassed and the pins reset the
-# registers directly, so they are timed as inputs on core_clk.
+# In the scan modes, and in the flow where test_mode is free, the
+# synchronisers are bypassed and the pins reset the registers directly, so
+# they are timed as inputs on core_clk.
 set reset_inputs [get_ports {rst_n presetn}]
 if {$apb_clock eq "pclk"} {
   set_input_delay 0 -clock core_clk [get_ports rst_n]

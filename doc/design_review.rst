@@ -19,99 +19,90 @@ narrows a margin or a check.
 The findings are listed in the following table. Testbench runs are named by
 their ``+test`` value, and model cases by their folder under ``tests/cases/``.
 
-.. table:: Findings
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 30 10 30 25
 
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | No.  | Failing case                                 | Severity | Fix                                          | Covered by                       |
-   +======+==============================================+==========+==============================================+==================================+
-   | 1    | A reset of the core alone clears its copy of | Serious  | Every crossing is a level handshake. A       | resets_core and resets_apb runs  |
-   |      | a START that was already taken, while the    |          | receiver takes its last-seen copy from the   | (a reset at 33 offsets across    |
-   |      | APB side still holds the request, so an      |          | synchronised request when its reset is       | the START handshake). Resets     |
-   |      | iteration that nobody requested starts at    |          | released, and a request pending at either    | within the done and BIST         |
-   |      | release. A START written just before a core  |          | reset is dropped and reported                | handshakes are planned.          |
-   |      | reset is answered OKAY and lost.             |          | (STATUS.START_DROPPED, IRQ_STATUS bit 2).    |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 2    | A pixel whose weights flush to zero, or      | Serious  | The fold and the back-substitution use C +   | degenerate run                   |
-   |      | whose depth Jacobian is zero, has C = 0. Its |          | DEPTH_DAMPING, which must be a positive      | (degenerate_pixels case), bit    |
-   |      | reciprocal is infinite, and NaN reaches      |          | normal value.                                | for bit against the model        |
-   |      | every block of its poses and every           |          |                                              |                                  |
-   |      | increment.                                   |          |                                              |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 3    | With keyframe 7 unobserved and no Levenberg  | Serious  | A pivot that is not finite, not above +0 or  | degenerate run (pivot_unobserved |
-   |      | damping its pivots are zero, and with every  |          | not above PIVOT_THRESHOLD gets an inverse of | and pivot_gauge cases), limits   |
-   |      | keyframe free the gauge freedom leaves       |          | +0, which is selected rather than            | run (window_one_kf case)         |
-   |      | pivots of rounding size and either sign. The |          | multiplied. PIVOT_COUNT counts those of free |                                  |
-   |      | reciprocal square root then spreads NaN into |          | unknowns.                                    |                                  |
-   |      | every increment.                             |          |                                              |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 4    | rst_n falls just after an edge while a beat  | Serious  | Assertion and release of each reset are      | resets_core run (rst_n during    |
-   |      | is offered. obs_tready stays high until the  |          | synchronised, and one registered reset       | observation and increment        |
-   |      | next edge, so the source retires a beat that |          | drives both the logic and the port gates     | transfers, with every retired    |
-   |      | the ingress drops. pready and inc_tvalid     |          | (obs_tready, inc_tvalid, pready).            | beat counted), resets_apb run    |
-   |      | fail in the same way.                        |          |                                              |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 5    | At the estimated 3,000 cells a lane, four    | Serious  | LANES is the value of 4, 6 or 8 nearest      | workload run (iteration_cycles,  |
-   |      | lanes come nearest 50,000 cells, but at 192  |          | 50,000 cells among those that keep the       | at most 60,000). The cell count  |
-   |      | cycles a pixel the 256-pixel iteration takes |          | iteration within 60,000 cycles. That rules   | of the first synthesis at each   |
-   |      | about 61,950 cycles against 60,000.          |          | out four, and LANES is 6.                    | candidate is planned.            |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 6    | Two read-modify-writes of one pose-store     | Serious  | A read stalls while its word lies anywhere   | hazard case in the backpressure  |
-   |      | word issued a cycle apart both read the old  |          | between its read issue and the macro's       | and iterations runs, bit for bit |
-   |      | word, because the first update is still in   |          | capture of its write.                        | against the model                |
-   |      | the macro read when the second is compared.  |          |                                              |                                  |
-   |      | The second write loses the first term.       |          |                                              |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 7    | The macros' Liberty has one typical          | Minor    | Both macro types take a 10% cell derate in   | Sign-off constraint check in the |
-   |      | condition only, so constraints with 5%       |          | every mode, and every slack or latency that  | func, shift, capture and bist    |
-   |      | derates everywhere fail the sign-off rule    |          | rests on them is marked as an estimate.      | modes                            |
-   |      | for instances without slow and fast views.   |          |                                              |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 8    | At eight lanes a 96-cycle slot offers 192    | Minor    | Six lanes use 186 of 256 macro cycles a      | workload run (iteration_cycles)  |
-   |      | macro cycles, and a pixel's blocks with the  |          | slot. Eight lanes would be taken only with   |                                  |
-   |      | previous fold need about 186 of them,        |          | the block and fold terms of one word merged  |                                  |
-   |      | leaving six for conflicts and stalls.        |          | into one read-modify-write.                  |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 9    | A residual of 2^127 with a Jacobian entry of | Serious  | If any gradient entry, store entry read, v,  | overflow run (overflow case,     |
-   |      | 2 overflows the gradient. Every pivot        |          | U, y or x value is not finite, every pose    | three iterations)                |
-   |      | passes, yet the substitutions give infinite  |          | increment is sent as +0 and STATUS.NONFINITE |                                  |
-   |      | and NaN increments.                          |          | is set. Zero inverses are selected, and a    |                                  |
-   |      |                                              |          | depth increment that is not finite is sent   |                                  |
-   |      |                                              |          | as +0 with ZEROED set.                       |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 10   | A core reset too short for the pclk domain   | Serious  | Each reset is also synchronised into the     | resets_core and resets_apb runs  |
-   |      | to see clears the core side of a START       |          | other domain, where it clears and reports    | (50 ns resets at 33 offsets      |
-   |      | handshake, and the pending request then      |          | the pending requests. Both resets must be    | after START, and both resets     |
-   |      | waits for an answer forever.                 |          | held low for at least 5 pclk periods (50     | together)                        |
-   |      |                                              |          | ns).                                         |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 11   | With one valid bit per pose block, the first | Serious  | The pose store is cleared at every START,    | iterations run (two_iterations   |
-   |      | add into a block marks all of it valid, so   |          | before the first observation is accepted, so | case), overflow run (third       |
-   |      | its other entries return the sums of an      |          | every first add reads +0.                    | iteration after two non-finite   |
-   |      | earlier iteration.                           |          |                                              | ones)                            |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 12   | With the clock gates' test enable taken from | Minor    | The test enable comes from scan_en. The      | Capture-mode timing at sign-off. |
-   |      | test_mode, every gate is open throughout     |          | gates are open in shift and follow their     | The scan shift simulation        |
-   |      | scan, so a functional enable stuck off       |          | enables in capture, where those enables are  | through every chain is planned.  |
-   |      | cannot be detected.                          |          | timed.                                       |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 13   | With asynchronous assertion, a reset changes | Serious  | Assertion is synchronised as well as         | resets_core and resets_apb runs  |
-   |      | the handshake outputs at any point of the    |          | release, and one registered reset drives the | (resets at sub-cycle offsets     |
-   |      | cycle, also just before a clock edge, where  |          | logic and the port gates of its domain.      | during transfers), reset-pin     |
-   |      | the partner may see a transfer that the      |          |                                              | timing in every mode             |
-   |      | block never made.                            |          |                                              |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 14   | The plan gave no way to start BIST over APB, | Serious  | CONTROL.BIST_MODE and CONTROL.BIST_START are | bist run (pins, then APB),       |
-   |      | although APB is required to run it.          |          | synchronised into the core and combined with | bist_fault run (a stuck bit in   |
-   |      |                                              |          | the bist_mode and bist_start pins. A BIST    | one macro), iterations run       |
-   |      |                                              |          | start during an iteration is refused.        | (BIST_START refused while busy)  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
-   | 15   | The 8-bit iteration number in a pixel word's | Serious  | The pixel buffer is cleared at every START.  | small case run after another     |
-   |      | tag restarts at a core reset and wraps after |          |                                              | case across a core reset         |
-   |      | 256 starts, and BIST leaves patterns in the  |          |                                              | (planned)                        |
-   |      | tags, so a word from an earlier iteration    |          |                                              |                                  |
-   |      | can look valid and give a stale depth        |          |                                              |                                  |
-   |      | increment with OBSERVED set.                 |          |                                              |                                  |
-   +------+----------------------------------------------+----------+----------------------------------------------+----------------------------------+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A reset of the core alone clears its copy of a START that was already taken, while the APB side still holds the request, so an iteration that nobody requested starts at release. A START written just before a core reset is answered OKAY and lost.
+     - Serious
+     - Every crossing is a level handshake. A receiver takes its last-seen copy from the synchronised request when its reset is released, and a request pending at either reset is dropped and reported (STATUS.START_DROPPED, IRQ_STATUS bit 2).
+     - resets_core and resets_apb runs: a reset at every offset across the START handshake, in the done handshake and during a BIST run and its done handshake
+   * - 2
+     - A pixel whose weights flush to zero, or whose depth Jacobian is zero, has C = 0. Its reciprocal is infinite, and NaN reaches every block of its poses and every increment.
+     - Serious
+     - The fold and the back-substitution use C + DEPTH_DAMPING, which must be a positive normal value.
+     - degenerate run (degenerate_pixels case), bit for bit against the model
+   * - 3
+     - With keyframe 7 unobserved and no Levenberg damping its pivots are zero, and with every keyframe free the gauge freedom leaves pivots of rounding size and either sign. The reciprocal square root then spreads NaN into every increment.
+     - Serious
+     - A pivot that is not finite, not above +0 or not above PIVOT_THRESHOLD gets an inverse of +0, which is selected rather than multiplied. PIVOT_COUNT counts those of free unknowns.
+     - degenerate run (pivot_unobserved and pivot_gauge cases), limits run (window_one_kf case)
+   * - 4
+     - rst_n falls just after an edge while a beat is offered. obs_tready stays high until the next edge, so the source retires a beat that the ingress drops. pready and inc_tvalid fail in the same way.
+     - Serious
+     - Assertion and release of each reset are synchronised, and one registered reset drives both the logic and the port gates (obs_tready, inc_tvalid, pready).
+     - resets_core run (rst_n during observation and increment transfers, with every retired beat counted), resets_apb run
+   * - 5
+     - At the estimated 3,000 cells a lane, four lanes come nearest 50,000 cells, but at 192 cycles a pixel the 256-pixel iteration takes about 61,950 cycles against 60,000.
+     - Serious
+     - LANES is the value of 4, 6 or 8 nearest 50,000 cells among those that keep the iteration within 60,000 cycles. That rules out four, and LANES is 6.
+     - workload run (iteration_cycles at most 60,000). The first synthesis at six lanes gave 133,351 cells (runs record of the first placement)
+   * - 6
+     - Two read-modify-writes of one pose-store word issued a cycle apart both read the old word, because the first update is still in the macro read when the second is compared. The second write loses the first term.
+     - Serious
+     - A read stalls while its word lies anywhere between its read issue and the macro's capture of its write.
+     - hazard case in the backpressure and iterations runs, bit for bit against the model
+   * - 7
+     - The macros' Liberty has one typical condition only, so constraints with 5% derates everywhere fail the sign-off rule for instances without slow and fast views.
+     - Minor
+     - Both macro types take a 10% cell derate in every mode, and every slack or latency that rests on them is marked as an estimate.
+     - Sign-off constraint check in the func, shift, capture and bist modes
+   * - 8
+     - At eight lanes a 96-cycle slot offers 192 macro cycles, and a pixel's blocks with the previous fold need about 186 of them, leaving six for conflicts and stalls.
+     - Minor
+     - Six lanes use 186 of 256 macro cycles a slot. Eight lanes would be taken only with the block and fold terms of one word merged into one read-modify-write.
+     - workload run (iteration_cycles)
+   * - 9
+     - A residual of 2^127 with a Jacobian entry of 2 overflows the gradient. Every pivot passes, yet the substitutions give infinite and NaN increments.
+     - Serious
+     - If any gradient entry, store entry read, v, U, y or x value is not finite, every pose increment is sent as +0 and STATUS.NONFINITE is set. Zero inverses are selected, and a depth increment that is not finite is sent as +0 with ZEROED set.
+     - overflow run (overflow case, three iterations)
+   * - 10
+     - A core reset too short for the pclk domain to see clears the core side of a START handshake, and the pending request then waits for an answer forever.
+     - Serious
+     - Each reset is also synchronised into the other domain, where it clears and reports the pending requests. Both resets must be held low for at least 5 pclk periods (50 ns).
+     - resets_core and resets_apb runs (50 ns resets at 33 offsets after START, and both resets together)
+   * - 11
+     - With one valid bit per pose block, the first add into a block marks all of it valid, so its other entries return the sums of an earlier iteration.
+     - Serious
+     - The pose store is cleared at every START, before the first observation is accepted, so every first add reads +0.
+     - iterations run (two_iterations case), overflow run (third iteration after two non-finite ones)
+   * - 12
+     - With the clock gates' test enable taken from test_mode, every gate is open throughout scan, so a functional enable stuck off cannot be detected.
+     - Minor
+     - The test enable comes from scan_en. The gates are open in shift and follow their enables in capture, where those enables are timed.
+     - Capture-mode timing at sign-off. The scan shift simulation through every chain is planned.
+   * - 13
+     - With asynchronous assertion, a reset changes the handshake outputs at any point of the cycle, also just before a clock edge, where the partner may see a transfer that the block never made.
+     - Serious
+     - Assertion is synchronised as well as release, and one registered reset drives the logic and the port gates of its domain.
+     - resets_core and resets_apb runs (resets at sub-cycle offsets during transfers), reset-pin timing in every mode
+   * - 14
+     - The plan gave no way to start BIST over APB, although APB is required to run it.
+     - Serious
+     - CONTROL.BIST_MODE and CONTROL.BIST_START are synchronised into the core and combined with the bist_mode and bist_start pins. A BIST start during an iteration is refused.
+     - bist run (pins, then APB), bist_fault run (a stuck bit in one macro), iterations run (BIST_START refused while busy)
+   * - 15
+     - The 8-bit iteration number in a pixel word's tag restarts at a core reset and wraps after 256 starts, and BIST leaves patterns in the tags, so a word from an earlier iteration can look valid and give a stale depth increment with OBSERVED set.
+     - Serious
+     - The pixel buffer is cleared at every START.
+     - resets_core run: a core reset after the window_fixed case, then the small case, whose pixel 5 must come back with OBSERVED clear
 
 2 Checked and found sound
 =========================

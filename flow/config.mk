@@ -24,8 +24,10 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-export SDC_FILE        = $(FLOW_ROOT)/constraints/bas_func.sdc
-export BAS_SDC         = $(FLOW_ROOT)/constraints/bas_func.sdc
+# Synthesis and every repair read one file with the test pins free; the
+# mode files are for sign-off.
+export SDC_FILE        = $(FLOW_ROOT)/constraints/bas_flow.sdc
+export BAS_SDC         = $(FLOW_ROOT)/constraints/bas_flow.sdc
 
 # ============================================================================
 # Floorplan

@@ -1,5 +1,5 @@
 # ============================================================================
-# report_timing.tcl   Slow-corner setup of a placed stage
+# report_timing.tcl   Setup and hold of a stage from its DEF
 # ============================================================================
 
 define_corners slow fast
@@ -9,8 +9,21 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db $::env(STAGE_DB)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(STAGE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(STAGE_DEF)
+
+# Once the tree exists, the port budgets count from its mean arrival.
+set built [expr {[info exists ::env(STAGE_CLOCKS)] && $::env(STAGE_CLOCKS) eq "propagated"}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(STAGE_SDC)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

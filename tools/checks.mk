@@ -1,0 +1,44 @@
+# ============================================================================
+# checks.mk           Latency, unknown-output and scan shift checks
+# ============================================================================
+
+CHECKS_DIR  ?= $(abspath build/checks)
+STDCELL_DIR  = $(PLATFORM_DIR)/verilog/stdcell
+ICG_MODEL    = $(STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: check-latency check-xcheck check-scan
+
+# ============================================================================
+# Pixel-buffer latencies (Verilator, assertions on)
+# ============================================================================
+
+check-latency:
+	python3 scripts/report_latency.py --build $(CHECKS_DIR)/latency
+
+# ============================================================================
+# Unknown control outputs after reset (poppy, four states)
+# ============================================================================
+
+XCHECK_DIR  ?= $(CHECKS_DIR)/xcheck
+XCHECK_RTL  ?= $(RTL_FILES)
+XCHECK_SEED ?= 1
+XCHECK_FILES = $(XCHECK_RTL) tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v \
+               tests/xcheck/bas_xcheck_tb.sv
+
+# Every input is a plain prerequisite, so a missing one stops make first.
+check-xcheck: $(XCHECK_FILES) $(ICG_MODEL)
+	@mkdir -p $(XCHECK_DIR)
+	@{ echo "-v $(ICG_MODEL)"; printf '%s\n' $(abspath $(XCHECK_FILES)); } > $(XCHECK_DIR)/files.f
+	@poppy sim -f $(XCHECK_DIR)/files.f --top bas_xcheck_tb --seed $(XCHECK_SEED) \
+	  > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -h '^XCHECK' $(XCHECK_DIR)/sim.log || echo "XCHECK FAIL no verdict, see $(XCHECK_DIR)/sim.log"; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
+
+# ============================================================================
+# Scan shift of the placed netlist (OpenROAD, Verilator)
+# ============================================================================
+
+SCAN_DEF ?= $(B)/place.def
+
+check-scan: $(SCAN_DEF)
+	python3 scripts/scan_shift.py --def $(SCAN_DEF) --build $(CHECKS_DIR)/scan

@@ -27,6 +27,7 @@ LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 
 # The equivalence check reads the stage paths above.
 include tools/equiv.mk
+include tools/checks.mk
 
 .PHONY: all synth floorplan place cts grt route final check picture timing handoff ci ci-function ci-flow ci-checks clean FORCE
 all: final timing handoff
@@ -65,7 +66,7 @@ $(B)/stamp/cts: $(B)/done/place FORCE
 	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl,)
 
 $(B)/stamp/grt: $(B)/done/cts FORCE
-	$(call stamp,$<,)
+	$(call stamp,$< flow/pre_grt.tcl,)
 
 $(B)/stamp/route: $(B)/done/grt FORCE
 	$(call stamp,$<,)
@@ -149,6 +150,7 @@ $(B)/done/route: $(B)/stamp/route
 
 $(B)/done/final: $(B)/stamp/final
 	$(ORFS) do-finish
+	$(call WRITE_DEF,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
 	cp $< $@
 
 # ============================================================================

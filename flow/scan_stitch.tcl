@@ -139,6 +139,11 @@ for {set k 0} {$k < $chains} {incr k} {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $tie_net
+    } else {
+      # Synthesis shares the tie with other constant loads. The net would
+      # keep the port's name, and a netlist written from the layout would
+      # then short the port to the tie.
+      $tie_net rename "scan_tie_$k"
     }
   }
   set last [lindex $chain end]

@@ -345,3 +345,18 @@ core reset starts nothing. ``bist_done`` rises when all four controllers have
 finished and stays high until the next start. ``bist_fail`` rises as soon as
 a macro fails and stays high until the next start, so it is final when
 ``bist_done`` is high.
+
+Each controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down
+r1 w0, up r0) twice over its 256 words, first with a solid background and
+then with a checkerboard, in which bit ``i`` of word ``a`` is
+``i[0] xor a[0]``. BIST_ADDR_m holds the address of macro ``m``'s first
+failing read in test order. A refused ``bist_start`` edge sets
+STATUS.START_REFUSED and IRQ_STATUS bit 2 like a refused APB request.
+
+In test mode ``test_mode`` changes only while both resets are held. APB
+inputs are then sampled on core_clk, pclk is ignored, and a reset pin acts
+at the next core_clk edge. The read-data register of every macro wrapper
+captures the write data with its low ten bits XORed with ``{we, ce, addr}``
+instead of the macro's output, so a BIST run in test mode reports every
+macro failed.
+

@@ -427,32 +427,17 @@ module bas_cholesky
   assign add_token = token[MUL_LATENCY];
   assign sum_token = token[TOKEN_STAGES-1];
 
+  // One process carries the whole token; only its valid bit is reset.
   always_ff @(posedge clk) begin
+    token[0]  <= issue_token;
+    addend[0] <= issue_addend;
+    for (int s = 1; s < TOKEN_STAGES; s++) begin
+      token[s] <= token[s-1];
+    end
     if (rst) begin
       for (int s = 0; s < TOKEN_STAGES; s++) begin
         token[s].valid <= 1'b0;
       end
-    end else begin
-      token[0].valid <= issue_token.valid;
-      for (int s = 1; s < TOKEN_STAGES; s++) begin
-        token[s].valid <= token[s-1].valid;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    token[0].kind   <= issue_token.kind;
-    token[0].pair   <= issue_token.pair;
-    token[0].lanes  <= issue_token.lanes;
-    token[0].first  <= issue_token.first;
-    token[0].last   <= issue_token.last;
-    addend[0]       <= issue_addend;
-    for (int s = 1; s < TOKEN_STAGES; s++) begin
-      token[s].kind   <= token[s-1].kind;
-      token[s].pair   <= token[s-1].pair;
-      token[s].lanes  <= token[s-1].lanes;
-      token[s].first  <= token[s-1].first;
-      token[s].last   <= token[s-1].last;
     end
     for (int s = 1; s <= MUL_LATENCY; s++) begin
       addend[s] <= addend[s-1];

@@ -6,3 +6,4 @@ place-flow-sdc,2026-12-25,8d68f35,place,-0.0773,-4.0967,0.0078,,,18358,129871,fl
 cts-apb-ports,2026-12-25,8d68f35 with the RTL fixes uncommitted,cts,-0.2741,-35.6991,0.0034,,,18730,133153,flow constraints before the APB port cut; repair table of the layout tool
 place-3a3dc0e,2026-12-25,3a3dc0e,place,-0.0405,-0.2525,0.0016,,,18869,133993,flow constraints; func by OpenROAD from the DEF
 grt-3a3dc0e,2026-12-25,3a3dc0e,global route,0.0226,0.0000,0.0101,716,,18869,133993,flow constraints with the APB port cut; layout tool timing with global-route parasitics; tree before repair -0.238 ns; not routed in detail
+synth-lanes6,2026-12-25,before ef88094 (RTL not yet committed),synthesis,,,,,,,135897,unit boundaries kept to count cells by unit; LANES stays 6

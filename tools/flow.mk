@@ -43,7 +43,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) \
        FLOORPLAN_DIR=$(B)/floorplan WORK_HOME=$(B) \
        OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-       DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*"
+       DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*" \
+       CTS_ARGS="$(CTS_LIMITS)" GLOBAL_PLACEMENT_ARGS="$(PLACE_ROUTABILITY)"
+
+# Unbounded, laypnr's tree builder spends skew on timing, and hold repair
+# then padded the scan shift paths between neighbouring flops. A bound of 5%
+# of the period cut the hold buffers after the tree from 5,107 to 3,903 and
+# left setup better (-35.9 ps against -72.0 ps).
+CTS_LIMITS = -max_skew 55
+
+# laypnr's placer swells no cell for its pin count, and aims its swelling at
+# routes that fill their capacity. The five-input multiplexers below the
+# north row still overflowed global routing there, so it aims at 90%.
+PLACE_ROUTABILITY = -routability_target_rc_metric 0.9
 
 PNR_SETTINGS = $(PNR_EXE) $(THREADS)
 

@@ -151,6 +151,7 @@ $(B)/done/route: $(B)/stamp/route
 $(B)/done/final: $(B)/stamp/final
 	$(ORFS) do-finish
 	$(call WRITE_DEF,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
+	$(ORFS) do-gds
 	cp $< $@
 
 # ============================================================================

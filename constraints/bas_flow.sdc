@@ -36,3 +36,9 @@ source [file join [file dirname [info script]] bas_interfaces.sdc]
 # core_clk copies of the same registers are timed here.
 set_false_path -from [get_ports {paddr[*] psel penable pwrite pwdata[*] presetn}] -to [get_clocks pclk]
 set_false_path -from [get_clocks pclk] -to [get_ports {prdata[*] pready pslverr irq}]
+
+# The test inputs reach the pclk copies in no mode either: func and bist
+# hold scan_en and bist_mode, and the scan modes clock the APB registers
+# from core_clk. Left in, these paths counted from core_clk's mean arrival
+# and failed by the whole latency of the tree.
+set_false_path -from [get_ports {scan_en scan_in[*] bist_mode}] -to [get_clocks pclk]

@@ -54,7 +54,10 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOORPLAN_DIR)/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 
-export PLACE_DENSITY          = 0.60
+# The cells fill about half of the rows left free by the memories, halos
+# and channels. At 0.60 the placer packed the middle band and left the
+# corners empty, and global routing overflowed in the packed part.
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -73,6 +76,8 @@ export SETUP_SLACK_MARGIN     = 0
 # ============================================================================
 # Routing and reports
 # ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/pre_grt.tcl
 
 export PRE_FINAL_REPORT_TCL   = $(FLOW_ROOT)/flow/final_rc.tcl
 export SKIP_REPORT_METRICS    = 0

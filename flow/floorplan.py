@@ -149,7 +149,20 @@ def macro_slots(width, height, pair, sizes):
 # Scripts
 # ============================================================================
 
-def macro_script(slots):
+def channel_boxes(slots, sizes):
+    boxes = []
+    pairs = [(("bank", b, 2 * p), ("bank", b, 2 * p + 1)) for b in range(BANKS) for p in range(COLUMNS // 2)]
+    pairs.append((("store", 0, 0), ("store", 0, 1)))
+    for left, right in pairs:
+        size = sizes[RAM128 if left[0] == "store" else RAM64]
+        x0 = slots[left][0] + size[0]
+        x1 = slots[right][0]
+        y0 = slots[left][1]
+        boxes.append((x0, y0, x1, y0 + size[1]))
+    return boxes
+
+
+def macro_script(slots, sizes):
     lines = [
         "# memory slots by kind, bank and column: x y orientation",
         "set memory_slots [dict create \\",
@@ -182,7 +195,16 @@ def macro_script(slots):
         "  error \"$placed memories placed\"",
         "}",
         "",
+        "# The placer filled the channels between facing memories with unrelated",
+        "# logic, which crowded the memories' pins and the channel mouths. Soft",
+        "# blockages keep global placement out, while legalisation may still put",
+        "# the memories' own repair buffers there.",
+        "set block [ord::get_db_block]",
     ]
+    for x0, y0, x1, y1 in channel_boxes(slots, sizes):
+        lines.append(f"[odb::dbBlockage_create $block [ord::microns_to_dbu {x0:.4f}] [ord::microns_to_dbu {y0:.4f}] "
+                     f"[ord::microns_to_dbu {x1:.4f}] [ord::microns_to_dbu {y1:.4f}]] setSoft")
+    lines.append("")
     return "\n".join(lines)
 
 
@@ -336,7 +358,7 @@ def main():
         f"export CORE_AREA = {CORE_MARGIN} {CORE_MARGIN} {width + CORE_MARGIN:.3f} {height + CORE_MARGIN:.3f}\n"
         f"export MACRO_ROWS_HALO_X = {HALO}\n"
         f"export MACRO_ROWS_HALO_Y = {HALO}\n")
-    (out / "macros.tcl").write_text(macro_script(slots))
+    (out / "macros.tcl").write_text(macro_script(slots, sizes))
     (out / "taps.tcl").write_text(tap_script())
     (out / "pdn.tcl").write_text(pdn_script())
     (out / "pins.tcl").write_text(pin_script(width, height, slots, sizes))

@@ -7,3 +7,10 @@ cts-apb-ports,2026-12-25,8d68f35 with the RTL fixes uncommitted,cts,-0.2741,-35.
 place-3a3dc0e,2026-12-25,3a3dc0e,place,-0.0405,-0.2525,0.0016,,,18869,133993,flow constraints; func by OpenROAD from the DEF
 grt-3a3dc0e,2026-12-25,3a3dc0e,global route,0.0226,0.0000,0.0101,716,,18869,133993,flow constraints with the APB port cut; layout tool timing with global-route parasitics; tree before repair -0.238 ns; not routed in detail
 synth-lanes6,2026-12-25,before ef88094 (RTL not yet committed),synthesis,,,,,,,135897,unit boundaries kept to count cells by unit; LANES stays 6
+grt-channels,2026-12-25,3121197 with flow changes,global route,-0.0440,-18.1110,0.0051,684,,38561,133993,soft blockages over the memory channels; about 380 failing endpoints are scan_en into pclk copies (no mode has them); layout tool timing
+grt-density,2026-12-25,3121197 with flow changes,global route,-0.0811,-47.0797,0.0057,457,,38969,133993,channels and placement density 0.55; same false scan_en paths; tree later by 35 to 50 ps
+grt-pclk-cut,2026-12-25,3121197 with flow changes,global route,-0.0408,-0.5193,0.0100,449,,38700,133993,flow constraints cut scan_en scan_in bist_mode to pclk; 8937 hold buffers
+grt-tree-bound,2026-12-25,3121197 with flow changes,global route,-0.0484,-0.3954,0.0103,380,,38580,133993,tree skew bounded to 55 ps; failing ends are APB port paths of capture (APB branch 130 ps early); 7824 hold buffers
+grt-apb-tree,2026-12-25,3121197 with flow changes,global route,0.0119,0.0000,0.0102,48,,38378,133993,APB tree before the main tree and 15% reserve on M4-M7; 5391 hold buffers
+grt-place-aim,2026-12-25,3121197 with flow changes,global route,0.0143,0.0000,0.0101,33,,38489,133993,placer swelling aimed at 90%; over-full share 0.9%; 5899 hold buffers
+route-afd8e97,2026-12-25,afd8e97 with flow changes,final,0.0226,0.0000,0.0082,80,0,38296,133553,routed and GDS; sign-off slack electrical placement routing passed (setup +0.033 hold +0.0068 ns in the mode files); layout tool timing on extracted parasitics (flow constraints); overflow at global route with free tracks; 5042 hold buffers

@@ -29,7 +29,7 @@ LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 include tools/equiv.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts grt route final check picture timing handoff ci ci-function ci-flow ci-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route final check picture timing handoff signoff ci ci-function ci-flow ci-checks clean FORCE
 all: final timing handoff
 
 synth:     $(B)/done/synth
@@ -174,6 +174,23 @@ handoff: $(B)/done/place
 	$(if $(wildcard $(RESULTS)/6_final.gds),cp $(RESULTS)/6_final.gds $(H)/bas.gds)
 	echo "$(notdir $(HANDOFF_DB))" > $(H)/stage
 	@ls $(H)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off run on the final layout, then the project's own checks:
+# latencies, unknown outputs after reset, scan shift through every chain,
+# threshold share, floorplan and scan targets. Every one must pass.
+FINAL_DEF = $(RESULTS)/6_final.def
+
+signoff: $(B)/done/final
+	signoff run signoff/bas.toml -j $(THREADS)
+	$(MAKE) --no-print-directory check-latency check-xcheck
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF)
+	python3 scripts/check_vt.py $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --lef $(LEFS) \
+	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
 
 # ============================================================================
 # Continuous integration

@@ -8,6 +8,7 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells and memories only: the supply mesh would hide them.
-save_image -width 560 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Cells and memories only: the supply mesh and the wires would hide them.
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
   -display_option {Misc/Instances/Names false} -display_option {{Misc/Detailed view} true} $::env(LAYOUT_PNG)

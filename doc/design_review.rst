@@ -87,7 +87,7 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - With the clock gates' test enable taken from test_mode, every gate is open throughout scan, so a functional enable stuck off cannot be detected.
      - Minor
      - The test enable comes from scan_en. The gates are open in shift and follow their enables in capture, where those enables are timed.
-     - Capture-mode timing at sign-off. The scan shift simulation through every chain is planned.
+     - Capture-mode timing at sign-off (slack check of the routed layout), and the scan shift simulation through every chain (scripts/scan_shift.py)
    * - 13
      - With asynchronous assertion, a reset changes the handshake outputs at any point of the cycle, also just before a clock edge, where the partner may see a transfer that the block never made.
      - Serious

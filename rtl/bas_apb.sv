@@ -117,6 +117,18 @@ module bas_apb (
   logic         bist_ack_core;
   logic         pin_refused_ack_core;
 
+  // core_busy is a decode of the sequencer's state and can glitch while the
+  // state moves, so the level that crosses is registered first.
+  logic         core_busy_level;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_busy_level <= 1'b0;
+    end else begin
+      core_busy_level <= core_busy;
+    end
+  end
+
   // Both synchronisers run without reset. They must follow their inputs
   // through either reset, so that a receiver leaving reset takes the live
   // request level as its last-seen copy.
@@ -125,7 +137,7 @@ module bas_apb (
   ) u_sync_to_apb (
     .clk (pclk),
     .rst (1'b0),
-    .d   ({core_rst, command_ack, iter_req, bist_req, pin_refused_req, core_busy, bist_busy}),
+    .d   ({core_rst, command_ack, iter_req, bist_req, pin_refused_req, core_busy_level, bist_busy}),
     .q   ({core_in_reset, command_ack_apb, iter_req_apb, bist_req_apb, pin_refused_req_apb,
            core_busy_apb, bist_busy_apb})
   );

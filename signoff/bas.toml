@@ -2,7 +2,7 @@
 # bas.toml              Sign-off configuration of the bas block
 # ---------------------------------------------------------------------------
 
-include  = "signoff/bas.limits.toml"
+include  = ["signoff/bas.limits.toml", "signoff/crossings.toml"]
 design   = "design.json"
 patience = 4
 

@@ -45,9 +45,49 @@ Signal wire length, M2 to M7          1,482,398 um
 Router violations                     0
 ====================================  =============
 
-3 Not checked
+3 Layout, power and decks
+=========================
+
+Two more runs on the same layout took the layout, power and deck groups and
+the structure and crossing checks. Their verdict lines were::
+
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    6 of 6 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 87 s
+    FAIL  crossings    4 of 8 items passed, 188 s
+    PASS  macros       11 of 11 items passed, 517 s
+    PASS  parasitics   3 of 3 items passed, 1273 s
+    PASS  corners      17 of 17 items passed, 1275 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  lvs          7 of 7 items passed, 275 s
+    PASS  power        4 of 4 items passed, 999 s
+    PASS  ir           2 of 2 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 1816 s
+
+The figures of the power and deck groups are listed below. Power and drop
+rest on the stated macro power and are estimates.
+
+=====================================  ==============
+Figure                                 Value
+=====================================  ==============
+Power of the workload run              159.2 mW
+Macro power                            115.1 mW
+Clock power                            11.6 mW
+Leakage                                2.8 mW
+Static IR drop                         1.57% (11.0 mV)
+DRC markers beyond a stock block       0
+=====================================  ==============
+
+The crossings check had no entries yet. Once they were written, only one
+crossing failed: the core busy level, a decode of the sequencer's state,
+reached the APB synchroniser without a register. Commit 7d86782 registers
+it.
+
+4 Not checked
 =============
 
-This run left out the function, logic, power, IR-drop and deck groups, the
-clock-tree check, the constraint checks of the whole run and the goals. The
-memory paths rest on a typical-only timing view and are estimates.
+These runs left out the function group (gate-level simulation included),
+the equivalence and RTL checks, the clock-tree check and the constraint
+checks of the whole run. The drop was taken with the workload's activity,
+not with every macro in BIST. The memory paths rest on a typical-only timing
+view and are estimates.

@@ -181,7 +181,7 @@ handoff: $(B)/done/place
 
 # The whole sign-off run on the final layout, then the project's own checks:
 # latencies, unknown outputs after reset, scan shift through every chain,
-# threshold share, floorplan and scan targets. Every one must pass.
+# threshold share, clock insertion and spread, floorplan and scan targets. Every one must pass.
 FINAL_DEF = $(RESULTS)/6_final.def
 
 signoff: $(B)/done/final
@@ -189,6 +189,8 @@ signoff: $(B)/done/final
 	$(MAKE) --no-print-directory check-latency check-xcheck
 	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF)
 	python3 scripts/check_vt.py $(FINAL_DEF)
+	python3 scripts/check_clock.py --def $(FINAL_DEF) --spef $(RESULTS)/6_final.spef \
+	  --log $(B)/reports/clock.log
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --lef $(LEFS) \
 	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
 

@@ -181,7 +181,8 @@ handoff: $(B)/done/place
 
 # The whole sign-off run on the final layout, then the project's own checks:
 # latencies, unknown outputs after reset, scan shift through every chain,
-# threshold share, clock insertion and spread, floorplan and scan targets. Every one must pass.
+# threshold share, clock insertion and spread, floorplan and scan targets.
+# Every one must pass.
 FINAL_DEF = $(RESULTS)/6_final.def
 
 signoff: $(B)/done/final

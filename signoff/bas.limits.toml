@@ -70,8 +70,13 @@ driver     = "BUFx2_ASAP7_75t_R"
 load_ff    = 10.0
 
 # ---------------------------------------------------------------------------
-# Throughput and test time
+# Outline, throughput and test time
 # ---------------------------------------------------------------------------
+
+# 406.62 x 165.24 um: 53% utilisation of the frozen netlist at 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 67200
 
 [[goal]]
 figure = "bench_iteration_cycles"

@@ -81,29 +81,16 @@ set_false_path -hold -from [get_ports bist_start]
 # rst_n and presetn are asynchronous and pass their domain's two-stage
 # synchroniser: one core_clk period bounds the wire to the first stage, and
 # hold has no meaning. Their delays name the clock alone, as for bist_start.
-# In the scan modes, and in the flow where test_mode is free, the
-# synchronisers are bypassed and the pins reset the registers directly, so
-# they are timed as inputs on core_clk.
+# Outside test, case analysis on test_mode closes the reset bypasses, so the
+# first stage is the pins' only endpoint. In the scan modes, and in the flow
+# where test_mode is free, the synchronisers are bypassed and the pins reset
+# the registers directly, so they are timed as inputs on core_clk.
 set reset_inputs [get_ports {rst_n presetn}]
 if {$apb_clock eq "pclk"} {
   set_input_delay 0 -clock core_clk [get_ports rst_n]
   set_input_delay 0 -clock pclk     [get_ports presetn]
   set_max_delay 1111 -ignore_clock_latency -from $reset_inputs
   set_false_path -hold -from $reset_inputs
-
-  # Synthesis builds each reset bypass with a redundant term, through which
-  # case analysis on test_mode does not close it. Outside test the bypass
-  # is closed at the pins where the reset port reaches it: the port's only
-  # other load is its synchroniser's first stage.
-  set registers [all_registers -cells]
-  foreach port {rst_n presetn} {
-    dict for {name pins} [port_loads $port] {
-      if {[get_cells $name] in $registers} continue
-      foreach pin $pins {
-        set_disable_timing -from [get_property $pin lib_pin_name] [get_cells $name]
-      }
-    }
-  }
 } else {
   set_input_delay {*}$core_outside -max $core_share $reset_inputs
   set_input_delay {*}$core_outside -min 0           $reset_inputs

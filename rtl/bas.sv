@@ -317,7 +317,6 @@ module bas
   logic [LANES-1:0]              bs_issue;
   logic [LANES-1:0][15:0]        bs_op_a;
   logic [LANES-1:0][15:0]        bs_op_b;
-  logic [LANES-1:0][1:0]         bs_slot;
   logic [LANES-1:0]              bs_first;
   logic [LANES-1:0]              bs_last;
   logic [LANES-1:0]              lane_sum_valid;
@@ -357,7 +356,6 @@ module bas
     .bs_issue          (bs_issue),
     .bs_op_a           (bs_op_a),
     .bs_op_b           (bs_op_b),
-    .bs_slot           (bs_slot),
     .bs_first          (bs_first),
     .bs_last           (bs_last),
     .lane_sum_valid    (lane_sum_valid),
@@ -382,7 +380,6 @@ module bas
     .bs_issue       (bs_issue),
     .bs_op_a        (bs_op_a),
     .bs_op_b        (bs_op_b),
-    .bs_slot        (bs_slot),
     .bs_first       (bs_first),
     .bs_last        (bs_last),
     .lane_sum_valid (lane_sum_valid),

@@ -26,7 +26,6 @@ module bas_backsub
   output logic [LANES-1:0]              bs_issue,
   output logic [LANES-1:0][15:0]        bs_op_a,
   output logic [LANES-1:0][15:0]        bs_op_b,
-  output logic [LANES-1:0][1:0]         bs_slot,
   output logic [LANES-1:0]              bs_first,
   output logic [LANES-1:0]              bs_last,
   input  logic [LANES-1:0]              lane_sum_valid,
@@ -221,19 +220,15 @@ module bas_backsub
       bs_issue[u] = at_source | at_target1 | at_target2;
       bs_first[u] = at_source;
       bs_last[u]  = at_target2;
-      bs_slot[u]  = 2'd0;
       bs_op_a[u]  = '0;
       bs_op_b[u]  = '0;
       if (at_source) begin
-        bs_slot[u] = slot_source;
         bs_op_a[u] = word.cross_terms[u];
         bs_op_b[u] = dxb[6 * word.tag.kf_s + 6'(u)];
       end else if (at_target1) begin
-        bs_slot[u] = slot_target1;
         bs_op_a[u] = held_target1[slot_target1][16 * u +: 16];
         bs_op_b[u] = dxb[6 * held_t1[slot_target1] + 6'(u)];
       end else if (at_target2) begin
-        bs_slot[u] = slot_target2;
         bs_op_a[u] = held_two[slot_target2] ? held_target2[slot_target2][16 * u +: 16] : 16'h8000;
         bs_op_b[u] = held_two[slot_target2] ? dxb[6 * held_t2[slot_target2] + 6'(u)] : 16'h0000;
       end

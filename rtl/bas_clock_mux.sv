@@ -3,7 +3,9 @@
 // ============================================================================
 
 // The kit has no mux cell. select is static (test_mode), so a plain AND-OR
-// needs no glitch protection.
+// needs no glitch protection. It is built from kit cells, which synthesis
+// keeps, so that case analysis on select stops the unselected clock at
+// u_and_or and the layout flow finds the mux by that name.
 module bas_clock_mux (
   input  logic clk_a,
   input  logic clk_b,
@@ -11,6 +13,19 @@ module bas_clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select ? clk_b : clk_a;
+  logic select_n;
+
+  INVx1_ASAP7_75t_R u_select_invert (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_and_or (
+    .A1 (clk_a),
+    .A2 (select_n),
+    .B1 (clk_b),
+    .B2 (select),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -13,7 +13,6 @@ module bas_lane
   input  logic                 in_valid,
   input  logic [15:0]          op_a,
   input  logic [15:0]          op_b,
-  input  logic [1:0]           slot,
   input  logic                 first,
   input  logic                 last,
   input  logic [TAG_WIDTH-1:0] tag,
@@ -22,7 +21,7 @@ module bas_lane
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  localparam int SIDE_WIDTH = TAG_WIDTH + 4;
+  localparam int SIDE_WIDTH = TAG_WIDTH + 2;
 
   // ==========================================================================
   // Lane operand register
@@ -45,7 +44,7 @@ module bas_lane
     if (en) begin
       operand_a    <= op_a;
       operand_b    <= op_b;
-      operand_side <= {tag, last, first, slot};
+      operand_side <= {tag, last, first};
     end
   end
 
@@ -78,31 +77,25 @@ module bas_lane
     end
   end
 
-  logic [1:0] product_slot;
-  logic       product_first;
+  logic product_first;
 
-  assign product_slot  = multiply_side[BF16_MUL_LATENCY-1][1:0];
-  assign product_first = multiply_side[BF16_MUL_LATENCY-1][2];
+  assign product_first = multiply_side[BF16_MUL_LATENCY-1][0];
 
   // ==========================================================================
   // Accumulate
   // ==========================================================================
 
-  // The sum of a slot comes from the adder output when the previous product
-  // of that slot left the adder this cycle (spacing LANE_SPACING), else from
-  // its slot register. A first product is added to -0, which is exact.
+  // The products of one sum arrive exactly LANE_SPACING cycles apart, the
+  // adder latency, so each later product meets the running sum of its chain
+  // at the adder output. A first product is added to -0, which is exact.
   logic                  sum_valid;
   logic [31:0]           sum;
+  logic                  sum_last;
   logic [SIDE_WIDTH-1:0] add_side [FP32_ADD_LATENCY];
-  logic [1:0]            add_busy;
-  logic [1:0]            sum_slot;
-  logic [31:0]           slot_sum [LANE_SLOTS];
-  logic [31:0]           running;
   logic [31:0]           addend;
 
-  assign sum_slot = add_side[FP32_ADD_LATENCY-1][1:0];
-  assign running  = (sum_valid && sum_slot == product_slot) ? sum : slot_sum[product_slot];
-  assign addend   = product_first ? 32'h8000_0000 : running;
+  assign sum_last = add_side[FP32_ADD_LATENCY-1][1];
+  assign addend   = product_first ? 32'h8000_0000 : sum;
 
   bas_fp32_add u_accumulate (
     .clk       (clk),
@@ -121,9 +114,6 @@ module bas_lane
       for (int i = 1; i < FP32_ADD_LATENCY; i++) begin
         add_side[i] <= add_side[i-1];
       end
-      if (sum_valid) begin
-        slot_sum[sum_slot] <= sum;
-      end
     end
   end
 
@@ -131,28 +121,20 @@ module bas_lane
   // Spacing check
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      add_busy <= '0;
-    end else if (en) begin
-      add_busy <= {add_busy[0], product_valid};
-    end
-  end
+  // Without a store for open sums, a later product that finds no running
+  // sum at the adder output, or a finished one, would add to the wrong sum.
+  logic spacing_broken;
 
-  logic spacing_hazard;
+  assign spacing_broken = en & product_valid & ~product_first & ~(sum_valid & ~sum_last);
 
-  assign spacing_hazard = en & product_valid & ~product_first
-                        & ((add_busy[0] & (add_side[0][1:0] == product_slot))
-                         | (add_busy[1] & (add_side[1][1:0] == product_slot)));
-
-  a_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0) !spacing_hazard);
+  a_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0) !spacing_broken);
 
   // ==========================================================================
   // Finished sums
   // ==========================================================================
 
-  assign out_valid = sum_valid & add_side[FP32_ADD_LATENCY-1][3];
+  assign out_valid = sum_valid & sum_last;
   assign out_sum   = sum;
-  assign out_tag   = add_side[FP32_ADD_LATENCY-1][SIDE_WIDTH-1:4];
+  assign out_tag   = add_side[FP32_ADD_LATENCY-1][SIDE_WIDTH-1:2];
 
 endmodule

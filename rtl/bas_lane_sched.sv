@@ -40,7 +40,6 @@ module bas_lane_sched
   input  logic [LANES-1:0]              bs_issue,
   input  logic [LANES-1:0][15:0]        bs_op_a,
   input  logic [LANES-1:0][15:0]        bs_op_b,
-  input  logic [LANES-1:0][1:0]         bs_slot,
   input  logic [LANES-1:0]              bs_first,
   input  logic [LANES-1:0]              bs_last,
   output logic [LANES-1:0]              lane_sum_valid,
@@ -286,7 +285,6 @@ module bas_lane_sched
   logic [LANES-1:0]                 in_valid;
   logic [LANES-1:0][15:0]           op_a;
   logic [LANES-1:0][15:0]           op_b;
-  logic [LANES-1:0][1:0]            op_slot;
   logic [LANES-1:0]                 op_first;
   logic [LANES-1:0]                 op_last;
   logic [LANES-1:0][TAG_WIDTH-1:0]  op_tag;
@@ -311,7 +309,6 @@ module bas_lane_sched
         end
       end
       in_valid[l] = row.lane[l].issue;
-      op_slot[l]  = row.lane[l].slot;
       op_first[l] = row.lane[l].first;
       op_last[l]  = row.lane[l].last;
       op_tag[l]   = {row.lane[l].kind, row.lane[l].index};
@@ -319,7 +316,6 @@ module bas_lane_sched
         in_valid[l] = 1'b1;
         op_a[l]     = bs_op_a[l];
         op_b[l]     = bs_op_b[l];
-        op_slot[l]  = bs_slot[l];
         op_first[l] = bs_first[l];
         op_last[l]  = bs_last[l];
         op_tag[l]   = '0;
@@ -337,7 +333,6 @@ module bas_lane_sched
       .in_valid  (in_valid[l]),
       .op_a      (op_a[l]),
       .op_b      (op_b[l]),
-      .slot      (op_slot[l]),
       .first     (op_first[l]),
       .last      (op_last[l]),
       .tag       (op_tag[l]),

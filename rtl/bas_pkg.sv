@@ -25,10 +25,9 @@ package bas_pkg;
   localparam int RSQRT_LATENCY    = 26;
   localparam int EXP_LATENCY      = 20;
 
-  // Lane: operands at the lane inputs to a finished sum at out_*; products of
-  // one accumulator slot at least LANE_SPACING cycles apart, unless first
+  // Lane: operands at the lane inputs to a finished sum at out_*; the products
+  // of one sum exactly LANE_SPACING cycles apart
   localparam int LANE_LATENCY     = 1 + BF16_MUL_LATENCY + FP32_ADD_LATENCY;
-  localparam int LANE_SLOTS       = 4;
   localparam int LANE_SPACING     = FP32_ADD_LATENCY;
 
   // ==========================================================================

@@ -12,15 +12,34 @@ module bas_reset_sync (
   output logic rst_out
 );
 
+  logic reset_in;
+  logic test_mode_n;
   logic meta;
   logic held;
 
+  INVx1_ASAP7_75t_R u_reset_invert (
+    .A (rst_n_in),
+    .Y (reset_in)
+  );
+
   always_ff @(posedge clk) begin
-    meta <= ~rst_n_in;
+    meta <= reset_in;
     held <= meta;
   end
 
-  // Scan bypass
-  assign rst_out = test_mode ? ~rst_n_in : held;
+  // The scan bypass is built from kit cells that synthesis keeps, so case
+  // analysis on test_mode closes it at u_bypass outside test.
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in),
+    .B1 (test_mode_n),
+    .B2 (held),
+    .Y  (rst_out)
+  );
 
 endmodule

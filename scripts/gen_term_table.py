@@ -36,7 +36,6 @@ MUL_LATENCY = PKG["BF16_MUL_LATENCY"]
 ADD_LATENCY = PKG["FP32_ADD_LATENCY"]
 RCP_LATENCY = PKG["RCP_LATENCY"]
 LANE_LATENCY = PKG["LANE_LATENCY"]
-LANE_SLOTS = PKG["LANE_SLOTS"]
 SPACING = PKG["LANE_SPACING"]
 
 # The table register of bas_lane_sched precedes the lane inputs
@@ -54,7 +53,10 @@ GROUP_LAST_ISSUE = SLOT - 2
 # Words that may wait in the lane hold registers at one time
 HOLD_TAGS = 4
 
-assert SPACING <= LANE_SLOTS
+# The lane keeps no open sum aside: each product after the first of a sum
+# must meet the previous one as it leaves the adder.
+assert SPACING == ADD_LATENCY, "lane spacing differs from the adder latency"
+
 # ============================================================================
 # Operand sources
 # ============================================================================
@@ -538,7 +540,7 @@ def emit(table, read_cycle, write_cycle, path):
     sel_bits = max(bits(a_size), bits(b_size))
     source_bits = bits(SOURCES)
 
-    lane_bits = 1 + 1 + 1 + 2 + 3 + sel_bits + sel_bits + 3 + 6
+    lane_bits = 1 + 1 + 1 + 3 + sel_bits + sel_bits + 3 + 6
     word_bits = 1 + 1 + 1 + 2 + 4 + 4
 
     def lane_field(cycle, lane):
@@ -549,7 +551,6 @@ def emit(table, read_cycle, write_cycle, path):
         value = 1
         value = (value << 1) | int(j == 0)
         value = (value << 1) | int(j == len(s.products) - 1)
-        value = (value << 2) | (s.start % SPACING)
         value = (value << 3) | s.swap
         value = (value << sel_bits) | select[(cycle, lane, "a")]
         value = (value << sel_bits) | select[(cycle, lane, "b")]
@@ -628,7 +629,6 @@ def emit(table, read_cycle, write_cycle, path):
         "    logic                   issue;",
         "    logic                   first;",
         "    logic                   last;",
-        "    logic [1:0]             slot;",
         "    logic [2:0]             swap;",
         "    logic [SELECT_BITS-1:0] a_sel;",
         "    logic [SELECT_BITS-1:0] b_sel;",

@@ -42,17 +42,20 @@ def main():
             fail(f"run {name} is not in design.json")
         runs.append(chosen[0])
 
-    # Build with assertions, the clock-gate cell from the kit
+    # Build with assertions, and the kit cells that the RTL instantiates
     cells = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-    sequential = cells / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    if not sequential.is_file():
-        fail(f"missing cell models {sequential}")
+    models = [cells / name for name in ("asap7sc7p5t_SEQ_RVT_TT_220101.v",
+                                        "asap7sc7p5t_AO_RVT_TT_201020.v",
+                                        "asap7sc7p5t_INVBUF_RVT_TT_201020.v")]
+    for model in models:
+        if not model.is_file():
+            fail(f"missing cell models {model}")
     args.build.mkdir(parents=True, exist_ok=True)
     build_log = args.build / "build.log"
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
                "--timescale", bench["timescale"], "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", bench["top"], "-Mdir", str(args.build / "obj"), "-o", "sim",
-               "-v", str(sequential), *map(str, sources)]
+               *[item for model in models for item in ("-v", str(model))], *map(str, sources)]
     with open(build_log, "w") as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:

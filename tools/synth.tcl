@@ -28,6 +28,11 @@ read_rtl -top $::env(SYNTH_TOP) -ignore_assertions {*}$::env(SYNTH_FILES)
 link_design $::env(SYNTH_TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The test clock mux and the reset bypasses stay as instantiated, so that
+# case analysis on test_mode acts on their kit cells and the layout finds
+# the mux by its name.
+set_dont_touch [get_cells {u_pclk_mux.u_* u_core_reset_sync.u_* u_apb_reset_sync.u_*}]
+
 # ============================================================================
 # Build
 # ============================================================================

@@ -386,7 +386,8 @@ class Result:
     depth: list = field(default_factory=list)          # per pixel (increment, observed, zeroed)
 
     def group_count(self):
-        return (self.malformed << 16) | self.accepted
+        # The malformed field saturates, as the register does
+        return (min(self.malformed, 1023) << 16) | self.accepted
 
 
 def group_error(group, config, previous_pixel):

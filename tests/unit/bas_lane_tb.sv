@@ -18,7 +18,6 @@ module bas_lane_tb;
   logic                 in_valid = 1'b0;
   logic [15:0]          op_a = '0;
   logic [15:0]          op_b = '0;
-  logic [1:0]           slot = '0;
   logic                 first = 1'b0;
   logic                 last = 1'b0;
   logic [TAG_WIDTH-1:0] tag = '0;
@@ -29,7 +28,7 @@ module bas_lane_tb;
   always #0.5 clk = ~clk;
 
   bas_lane #(.TAG_WIDTH(TAG_WIDTH)) u_dut (
-    .clk, .rst, .en, .in_valid, .op_a, .op_b, .slot, .first, .last, .tag,
+    .clk, .rst, .en, .in_valid, .op_a, .op_b, .first, .last, .tag,
     .out_valid, .out_sum, .out_tag
   );
 
@@ -106,7 +105,6 @@ module bas_lane_tb;
       en       = ($urandom_range(99) >= hold_percent);
       op_a     = rows[row][63:48];
       op_b     = rows[row][47:32];
-      slot     = rows[row][31:30];
       first    = rows[row][29];
       last     = rows[row][28];
       in_valid = rows[row][27];

@@ -17,6 +17,8 @@ RTL = ["bas_pkg.sv", "bas_fp32_add.sv", "bas_fp32_mul.sv", "bas_bf16_mul.sv",
 
 UNITS = ["add", "mul", "bf16_mul", "rcp", "rsqrt", "exp", "lane"]
 
+LANE_SPACING = 3
+
 # ============================================================================
 # Operands
 # ============================================================================
@@ -110,48 +112,60 @@ def write_vectors(path, rows):
 # ============================================================================
 
 def lane_stream(count, rng, tag_width):
-    """Products on four slots, each slot's sums of random length, with idle
-    cycles and the closest legal spacing. Rows: op_a, op_b, slot, first,
-    last, tag, valid, and the expected sums in order."""
+    """Sums of random length on the three adder phases, with idle cycles
+    where a phase has no open sum. Rows: op_a, op_b, first, last, tag,
+    valid, and the expected sums in order."""
     rows = []
     sums = []
-    slot_state = [None] * 4
-    last_issue = [-10] * 4
-    cycle = 0
+    chains = [None] * LANE_SPACING
     tags = 0
+    cycle = 0
     while len(rows) < count:
-        # A first product needs no spacing from the sum before it
-        candidates = [s for s in range(4) if cycle - last_issue[s] >= 3 or slot_state[s] is None]
-        if not candidates or rng.random() < 0.1:
-            rows.append((0, 0, 0, 0, 0, 0, 0))
-            cycle += 1
+        # An open sum must take its next product exactly one adder latency on
+        phase = cycle % LANE_SPACING
+        cycle += 1
+        if chains[phase] is None and rng.random() < 0.15:
+            rows.append((0, 0, 0, 0, 0, 0))
             continue
-        s = rng.choice(candidates)
         a = bf16(rng)
         b = bf16(rng)
         product = bn.bf16_mul(a, b)
-        first = slot_state[s] is None
+        first = chains[phase] is None
         if first:
-            slot_state[s] = {"sum": bn.fp32_add(0x80000000, product), "left": rng.choice([1, 2, 4, 13, 40])}
+            chains[phase] = {"sum": bn.fp32_add(0x80000000, product), "left": rng.choice([1, 2, 3, 4, 13, 40])}
         else:
-            slot_state[s]["sum"] = bn.fp32_add(slot_state[s]["sum"], product)
-        slot_state[s]["left"] -= 1
-        last = slot_state[s]["left"] == 0
+            chains[phase]["sum"] = bn.fp32_add(chains[phase]["sum"], product)
+        chains[phase]["left"] -= 1
+        last = chains[phase]["left"] == 0
         tag = tags % (1 << tag_width)
         if last:
-            sums.append((slot_state[s]["sum"], tag))
-            slot_state[s] = None
+            sums.append((chains[phase]["sum"], tag))
+            chains[phase] = None
             tags += 1
-        rows.append((a, b, s, int(first), int(last), tag, 1))
-        last_issue[s] = cycle
+        rows.append((a, b, int(first), int(last), tag, 1))
+
+    # Close the open sums so that every issued product reaches a checked sum
+    while any(chain is not None for chain in chains):
+        phase = cycle % LANE_SPACING
         cycle += 1
+        if chains[phase] is None:
+            rows.append((0, 0, 0, 0, 0, 0))
+            continue
+        a = bf16(rng)
+        b = bf16(rng)
+        chains[phase]["sum"] = bn.fp32_add(chains[phase]["sum"], bn.bf16_mul(a, b))
+        tag = tags % (1 << tag_width)
+        sums.append((chains[phase]["sum"], tag))
+        chains[phase] = None
+        tags += 1
+        rows.append((a, b, 0, 1, tag, 1))
     return rows, sums
 
 
 def write_lane(path, rows, sums):
     with open(path, "w") as handle:
-        for a, b, s, first, last, tag, valid in rows:
-            word = (a << 48) | (b << 32) | (s << 30) | (first << 29) | (last << 28) | (valid << 27) | tag
+        for a, b, first, last, tag, valid in rows:
+            word = (a << 48) | (b << 32) | (first << 29) | (last << 28) | (valid << 27) | tag
             handle.write(f"{word:016x}\n")
     with open(path.with_suffix(".sums"), "w") as handle:
         for value, tag in sums:

@@ -20,8 +20,6 @@ TRACK_X         = 0.432
 TRACK_Y         = 2.16
 HALF_TRACK      = 0.024
 
-UTILISATION     = 0.53
-ASPECT          = 2.5
 HALO            = 1.5
 CHANNEL         = 10.0
 TAP_ROW_LIMIT   = 14.0
@@ -80,20 +78,18 @@ def snap_up(value, grid):
 # Geometry
 # ============================================================================
 
-def plan(cell_area, sizes):
-    ram64 = sizes[RAM64]
-    ram128 = sizes[RAM128]
-    macro_area = BANKS * COLUMNS * ram64[0] * ram64[1] + STORES * ram128[0] * ram128[1]
-    core_area = (cell_area + macro_area) / UTILISATION
-    width = math.sqrt(core_area * ASPECT)
+def plan(die, sizes):
+    width = round(die[0] - 2 * CORE_MARGIN, 4)
+    height = round(die[1] - 2 * CORE_MARGIN, 4)
+    if snap(width, SITE_WIDTH) != width or snap(height, ROW_HEIGHT) != height:
+        sys.exit(f"floorplan: core {width} x {height} um is off the site and row grid")
 
     # Seven pairs must fit along the north edge, and a band of logic must
     # stay between the north and south rows.
+    ram64 = sizes[RAM64]
     pair = 2 * ram64[0] + CHANNEL + 2 * HALO
-    width = max(width, 7 * pair + 2 * HALO)
-    height = max(width / ASPECT, 2 * (ram64[1] + 2 * HALO) + 20.0)
-    width = snap(width, SITE_WIDTH)
-    height = snap(height, ROW_HEIGHT)
+    if width < 7 * pair + 2 * HALO or height < 2 * (ram64[1] + 2 * HALO) + 20.0:
+        sys.exit(f"floorplan: core {width} x {height} um cannot hold the memory rows")
     return width, height, pair
 
 
@@ -329,8 +325,9 @@ set_io_pin_constraint -region bottom:{fmt(south_east + 4.0)}-{fmt(width - 2.0)} 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", help="synthesised netlist, for the cell area")
-    parser.add_argument("--cell-area", type=float, help="cell area in um2, in place of a netlist")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed die outline in um")
+    parser.add_argument("--netlist", required=True, help="synthesised netlist, for the utilisation")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -339,16 +336,12 @@ def main():
     for name in (RAM64, RAM128):
         if name not in sizes:
             sys.exit(f"floorplan: no LEF size for {name}")
-    if args.netlist:
-        cells, cell_area, macro_area = netlist_area(args.netlist, sizes)
-        if cells == 0:
-            sys.exit(f"floorplan: no cells found in {args.netlist}")
-    elif args.cell_area:
-        cells, cell_area, macro_area = 0, args.cell_area, 0.0
-    else:
-        sys.exit("floorplan: give --netlist or --cell-area")
+    cells, cell_area, macro_area = netlist_area(args.netlist, sizes)
+    if cells == 0:
+        sys.exit(f"floorplan: no cells found in {args.netlist}")
 
-    width, height, pair = plan(cell_area, sizes)
+    width, height, pair = plan(args.die, sizes)
+    utilisation = (cell_area + macro_area) / (width * height)
     slots = macro_slots(width, height, pair, sizes)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -363,9 +356,11 @@ def main():
     (out / "pdn.tcl").write_text(pdn_script())
     (out / "pins.tcl").write_text(pin_script(width, height, slots, sizes))
     (out / "floorplan.txt").write_text(
-        f"cells {cells}\ncell_area_um2 {cell_area:.1f}\ncore_width_um {width:.3f}\n"
-        f"core_height_um {height:.3f}\nutilisation_target {UTILISATION}\nhalo_um {HALO}\n")
-    print(f"floorplan: {cells} cells, {cell_area:.0f} um2, core {width:.2f} x {height:.2f} um")
+        f"cells {cells}\ncell_area_um2 {cell_area:.1f}\nmacro_area_um2 {macro_area:.1f}\n"
+        f"core_width_um {width:.3f}\ncore_height_um {height:.3f}\nutilisation {utilisation:.4f}\n"
+        f"halo_um {HALO}\n")
+    print(f"floorplan: core {width:.2f} x {height:.2f} um, {cells} cells, {cell_area:.0f} um2, "
+          f"{100 * utilisation:.1f}% utilisation")
 
 
 if __name__ == "__main__":

@@ -164,8 +164,10 @@ def check_area(die, rows, components, masters, figures):
     core_area = width * height
     macro_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1]
                      for c in components.values() if c[0] in MACROS)
+    # Fill and decap cells of a routed layout take the free rows, not logic
     placed_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1]
-                      for c in components.values() if c[0] in masters)
+                      for c in components.values()
+                      if c[0] in masters and not re.match(r"(FILLER|DECAP)", c[0]))
 
     aspect = width / height
     if abs(aspect - ASPECT) > ASPECT_TOL:
@@ -302,7 +304,7 @@ def check_scan(components, nets):
 
     def is_buffer(inst):
         master = components.get(inst, (None,))[0]
-        return master is not None and re.match(r"(BUF|INV|HB)", master)
+        return master is not None and re.match(r"(BUF|INV|HB|CKINV)", master)
 
     # The next link of a chain: the SI pin or scan_out behind the net,
     # through any buffers that repair put in.

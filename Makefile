@@ -29,7 +29,7 @@ LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 include tools/equiv.mk
 include tools/checks.mk
 
-.PHONY: all synth floorplan place cts grt route final check picture timing handoff signoff ci ci-function ci-flow ci-checks clean FORCE
+.PHONY: all synth floorplan place cts grt route final check picture timing handoff signoff worst-paths ci ci-function ci-flow ci-checks clean FORCE
 all: final timing handoff
 
 synth:     $(B)/done/synth
@@ -38,6 +38,7 @@ place:     $(B)/done/place
 cts:       $(B)/done/cts
 grt:       $(B)/done/grt
 route:     $(B)/done/route
+eco:       $(B)/done/eco
 final:     $(B)/done/final
 
 # ============================================================================
@@ -63,7 +64,7 @@ $(B)/stamp/place: $(B)/done/floorplan FORCE
 	$(call stamp,$< flow/scan_stitch.tcl,)
 
 $(B)/stamp/cts: $(B)/done/place FORCE
-	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl,)
+	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl,)
 
 $(B)/stamp/grt: $(B)/done/cts FORCE
 	$(call stamp,$< flow/pre_grt.tcl,)
@@ -71,7 +72,10 @@ $(B)/stamp/grt: $(B)/done/cts FORCE
 $(B)/stamp/route: $(B)/done/grt FORCE
 	$(call stamp,$<,)
 
-$(B)/stamp/final: $(B)/done/route FORCE
+$(B)/stamp/eco: $(B)/done/route FORCE
+	$(call stamp,$< flow/eco.tcl,)
+
+$(B)/stamp/final: $(B)/done/eco FORCE
 	$(call stamp,$< flow/final_rc.tcl,)
 
 # ============================================================================
@@ -90,9 +94,11 @@ $(B)/done/synth: $(B)/stamp/synth
 # Floorplan, scan flops
 # ============================================================================
 
-# The core is sized from the netlist's cell area; FLOORPLAN_ARGS can give a
-# planned figure instead (--cell-area).
-FLOORPLAN_ARGS ?= --netlist $(B)/synth/$(DESIGN).v
+# The outline was frozen with the RTL (53% utilisation of the frozen netlist
+# at 2.5:1), and the chip is planned around the block's abstract, so the die
+# no longer follows the netlist. The netlist only gives the utilisation.
+DIE_OUTLINE     = 406.62 165.24
+FLOORPLAN_ARGS ?= --die $(DIE_OUTLINE) --netlist $(B)/synth/$(DESIGN).v
 
 $(B)/done/floorplan: $(B)/stamp/floorplan
 	python3 flow/floorplan.py $(FLOORPLAN_ARGS) --lef $(LEFS) --out $(B)/floorplan
@@ -148,6 +154,16 @@ $(B)/done/route: $(B)/stamp/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
+# The ECO repairs what the extracted wires still fail, reroutes the nets it
+# touched, and leaves the result as 5_route.odb, which the final stage reads.
+# It fails on router violations.
+.PHONY: eco
+$(B)/done/eco: $(B)/stamp/eco
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ECO_ROUTE)
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $< $@
+
 $(B)/done/final: $(B)/stamp/final
 	$(ORFS) do-finish
 	$(call WRITE_DEF,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def)
@@ -158,22 +174,54 @@ $(B)/done/final: $(B)/stamp/final
 # Hand-off views
 # ============================================================================
 
-# Views of the latest stage: netlist, DEF, abstract, the slow and fast
-# timing views, and the constraints of each mode resolved on the netlist.
-# The GDS joins them once the final stage exists.
-HANDOFF_DB = $(or $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb \
-               $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb)),$(RESULTS)/3_place.odb)
+# Every view comes from the final database, after the last change to the
+# layout, and is read back once by a tool that uses it. The manifest lists
+# the views with their read-backs and fails on a missing view or a failed
+# read-back, once all have run. handoff-check alone reads back the views
+# that stand in the hand-off folder.
+HANDOFF_DB   = $(RESULTS)/6_final.odb
+HANDOFF_WORK = $(B)/handoff
+TECH_LEF     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TIMING_SDC   = $(HANDOFF_WORK)/sdc/$(notdir $(FUNC_SDC))
 
-handoff: $(B)/done/place
-	@rm -rf $(H) && mkdir -p $(H)/logs
+handoff: $(B)/done/final
+	@rm -rf $(H) $(HANDOFF_WORK) && mkdir -p $(H)/logs $(HANDOFF_WORK)/sdc
+
+# constraints for the timing models, without driving cells
+	for sdc in $(SDC_FILES); do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(HANDOFF_WORK)/sdc/$$(basename $$sdc) || exit 1; \
+	done
+	! grep -l set_driving_cell $(HANDOFF_WORK)/sdc/*.sdc
+
+# views
+	$(call WRITE_HANDOFF_LAYOUT,$(HANDOFF_DB),$(H))
 	for mode in $(MODES); do \
 	  $(call WRITE_HANDOFF_MODE,$(HANDOFF_DB),constraints/bas_$$mode.sdc,$(H),$$mode) || exit 1; \
 	done
-	$(call WRITE_HANDOFF_VIEWS,$(HANDOFF_DB),$(FUNC_SDC),$(H),slow)
-	$(call WRITE_HANDOFF_VIEWS,$(HANDOFF_DB),$(FUNC_SDC),$(H),fast)
-	$(if $(wildcard $(RESULTS)/6_final.gds),cp $(RESULTS)/6_final.gds $(H)/bas.gds)
-	echo "$(notdir $(HANDOFF_DB))" > $(H)/stage
-	@ls $(H)
+	$(call WRITE_HANDOFF_VIEWS,$(HANDOFF_DB),$(TIMING_SDC),$(H),slow)
+	$(call WRITE_HANDOFF_VIEWS,$(HANDOFF_DB),$(TIMING_SDC),$(H),fast)
+	cp $(RESULTS)/6_final.gds $(H)/bas.gds
+	python3 scripts/write_scan_view.py --def $(RESULTS)/6_final.def --out $(H)/bas_scan.json \
+	  > $(H)/logs/scan.log 2>&1
+	@$(MAKE) --no-print-directory handoff-check
+
+.PHONY: handoff-check
+handoff-check:
+	@rm -f $(H)/logs/readback_* $(H)/MANIFEST.rst && mkdir -p $(H)/logs $(HANDOFF_WORK)
+	@$(call READ_BACK,netlist,$(H)/bas.v,$(SLOW_LIBS),$(H))
+	@$(call READ_BACK,logic,$(H)/bas_logic.v,$(SLOW_LIBS),$(H))
+	@$(call READ_BACK,abstract_slow,$(H)/bas.lef,,$(H),$(H)/bas_slow.lib)
+	@$(call READ_BACK,abstract_fast,$(H)/bas.lef,,$(H),$(H)/bas_fast.lib)
+	@$(call READ_BACK,spef_slow,$(H)/bas_slow.spef,$(SLOW_LIBS),$(H))
+	@$(call READ_BACK,spef_fast,$(H)/bas_fast.spef,$(FAST_LIBS),$(H))
+	@for mode in $(MODES); do \
+	  $(call READ_BACK,sdc_$$mode,$(H)/bas_$$mode.sdc,$(SLOW_LIBS),$(H)); \
+	done
+	@$(call READ_BACK_GDS,$(H)/bas.gds,$(H)/bas.lef)
+	@python3 scripts/write_scan_view.py --check $(H)/bas_scan.json --netlist $(H)/bas_logic.v \
+	  > $(H)/logs/readback_scan.log 2>&1; \
+	  $(call HANDOFF_VERDICT,$(H)/logs/readback_scan,SCAN VIEW PASS,)
+	python3 scripts/handoff_manifest.py --handoff $(H) --database $(HANDOFF_DB)
 
 # ============================================================================
 # Sign-off
@@ -194,6 +242,15 @@ signoff: $(B)/done/final
 	  --log $(B)/reports/clock.log
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --lef $(LEFS) \
 	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
+
+# Worst ten setup paths at SS and hold paths at FF of each mode, with their
+# class, from the final layout and its extracted parasitics.
+PATHS_DIR ?= $(B)/reports/paths
+
+worst-paths: $(FINAL_DEF)
+	python3 scripts/worst_paths.py --def $(FINAL_DEF) --spef $(RESULTS)/6_final.spef \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(LEFS) \
+	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --out $(PATHS_DIR) --jobs $(THREADS)
 
 # ============================================================================
 # Continuous integration

@@ -59,6 +59,10 @@ PLACE_ROUTABILITY = -routability_target_rc_metric 0.9
 
 PNR_SETTINGS = $(PNR_EXE) $(THREADS)
 
+# The ECO after detailed routing runs in laypnr with the flow's settings
+# (corners, extraction rules, fill cells), as the stages do.
+ECO_ROUTE = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
 # A layout database is read only by the tool that wrote it, so the checks
 # and pictures read DEF.
 WRITE_DEF = STAGE_DB=$(1) STAGE_DEF=$(2) $(PNR_EXE) -threads $(THREADS) -exit flow/write_def.tcl > $(2).log 2>&1
@@ -88,15 +92,48 @@ CHECK_STAGE = SLOW_LIBS="$(SLOW_LIBS)" STAGE_DB=$(1) STAGE_SDC=$(2) \
               $(PNR_EXE) -threads $(THREADS) -exit flow/check_stage.tcl > $(3) 2>&1 \
               && ! grep -E "$(STAGE_FAULTS)" $(3)
 
-# Hand-off views: constraints of one mode (4), or the layout views with the
-# timing view of one corner (5).
-WRITE_HANDOFF_MODE = STAGE_LIBS="$(SLOW_LIBS)" STAGE_DB=$(1) STAGE_SDC=$(2) HANDOFF_DIR=$(3) \
-                     HANDOFF_MODE=$(4) $(PNR_EXE) -threads $(THREADS) -exit flow/write_handoff.tcl \
-                     > $(3)/logs/sdc_$(4).log 2>&1
-WRITE_HANDOFF_VIEWS = STAGE_LIBS="$(if $(filter fast,$(4)),$(FAST_LIBS),$(SLOW_LIBS))" \
-                      STAGE_DB=$(1) STAGE_SDC=$(2) HANDOFF_DIR=$(3) HANDOFF_CORNER=$(4) \
-                      PLATFORM_DIR=$(PLATFORM_DIR) \
-                      $(PNR_EXE) -threads $(THREADS) -exit flow/write_handoff.tcl > $(3)/logs/views_$(4).log 2>&1
+# ============================================================================
+# Hand-off views (laypnr, KLayout)
+# ============================================================================
+
+# Each view is written in a session of its own from the final database (1):
+# the netlists and abstract, the constraints of one mode (2, 4), or the
+# parasitics and timing model of one corner (4) with that corner's libraries
+# alone, from constraints (2) without set_driving_cell.
+RC_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+WRITE_HANDOFF_LAYOUT = STAGE_DB=$(1) HANDOFF_DIR=$(2) \
+                       $(PNR_EXE) -threads $(THREADS) -exit flow/handoff_layout.tcl > $(2)/logs/layout.log 2>&1
+WRITE_HANDOFF_MODE   = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RC_RULES=$(RC_RULES) \
+                       STAGE_DB=$(1) STAGE_SDC=$(2) HANDOFF_SDC=$(3)/bas_$(4).sdc \
+                       $(PNR_EXE) -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(3)/logs/sdc_$(4).log 2>&1
+WRITE_HANDOFF_VIEWS  = CORNER_LIBS="$(if $(filter fast,$(4)),$(FAST_LIBS),$(SLOW_LIBS))" RC_RULES=$(RC_RULES) \
+                       STAGE_DB=$(1) STAGE_SDC=$(2) HANDOFF_DIR=$(3) HANDOFF_CORNER=$(4) \
+                       $(PNR_EXE) -threads $(THREADS) -exit flow/handoff_timing.tcl > $(3)/logs/timing_$(4).log 2>&1
+
+# A read-back leaves PASS or FAIL in LOG.result (1 is LOG without .log). It
+# passes on exit 0 with its pass line (2) and no warning once the view is
+# being read, but for those that match (3).
+HANDOFF_VERDICT = status=$$?; \
+                  if [ $$status -eq 0 ] && grep -q '^$(2)' $(1).log && \
+                     ! sed -n '/^READBACK BEGIN/,$$p' $(1).log | grep WARNING | grep -vE '$(or $(3),^$$)' | grep -q .; \
+                  then echo PASS; else echo FAIL; fi > $(1).result; \
+                  echo "$(notdir $(1)): $$(cat $(1).result)"
+
+# One view (2) read back as kind (1) with libraries (3), in the hand-off
+# folder (4); the abstract also takes its Liberty (5). The physical netlist
+# holds fill, decap and tap cells, which have no timing view.
+READ_BACK = HANDOFF_VIEW=$(1) HANDOFF_FILE=$(2) CORNER_LIBS="$(3)" HANDOFF_LIBERTY=$(5) \
+            HANDOFF_NETLIST=$(4)/bas_logic.v HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ROOT=$(CURDIR) \
+            TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS)" \
+            $(PNR_EXE) -threads $(THREADS) -exit flow/handoff_readback.tcl > $(4)/logs/readback_$(1).log 2>&1; \
+            $(call HANDOFF_VERDICT,$(4)/logs/readback_$(1),READBACK PASS,$(if $(filter netlist,$(1)),has no liberty cell))
+
+# The GDS (1) in KLayout, against the abstract (2) in the same folder
+READ_BACK_GDS = $(PYTHON_EXE) scripts/check_gds.py $(1) --top $(DESIGN) --lef $(2) --abstract 'fakeram_*' \
+                > $(dir $(2))logs/readback_gds.log 2>&1; \
+                $(call HANDOFF_VERDICT,$(dir $(2))logs/readback_gds,GDS PASS,)
 
 # Verdict of an early sign-off run: partial, and no failed item.
 EARLY_SIGNOFF = signoff run signoff/bas.toml --early $(1) --out $(2) -j $(THREADS) > $(2).log 2>&1; \

@@ -227,21 +227,34 @@ handoff-check:
 # Sign-off
 # ============================================================================
 
-# The whole sign-off run on the final layout, then the project's own checks:
-# latencies, unknown outputs after reset, scan shift through every chain,
-# threshold share, clock insertion and spread, floorplan and scan targets.
-# Every one must pass.
-FINAL_DEF = $(RESULTS)/6_final.def
+# The whole sign-off run on the final layout, the power and IR checks again
+# with every macro in BIST, then the project's own checks: latencies,
+# unknown outputs after reset, scan shift and capture through every chain,
+# threshold share, clock insertion and spread, floorplan and scan targets,
+# and the worst paths of each mode. Every step runs, and the target fails
+# at the end if any one failed.
+FINAL_DEF  = $(RESULTS)/6_final.def
+SIGNOFF_LOG = $(B)/reports/signoff
 
 signoff: $(B)/done/final
-	signoff run signoff/bas.toml -j $(THREADS)
-	$(MAKE) --no-print-directory check-latency check-xcheck
-	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF)
-	python3 scripts/check_vt.py $(FINAL_DEF)
-	python3 scripts/check_clock.py --def $(FINAL_DEF) --spef $(RESULTS)/6_final.spef \
-	  --log $(B)/reports/clock.log
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --lef $(LEFS) \
-	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
+	@mkdir -p $(SIGNOFF_LOG)
+	@failed=""; \
+	step() { name=$$1; shift; echo "== $$name"; "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; status=$$?; \
+	  tail -3 $(SIGNOFF_LOG)/$$name.log; [ $$status -eq 0 ] || failed="$$failed $$name"; }; \
+	step signoff signoff run signoff/bas.toml -j $(THREADS); \
+	step signoff-bist signoff run signoff/bas_bist.toml --only power,ir -j $(THREADS) \
+	  --out $(B)/signoff-bist; \
+	step latency $(MAKE) --no-print-directory check-latency; \
+	step xcheck $(MAKE) --no-print-directory check-xcheck; \
+	step scan $(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF); \
+	step vt python3 scripts/check_vt.py $(FINAL_DEF); \
+	step clock python3 scripts/check_clock.py --def $(FINAL_DEF) --spef $(RESULTS)/6_final.spef \
+	  --log $(B)/reports/clock.log; \
+	step floorplan python3 scripts/check_floorplan.py --def $(FINAL_DEF) --lef $(LEFS) \
+	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk; \
+	step paths $(MAKE) --no-print-directory worst-paths; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Worst ten setup paths at SS and hold paths at FF of each mode, with their
 # class, from the final layout and its extracted parasitics.

@@ -132,10 +132,17 @@ timing: $(B)/done/$(TIMING_STAGE)
 	  echo "$$mode: $$(grep -E '^(worst|tns)' $(B)/reports/$(TIMING_STAGE)/$$mode/timing.log | tr '\n' ' ')"; \
 	done
 
-picture: $(B)/done/place
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/place.def LAYOUT_LEFS="$(LEFS)" \
-	  LAYOUT_TECH=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef LAYOUT_PNG=$(B)/layout.png \
-	  openroad -exit -no_splash scripts/layout_picture.tcl > $(B)/picture.log 2>&1
+picture: $(B)/done/final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEFS="$(LEFS)" \
+	  LAYOUT_TECH=$(TECH_LEF) LAYOUT_PNG=$(B)/layout.png \
+	  openroad -threads $(THREADS) -exit -no_splash scripts/layout_picture.tcl > $(B)/picture.log 2>&1
+
+# Registers take the unit of their name, other cells that of the registers
+# they feed. The script needs the klayout module.
+.PHONY: unit-picture
+unit-picture: $(B)/done/final
+	$${PYTHON_EXE:-python3} scripts/unit_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(LEFS) \
+	  --out $(B)/units.png
 
 # ============================================================================
 # Clock tree, routing, final

@@ -20,7 +20,7 @@ proc is_scan_flop {inst} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc first_stage {inst} {

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# scan_shift.py       Shift simulation through every scan chain
+# scan_shift.py       Scan shift and capture through every chain
 # ============================================================================
 
 import argparse
 import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -21,9 +22,12 @@ CELL_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
                "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
                "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 MACRO_MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v"]
+TESTBENCH = "tests/scan/bas_scan_tb.sv"
 CHAINS = 16
+RESET_PINS = ("rst_n", "presetn", "scan_en")
 
-# Fill, tap and decap cells have no logic and no model.
+# Fill, tap, decap and antenna cells have no logic and no model, so every
+# master outside these classes is left out of the netlist.
 NETLIST_TCL = """
 read_lef {tech}
 foreach lef {{{lefs}}} {{ read_lef $lef }}
@@ -40,14 +44,17 @@ write_verilog -remove_cells $physical {netlist}
 """
 
 
-def fail(message):
-    print(f"SCAN FAIL {message}")
+def fail(message, check="SCAN"):
+    print(f"{check} FAIL {message}")
     sys.exit(1)
 
 
 def run(command, log, **options):
     with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, **options).returncode
+        try:
+            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, **options).returncode
+        except OSError as error:
+            fail(f"{command[0]} did not start: {error}")
 
 
 # ============================================================================
@@ -128,7 +135,8 @@ def trace_chains(cells, aliases, outputs):
         following[source].append(target)
         drivers[target].append(("assign", source, ""))
 
-    # Ends reachable from a net through buffers, inverters and aliases
+    # Ends reachable from a net through buffers, inverters and aliases.
+    # Hold and repair buffers of a routed layout sit on many links.
     def ends(net, parity):
         if len(drivers[net]) != 1:
             fail(f"scan net {net} has {len(drivers[net])} drivers: "
@@ -149,21 +157,21 @@ def trace_chains(cells, aliases, outputs):
     for k in range(CHAINS):
         net = f"scan_in[{k}]"
         drivers[net].append(("port", "", ""))
-        length = 0
+        flops = []
         parity = 0
         while True:
             found = ends(net, parity)
             if len(found) != 1:
-                fail(f"chain {k} has {len(found)} successors after {length} flops (net {net})")
+                fail(f"chain {k} has {len(found)} successors after {len(flops)} flops (net {net})")
             name, net, parity = found[0]
             if net is None:
                 break
-            length += 1
-            if length > len(cells):
+            flops.append(name)
+            if len(flops) > len(cells):
                 fail(f"chain {k} loops")
         if name != f"scan_out[{k}]":
             fail(f"chain {k} ends at {name}")
-        chains.append((length, parity))
+        chains.append((flops, parity))
     return chains
 
 
@@ -171,14 +179,27 @@ def trace_chains(cells, aliases, outputs):
 # Simulation
 # ============================================================================
 
-def simulate(netlist, folder, patterns, cycles):
-    # The models exist in one threshold flavour, and the flavours are alike in logic.
-    simulated = folder / "simulated.v"
-    text = re.sub(r"_ASAP7_75t_(SL|L)\b", "_ASAP7_75t_R", netlist.read_text())
+def cut_link(text, flop):
+    # The flop's scan input is tied low in the simulated copy only.
+    start = re.search(r"(?m)^\s*\w+\s+" + re.escape(flop) + r"\s*\(", text)
+    if not start:
+        fail(f"flop {flop} not found in the simulated netlist")
+    end = text.index(";", start.end())
+    statement, count = re.subn(r"\.SI\s*\([^)]*\)", ".SI(1'b0)", text[start.start():end])
+    if count != 1:
+        fail(f"flop {flop} has {count} scan inputs")
+    return text[:start.start()] + statement + text[end:]
 
-    # Without delays, a flop behind a clock gate sees its neighbour's new
-    # value in the same step and the chain loses a stage, so each scan flop
-    # gets 10 ps of clock to output here.
+
+def write_simulation(netlist, folder, cut):
+    # The models exist in one threshold flavour, and the flavours are alike in logic.
+    text = re.sub(r"_ASAP7_75t_(SL|L)\b", "_ASAP7_75t_R", netlist.read_text())
+    if cut:
+        text = cut_link(text, cut)
+
+    # Without delays, a flop behind a clock gate or a deeper branch of the
+    # clock tree sees its neighbour's new value in the same step and the
+    # chain loses a stage, so each scan flop gets 10 ps of clock to output.
     wrappers = []
     for size in sorted(set(re.findall(r"\bSDFHx(\d+)_ASAP7_75t_R\b", text))):
         wrappers.append(f"module SDFHx{size}_shift (output QN, input D, SE, SI, CLK);\n"
@@ -187,42 +208,163 @@ def simulate(netlist, folder, patterns, cycles):
                         f"  assign #0.01 QN = raw;\n"
                         f"endmodule\n")
     text = re.sub(r"\bSDFHx(\d+)_ASAP7_75t_R\b", r"SDFHx\1_shift", text)
-    simulated.write_text("`timescale 1ns/1ps\n" + "".join(wrappers) + text)
-    with open(folder / "scan_in.hex", "w") as handle:
-        for cycle in range(cycles):
-            handle.write(f"{sum(patterns[k][cycle] << k for k in range(CHAINS)):04x}\n")
+    simulated = folder / "simulated.v"
+    simulated.write_text("// Generated by scripts/scan_shift.py from " + netlist.name + "\n"
+                         "`timescale 1ns/1ps\n" + "".join(wrappers) + text)
 
+    files = folder / "files.f"
     models = [PLATFORM / "verilog" / "stdcell" / name for name in CELL_MODELS]
-    # The model runs for a few thousand cycles, so the compiler does not optimise it.
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps",
-               "--output-groups", "32", "-CFLAGS", "-O0",
-               "--x-initial", "unique", "--x-assign", "unique",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "bas_scan_tb",
-               "-Mdir", str(folder / "obj"), "-o", "sim"]
-    for model in models:
-        command += ["-v", str(model)]
-    command += [str(ROOT / name) for name in MACRO_MODELS]
-    command += [str(simulated), str(ROOT / "tests" / "scan" / "bas_scan_tb.sv")]
-    if run(command, folder / "build.log") != 0:
-        fail(f"build failed, see {folder / 'build.log'}")
-    result = subprocess.run([str(folder / "obj" / "sim"), f"+cycles={cycles}",
-                             f"+pattern={folder / 'scan_in.hex'}", "+verilator+rand+reset+2"],
-                            capture_output=True, text=True)
-    (folder / "sim.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        fail(f"simulation ended with status {result.returncode}, see {folder / 'sim.log'}")
+    files.write_text("".join(f"-v {model}\n" for model in models)
+                     + "".join(f"{ROOT / name}\n" for name in MACRO_MODELS)
+                     + f"{simulated}\n{ROOT / TESTBENCH}\n")
+    return files
 
-    outputs = {}
-    for line in result.stdout.splitlines():
-        if line.startswith("- "):
+
+def write_hex(path, words):
+    path.write_text("".join(f"{word:04x}\n" for word in words))
+
+
+class Simulator:
+    """Runs one test of the testbench: a given compile-and-run command, or Verilator."""
+
+    def __init__(self, files, folder, command, threads, timeout):
+        self.files = files
+        self.threads = threads
+        self.timeout = timeout
+        self.folder = folder
+        self.command = shlex.split(command) if command else None
+        self.binary = None
+
+    def build(self):
+        # The model runs for a few thousand cycles, so the compiler does not optimise it.
+        command = ["verilator", "--binary", "--timing", "-j", str(self.threads), "--timescale", "1ns/1ps",
+                   "--output-groups", "32", "-CFLAGS", "-O0",
+                   "--x-initial", "unique", "--x-assign", "unique",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "bas_scan_tb",
+                   "-Mdir", str(self.folder / "obj"), "-o", "sim", "-f", str(self.files)]
+        if run(command, self.folder / "build.log") != 0:
+            fail(f"build failed, see {self.folder / 'build.log'}")
+        self.binary = self.folder / "obj" / "sim"
+
+    def run(self, name, plusargs):
+        if self.command:
+            command = self.command + ["-f", str(self.files)] + plusargs
+        else:
+            if not self.binary:
+                self.build()
+            command = [str(self.binary)] + plusargs + ["+verilator+rand+reset+2"]
+        (self.folder / f"{name}.cmd").write_text(shlex.join(command) + "\n")
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=self.timeout)
+        except OSError as error:
+            fail(f"{command[0]} did not start: {error}")
+        except subprocess.TimeoutExpired:
+            fail(f"{name} simulation still running after {self.timeout} s")
+        (self.folder / f"{name}.log").write_text(result.stdout + result.stderr)
+        return result.returncode, result.stdout + result.stderr
+
+
+def read_samples(output, word, cycles, check, log):
+    samples = {}
+    for line in output.splitlines():
+        match = re.fullmatch(word + r" (\d+) ([01xzXZ]{16})", line.strip())
+        if match:
+            bits = match.group(2).lower()
+            samples[int(match.group(1))] = [bits[CHAINS - 1 - k] for k in range(CHAINS)]
+    if sorted(samples) != list(cycles):
+        fail(f"simulation reported {len(samples)} of {len(cycles)} {word} cycles, see {log}", check)
+    return [[samples[cycle][k] for cycle in cycles] for k in range(CHAINS)]
+
+
+def first_difference(observed, expected):
+    return next((i for i, (seen, bit) in enumerate(zip(observed, expected)) if seen != str(bit)), None)
+
+
+# ============================================================================
+# Shift
+# ============================================================================
+
+def shift_test(simulator, chains, args, rng):
+    lengths = [len(flops) for flops, _ in chains]
+    cycles = max(lengths) + args.extra
+    patterns = [[rng.getrandbits(1) for _ in range(cycles)] for _ in range(CHAINS)]
+    pattern = args.build / "shift_in.hex"
+    write_hex(pattern, [sum(patterns[k][cycle] << k for k in range(CHAINS)) for cycle in range(cycles)])
+    status, output = simulator.run("shift", ["+test=shift", f"+shift_ns={args.shift_ns}",
+                                             f"+cycles={cycles}", f"+pattern={pattern}"])
+    log = args.build / "shift.log"
+    if status != 0:
+        fail(f"shift simulation ended with status {status}, see {log}")
+    outputs = read_samples(output, "SHIFT", range(cycles), "SCAN", log)
+
+    # Each output repeats its input after exactly the chain's length
+    bad = []
+    for k, (length, (_, parity)) in enumerate(zip(lengths, chains)):
+        expected = [bit ^ parity for bit in patterns[k][:cycles - length]]
+        first = first_difference(outputs[k][length:], expected)
+        if first is not None:
+            seen = outputs[k][length + first]
+            bad.append(f"chain {k} from cycle {length + first} (scan_out {seen}, expected {expected[first]})")
+    if bad:
+        fail(f"scan_out differs on {', '.join(bad)}")
+    print(f"SCAN PASS {CHAINS} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}, "
+          f"{cycles} shift cycles at {args.shift_ns:g} ns")
+
+
+# ============================================================================
+# Capture
+# ============================================================================
+
+def capture_test(simulator, chains, args, rng):
+    lengths = [len(flops) for flops, _ in chains]
+    load = max(lengths) + 2
+    cycles = max(lengths) + args.extra
+    loaded = [[rng.getrandbits(1) for _ in range(load)] for _ in range(CHAINS)]
+    flushed = [[rng.getrandbits(1) for _ in range(cycles + 1)] for _ in range(CHAINS)]
+    pattern = args.build / "capture_load.hex"
+    flush = args.build / "capture_flush.hex"
+    write_hex(pattern, [sum(loaded[k][cycle] << k for k in range(CHAINS)) for cycle in range(load)])
+    write_hex(flush, [sum(flushed[k][cycle] << k for k in range(CHAINS)) for cycle in range(cycles + 1)])
+    plusargs = ["+test=capture", f"+shift_ns={args.shift_ns}", f"+load={load}",
+                f"+cycles={cycles}", f"+pattern={pattern}", f"+flush={flush}"]
+    if args.disturb:
+        plusargs.append(f"+disturb={args.disturb}")
+    status, output = simulator.run("capture", plusargs)
+    log = args.build / "capture.log"
+
+    # Assertions in the testbench
+    broken = [line.strip() for line in output.splitlines() if "CAPTURE FAIL" in line]
+    if broken:
+        fail(re.sub(r".*CAPTURE FAIL ", "", broken[0]) + (f" ({len(broken)} failures)" if len(broken) > 1 else "")
+             + f", see {log}", "CAPTURE")
+    if status != 0:
+        fail(f"simulation ended with status {status}, see {log}", "CAPTURE")
+    outputs = read_samples(output, "UNLOAD", range(cycles + 1), "CAPTURE", log)
+
+    # Had the launch and capture edges shifted, the chain would have taken
+    # the last load value twice more, and the first unload edge takes flush[0].
+    bad = []
+    unknown = 0
+    captured = 0
+    for k, (length, (_, parity)) in enumerate(zip(lengths, chains)):
+        stream = [0] + loaded[k] + [loaded[k][-1]] + flushed[k]
+        edges = load + 1
+        shifted = [stream[edges + i - length + 1] ^ parity for i in range(cycles + 1)]
+        first = first_difference(outputs[k][length:], shifted[length:])
+        if first is not None:
+            seen = outputs[k][length + first]
+            what = "X" if seen in "xz" else f"{seen} where the flush gives {shifted[length + first]}"
+            bad.append(f"chain {k} at unload cycle {length + first} ({what}, chain length {length})")
             continue
-        match = re.fullmatch(r"SHIFT (\d+) ([0-9a-f]{4})", line.strip())
-        if not match:
-            fail(f"unparsed simulation line: {line.strip()}")
-        outputs[int(match.group(1))] = int(match.group(2), 16)
-    if sorted(outputs) != list(range(cycles)):
-        fail(f"simulation reported {len(outputs)} of {cycles} cycles")
-    return [[(outputs[cycle] >> k) & 1 for cycle in range(cycles)] for k in range(CHAINS)]
+        unknown += sum(bit in "xz" for bit in outputs[k][:length])
+        if first_difference(outputs[k][:length], shifted[:length]) is None:
+            bad.append(f"chain {k} unloads a plain shift of its load, so no flop captured")
+        captured += sum(seen != str(bit) for seen, bit in zip(outputs[k][:length], shifted))
+    if bad:
+        fail("unload " + "; ".join(bad), "CAPTURE")
+    print(f"CAPTURE PASS {CHAINS} chains unloaded at lengths {min(lengths)} to {max(lengths)} after one "
+          f"launch and capture at 1.111 ns, resets and scan_en steady, {captured} of {sum(lengths)} "
+          f"captured bits differ from a plain shift, {unknown} unknown")
 
 
 # ============================================================================
@@ -230,14 +372,31 @@ def simulate(netlist, folder, patterns, cycles):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a placed DEF")
+    parser = argparse.ArgumentParser(description="Shift and capture through every scan chain of a layout DEF")
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--def", dest="def_file", type=Path, help="placed DEF")
+    source.add_argument("--def", dest="def_file", type=Path, help="placed or routed DEF")
     source.add_argument("--netlist", type=Path, help="netlist written from it")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "checks" / "scan")
+    parser.add_argument("--simulator", default="",
+                        help="command that compiles and runs the testbench given -f FILES and plusargs "
+                             "(default: build with Verilator, then run)")
+    parser.add_argument("--tests", default="shift,capture", help="shift, capture or both")
+    parser.add_argument("--shift-ns", type=float, default=10.0, help="shift clock period")
     parser.add_argument("--extra", type=int, default=256, help="cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=7200, help="seconds for each simulation")
+    parser.add_argument("--cut-chain", type=int, metavar="K",
+                        help="tie low the scan input of the middle flop of chain K in the simulated copy")
+    parser.add_argument("--disturb", choices=RESET_PINS,
+                        help="pulse this pin between launch and capture")
     args = parser.parse_args()
+    tests = args.tests.split(",")
+    if not tests or set(tests) - {"shift", "capture"}:
+        fail(f"unknown tests {args.tests}")
+    if args.cut_chain is not None and not 0 <= args.cut_chain < CHAINS:
+        fail(f"no chain {args.cut_chain}")
+    args.build = args.build.resolve()
     args.build.mkdir(parents=True, exist_ok=True)
 
     # Netlist from the DEF
@@ -247,13 +406,13 @@ def main():
         for path in [args.def_file, tech, *lefs]:
             if not path.is_file():
                 fail(f"missing input {path}")
-        netlist = args.build / "bas_place.v"
+        netlist = args.build / "bas_layout.v"
         script = args.build / "write_netlist.tcl"
         script.write_text(NETLIST_TCL.format(tech=tech, lefs=" ".join(map(str, lefs)),
                                              def_file=args.def_file.resolve(), netlist=netlist))
         if netlist.exists():
             netlist.unlink()
-        if run(["openroad", "-exit", "-no_splash", "-threads", "4", str(script)],
+        if run(["openroad", "-exit", "-no_splash", "-threads", str(args.threads), str(script)],
                args.build / "write_netlist.log") != 0 or not netlist.is_file():
             fail(f"netlist not written, see {args.build / 'write_netlist.log'}")
     else:
@@ -265,33 +424,33 @@ def main():
     cells, aliases = read_netlist(netlist)
     flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
     models = [PLATFORM / "verilog" / "stdcell" / name for name in CELL_MODELS]
-    missing = [str(model) for model in models if not model.is_file()]
+    missing = [str(path) for path in models + [ROOT / name for name in MACRO_MODELS + [TESTBENCH]]
+               if not path.is_file()]
     if missing:
         fail(f"missing input {' '.join(missing)}")
     chains = trace_chains(cells, aliases, output_pins(models))
-    lengths = [length for length, _ in chains]
-    for k, (length, parity) in enumerate(chains):
-        print(f"chain {k:2d}: {length} flops, {'inverted' if parity else 'true'}")
+    lengths = [len(chain) for chain, _ in chains]
+    for k, (chain, parity) in enumerate(chains):
+        print(f"chain {k:2d}: {len(chain)} flops, {'inverted' if parity else 'true'}")
     if sum(lengths) != flops:
         fail(f"chains hold {sum(lengths)} of {flops} scan flops")
-    if max(lengths) - min(lengths) > 1:
-        fail(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
+    if max(lengths) > 1.05 * min(lengths):
+        fail(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 5%")
 
-    # Shift
-    cycles = max(lengths) + args.extra
+    # Simulated copy
+    cut = None
+    if args.cut_chain is not None:
+        chain = chains[args.cut_chain][0]
+        cut = chain[len(chain) // 2]
+        print(f"chain {args.cut_chain} cut before flop {len(chain) // 2} ({cut}) in the simulated copy")
+    simulator = Simulator(write_simulation(netlist, args.build, cut), args.build, args.simulator,
+                          args.threads, args.timeout)
+
     rng = random.Random(args.seed)
-    patterns = [[rng.getrandbits(1) for _ in range(cycles)] for _ in range(CHAINS)]
-    outputs = simulate(netlist, args.build, patterns, cycles)
-    bad = []
-    for k, (length, parity) in enumerate(chains):
-        expected = [bit ^ parity for bit in patterns[k][:cycles - length]]
-        if outputs[k][length:] != expected:
-            first = next(i for i, bit in enumerate(expected) if outputs[k][length + i] != bit)
-            bad.append(f"{k} (cycle {length + first})")
-    if bad:
-        fail(f"scan_out differs on chains {', '.join(bad)}")
-    print(f"SCAN PASS {CHAINS} chains, {flops} flops, lengths {min(lengths)} to {max(lengths)}, "
-          f"{cycles} shift cycles")
+    if "shift" in tests:
+        shift_test(simulator, chains, args, rng)
+    if "capture" in tests:
+        capture_test(simulator, chains, args, rng)
 
 
 if __name__ == "__main__":

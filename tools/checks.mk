@@ -47,4 +47,5 @@ SCAN_ARGS ?=
 SCAN_SIM   = poppy sim --top bas_scan_tb --seed 1 --threads $(THREADS) --timescale 1ns/1ps -nospecify
 
 check-scan: $(SCAN_DEF) scripts/scan_shift.py tests/scan/bas_scan_tb.sv
-	python3 scripts/scan_shift.py --def $(SCAN_DEF) --build $(SCAN_DIR) --simulator "$(SCAN_SIM)" $(SCAN_ARGS)
+	python3 scripts/scan_shift.py --def $(SCAN_DEF) --build $(SCAN_DIR) --simulator "$(SCAN_SIM)" \
+	  --threads $(THREADS) $(SCAN_ARGS)

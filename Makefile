@@ -240,7 +240,10 @@ handoff-check:
 # threshold share, clock insertion and spread, floorplan and scan targets,
 # and the worst paths of each mode. Every step runs, and the target fails
 # at the end if any one failed.
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv,
+# after a change that moves them.
 FINAL_DEF  = $(RESULTS)/6_final.def
+SIGNOFF_ARGS ?=
 SIGNOFF_LOG = $(B)/reports/signoff
 
 signoff: $(B)/done/final
@@ -248,7 +251,7 @@ signoff: $(B)/done/final
 	@failed=""; \
 	step() { name=$$1; shift; echo "== $$name"; "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; status=$$?; \
 	  tail -3 $(SIGNOFF_LOG)/$$name.log; [ $$status -eq 0 ] || failed="$$failed $$name"; }; \
-	step signoff signoff run signoff/bas.toml -j $(THREADS); \
+	step signoff signoff run signoff/bas.toml -j $(THREADS) $(SIGNOFF_ARGS); \
 	step signoff-bist signoff run signoff/bas_bist.toml --only power,ir -j $(THREADS) \
 	  --out $(B)/signoff-bist; \
 	step latency $(MAKE) --no-print-directory check-latency; \
@@ -264,13 +267,14 @@ signoff: $(B)/done/final
 	echo "make signoff: every step passed"
 
 # Worst ten setup paths at SS and hold paths at FF of each mode, with their
-# class, from the final layout and its extracted parasitics.
+# class, from the final layout and its extracted parasitics. Four sessions
+# at a time keep it within memory beside a sign-off run.
 PATHS_DIR ?= $(B)/reports/paths
 
 worst-paths: $(FINAL_DEF)
 	python3 scripts/worst_paths.py --def $(FINAL_DEF) --spef $(RESULTS)/6_final.spef \
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(LEFS) \
-	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --out $(PATHS_DIR) --jobs $(THREADS)
+	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --out $(PATHS_DIR) --jobs 4
 
 # ============================================================================
 # Continuous integration

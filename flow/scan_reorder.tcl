@@ -63,11 +63,14 @@ proc scan_source {net} {
   }
 }
 
-# The last flop of a chain, and the pin on its QN net that leads to the
-# scan output.
+# The last flop of a chain, and the pin that leads to the scan output from
+# the last net that serves nothing else. Moving a pin further back would
+# take the flop's functional loads along to the new last flop.
 proc chain_tail {block port} {
   set net [[$block findBTerm $port] getNet]
   set reader NULL
+  set movable NULL
+  set shared 0
   while 1 {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
@@ -75,16 +78,23 @@ proc chain_tail {block port} {
     }
     set inst [$driver getInst]
     if {[is_scan_flop $inst]} {
-      if {$reader eq "NULL"} {
+      if {$movable eq "NULL"} {
         error "$port is driven by a flop without a buffer"
       }
-      return [list [$inst getName] $reader]
+      return [list [$inst getName] $movable]
     }
     if {![is_repeater $inst]} {
       error "$port is driven by [$inst getName]"
     }
     set reader [$inst findITerm A]
     set net [$reader getNet]
+    if {!$shared} {
+      set movable $reader
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] > 1 || [llength [$net getBTerms]]} {
+      set shared 1
+    }
   }
 }
 

@@ -11,8 +11,10 @@ Malappuram-BAS Design Review
 
 The plan of Malappuram-BAS was reviewed by working concrete cases through it
 and recomputing its budgets. Rows 1 to 8 below are the findings of the design
-review of the plan, rows 9 to 14 those of a second review of the plan, and
-row 15 a fault found while the RTL was written. A finding is serious when it
+review of the plan, rows 9 to 14 those of a second review of the plan,
+row 15 a fault found while the RTL was written, and rows 16 to 25 the
+findings of a reading of the first routed layout, its sign-off run and its
+documents. A finding is serious when it
 gives wrong results, a hang or a missed target, and minor when it only
 narrows a margin or a check.
 
@@ -103,6 +105,56 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - Serious
      - The pixel buffer is cleared at every START.
      - resets_core run: a core reset after the window_fixed case, then the small case, whose pixel 5 must come back with OBSERVED clear
+   * - 16
+     - The lane keeps four accumulator slot registers and a read path from them, which the term table never uses because it spaces every sum of a chain by exactly the adder latency. They cost flip-flops, area and scan length on every lane, and a mutant on the read path cannot reach a port.
+     - Minor
+     - The slot registers, their read path and the slot field are removed. The lane asserts that a product that is not the first of its sum meets the running sum of its chain at the adder output.
+     - Every testbench run (the lane's spacing assertion) and the mutant check of the sign-off run (runs/mutants-c1739fa.rst)
+   * - 17
+     - Hold repair padded the scan shift paths, about three quarters of 5,042 hold buffers, because the chains were stitched at global placement and neighbours in a chain sat on different branches of the clock tree.
+     - Minor
+     - After the clock tree, each chain is re-ordered by tree leaf and gated branch, with its flip-flops and its region unchanged.
+     - Hold buffers counted by class on the final layout by scripts/count_hold_buffers.py (runs/scan-reorder.rst and the release record), scan shift simulation and shift-mode slack of the sign-off run
+   * - 18
+     - The test clock mux and the reset bypasses were generic RTL, so synthesis added a redundant term. Case analysis on test_mode then neither stopped the unselected clock nor closed the bypass, and the constraints had to search the netlist for the cells.
+     - Minor
+     - Each is built from named kit cells inside its wrapper and kept through synthesis. Case analysis on test_mode stops the clock and closes the bypass, and the constraints name no cell.
+     - Equivalence of the placed netlist, the sdc, clocks and slack checks of the sign-off run in every mode, and the scan shift simulation
+   * - 19
+     - Capture mode cuts the paths from rst_n and presetn through the open reset bypasses to the outputs on a tester rule that nothing checked.
+     - Minor
+     - The capture run of the scan testbench asserts that both reset pins and scan_en are steady from the launch edge to the capture edge. The rule stands in the DFT map and the integration notes.
+     - Capture run of the scan shift simulation, seen to fail with a reset pin toggled between launch and capture
+   * - 20
+     - Static IR drop was measured with the workload only, although the specification also requires it with every macro in BIST.
+     - Minor
+     - A second sign-off configuration names the bench's bist run as its power workload, with the same locked limits.
+     - Power and IR checks of signoff/bas_bist.toml in make signoff (runs/ir-bist.rst and the release record)
+   * - 21
+     - The scan shift simulation had run only on a placement, never on the routed netlist with its clock tree, hold buffers and fill.
+     - Minor
+     - The simulation reads the routed layout, shifts through all 16 chains, and is seen to fail on a cut chain.
+     - Scan check of make signoff on the final layout, seen to fail with --cut-chain (runs/scan-shift-routed.rst)
+   * - 22
+     - Global route left about 70 single-track overflows at bank 0 column 5 and in the middle gap of the north row, so detailed routing started from overflow.
+     - Minor
+     - Open. The cause is bank 0's read data crossing column 5 to the logic in the middle gap, on M6 tracks that the gap's edge limits. Ten floorplan trials judged at global route moved the overflow or cost setup slack, and none reached zero in every placement. Detailed routing ends with no violation.
+     - runs/grt-overflow.rst (open)
+   * - 23
+     - The flow had no stage after detailed routing to mend what remained, so the last violations could only be fixed by a new route.
+     - Minor
+     - A scripted ECO stage reads the routed database, repairs setup, hold, slew and capacitance with incremental routing, and writes the final database. Its record says what it changed.
+     - ECO stage of make, its report in every build, and runs/eco.rst (seen to fail on cut wires)
+   * - 24
+     - The floorplan derived the die from each netlist, so the outline that integration plans around moved with every synthesis.
+     - Minor
+     - The floorplan takes the frozen die and core as given, and the die area is a locked goal.
+     - goals check of the sign-off run (die area), scripts/check_floorplan.py
+   * - 25
+     - STATUS can read BUSY and DONE both clear for one or two pclk cycles at the end of an iteration or a BIST run, because the core's busy level falls one core cycle before its report is sent. Software that polls until BUSY falls and then reads DONE can take a finished iteration for an abandoned one.
+     - Minor
+     - No RTL change after the freeze. The interface datasheet tells software to wait for DONE or the interrupt. The testbench polls DONE.
+     - A scratch STATUS monitor on the iterations run saw the one-cycle gap; no committed run checks it (open)
 
 2 Checked and found sound
 =========================

@@ -21,59 +21,68 @@ increment is defined in the Malappuram-BAS Specification, sections 4 to 7.
 =======
 
 The ports are listed below by interface. Directions are seen from the block.
-Budgets are counted from the mean clock arrival at the port registers.
 
 .. table:: Port list
 
-   ===============  =====  =====  ==========  =====================================================
-   Port             Dir    Width  Clock       Function
-   ===============  =====  =====  ==========  =====================================================
-   core_clk         in     1      -           Core clock, 900 MHz
-   rst_n            in     1      async       Core reset, active low
-   pclk             in     1      -           APB clock, 100 MHz, asynchronous to core_clk
-   presetn          in     1      async       APB reset, active low
-   obs_tdata        in     128    core_clk    Observation beat
-   obs_tvalid       in     1      core_clk    Observation beat valid
-   obs_tlast        in     1      core_clk    Last beat of a pixel group
-   obs_tready       out    1      core_clk    Observation beat accepted
-   inc_tdata        out    128    core_clk    Increment beat
-   inc_tvalid       out    1      core_clk    Increment beat valid
-   inc_tlast        out    1      core_clk    Last beat of the iteration
-   inc_tready       in     1      core_clk    Increment beat taken
-   paddr            in     12     pclk        APB address (byte address, word aligned)
-   psel             in     1      pclk        APB select
-   penable          in     1      pclk        APB access phase
-   pwrite           in     1      pclk        APB write
-   pwdata           in     32     pclk        APB write data
-   prdata           out    32     pclk        APB read data
-   pready           out    1      pclk        APB ready
-   pslverr          out    1      pclk        APB error
-   irq              out    1      pclk        Interrupt, level, active high
-   test_mode        in     1      static      Scan test mode
-   scan_en          in     1      core_clk    Scan shift enable
-   scan_in          in     16     core_clk    Scan chain inputs
-   scan_out         out    16     core_clk    Scan chain outputs
-   bist_mode        in     1      static      Memory BIST select
-   bist_start       in     1      async       Memory BIST start, rising edge
-   bist_done        out    1      core_clk    Memory BIST finished
-   bist_fail        out    1      core_clk    Memory BIST found a failing macro
-   ===============  =====  =====  ==========  =====================================================
+   ===============  ===  =====  ========  =========  ===============================================
+   Port             Dir  Width  Clock     In reset   Function
+   ===============  ===  =====  ========  =========  ===============================================
+   core_clk         in   1                           Core clock, 900 MHz
+   rst_n            in   1      async                Core reset, active low
+   pclk             in   1                           APB clock, 100 MHz, asynchronous to core_clk
+   presetn          in   1      async                APB reset, active low
+   obs_tdata        in   128    core_clk             Observation beat
+   obs_tvalid       in   1      core_clk             Observation beat valid
+   obs_tlast        in   1      core_clk             Last beat of a pixel group
+   obs_tready       out  1      core_clk  0          Observation beat accepted
+   inc_tdata        out  128    core_clk  held       Increment beat
+   inc_tvalid       out  1      core_clk  0          Increment beat valid
+   inc_tlast        out  1      core_clk  0          Last beat of the iteration
+   inc_tready       in   1      core_clk             Increment beat taken
+   paddr            in   12     pclk                 APB byte address, word aligned
+   psel             in   1      pclk                 APB select
+   penable          in   1      pclk                 APB access phase
+   pwrite           in   1      pclk                 APB write
+   pwdata           in   32     pclk                 APB write data
+   prdata           out  32     pclk      0          APB read data
+   pready           out  1      pclk      0          APB ready
+   pslverr          out  1      pclk      0          APB error
+   irq              out  1      pclk      0          Interrupt, level, active high
+   test_mode        in   1      static               Scan test mode
+   scan_en          in   1      core_clk             Scan shift enable
+   scan_in          in   16     core_clk             Scan chain inputs
+   scan_out         out  16     core_clk  undefined  Scan chain outputs
+   bist_mode        in   1      static               Memory BIST select
+   bist_start       in   1      async                Memory BIST start, rising edge
+   bist_done        out  1      core_clk  0          Memory BIST finished
+   bist_fail        out  1      core_clk  0          Memory BIST found a failing macro
+   ===============  ===  =====  ========  =========  ===============================================
 
-The timing budgets at the ports are given in the next table. Inputs and
-outputs of one interface share the budget.
+An output's value in reset is the value it takes while the reset of its
+domain is applied (``rst_n`` for core_clk, ``presetn`` for pclk), reached by
+the third edge of its clock after the reset pin falls. ``inc_tdata`` holds its
+last beat through a reset. Outside scan, ``scan_out[k]`` is the buffered
+output of the last flip-flop of chain ``k`` and has no defined value.
+
+The timing budgets at the ports are given in the next table. A budget is
+the external delay, counted from the mean clock arrival at the port
+registers, and the inputs and outputs of one interface share it. Inputs are
+timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with a 10 fF load.
 
 .. table:: Port budgets
 
-   =====================  ======  ========  =============================
-   Interface              Edge    Clock     External delay
-   =====================  ======  ========  =============================
-   obs_*                  West    core_clk  500 ps
-   inc_*                  East    core_clk  550 ps
-   APB, irq               South   pclk      4 ns
-   scan_*, bist_*         South   core_clk  40% of the period
-   rst_n, presetn,        South   none      asynchronous
-   bist_start
-   =====================  ======  ========  =============================
+   ======================================  ======  ========  ==============================================
+   Ports                                   Edge    Clock     External delay
+   ======================================  ======  ========  ==============================================
+   obs_*                                   West    core_clk  500 ps
+   inc_*                                   East    core_clk  550 ps
+   APB, irq                                South   pclk      4 ns (40% of the period)
+   test_mode, scan_*, bist_mode,           South   core_clk  40% of the period
+   bist_done, bist_fail
+   rst_n, presetn, bist_start              South   none      Asynchronous. One core_clk period to the first
+                                                             synchroniser stage. In the scan modes rst_n
+                                                             and presetn take 40% of the period on core_clk.
+   ======================================  ======  ========  ==============================================
 
 3 Observation stream
 ====================
@@ -177,35 +186,40 @@ bits read as zero, and writes to read-only registers are ignored.
 
 .. table:: Register map
 
-   =======  ================  ======  ==========================================================
-   Address  Name              Access  Fields
-   =======  ================  ======  ==========================================================
-   0x000    ID                RO      0x0BA5_0100
-   0x004    CONTROL           RW      [0] START, write 1 to start an iteration (reads 0).
-                                      [1] BIST_START, write 1 to start BIST (reads 0).
-                                      [8] BIST_MODE, selects BIST on every macro together
-                                      with the ``bist_mode`` pin (reset 0).
-   0x008    STATUS            RO      [0] BUSY, [1] DONE, [2] BIST_BUSY, [3] BIST_DONE,
-                                      [4] BIST_FAIL, [5] NONFINITE, [6] START_DROPPED,
-                                      [7] CORE_IN_RESET, [8] START_REFUSED
-   0x00C    WINDOW            RW      [3:0] NKF, 1 to 8 (reset 8). [15:8] FIXED (reset 0x01).
-                                      [25:16] NPIX, 1 to 768 (reset 256).
-   0x010    LM_DAMPING        RW      FP32 Levenberg damping added to free diagonals (reset 0)
-   0x014    DEPTH_DAMPING     RW      FP32 e added to every depth Hessian, a positive normal
-                                      value (reset 0x3A83126F, 1e-3)
-   0x018    PIVOT_THRESHOLD   RW      FP32 bound that a pivot must exceed (reset 0x358637BD,
-                                      1e-6)
-   0x01C    IRQ_STATUS        W1C     [0] iteration done, [1] BIST done, [2] request dropped or refused
-   0x020    IRQ_ENABLE        RW      Same bits as IRQ_STATUS (reset 0)
-   0x024    PIVOT_COUNT       RO      [5:0] pivots of free unknowns replaced by zero, last iteration
-   0x028    GROUP_COUNT       RO      [9:0] accepted groups, [25:16] malformed groups, last iteration
-   0x02C    ITER_CYCLES       RO      core_clk cycles from the first accepted beat to the last
-                                      increment beat, last iteration
-   0x040    BIST_PASS         RO      [19:0] macro m was tested and passed
-   0x044    BIST_FAILED       RO      [19:0] macro m failed
-   0x080    BIST_ADDR_0..19   RO      At 0x080 + 4m: [7:0] first failing address of macro m,
-                                      [31] macro m failed
-   =======  ================  ======  ==========================================================
+   =======  ================  ======  ============  ========================================================
+   Address  Name              Access  Reset         Fields
+   =======  ================  ======  ============  ========================================================
+   0x000    ID                RO      0x0BA5_0100   Block identifier
+   0x004    CONTROL           RW      0x0000_0000   [0] START, write 1 to start an iteration, reads 0.
+                                                    [1] BIST_START, write 1 to start BIST, reads 0.
+                                                    [8] BIST_MODE, selects BIST on every macro together
+                                                    with the ``bist_mode`` pin.
+   0x008    STATUS            RO      0x0000_0000   [0] BUSY, [1] DONE, [2] BIST_BUSY, [3] BIST_DONE,
+                                                    [4] BIST_FAIL, [5] NONFINITE, [6] START_DROPPED,
+                                                    [7] CORE_IN_RESET, [8] START_REFUSED
+   0x00C    WINDOW            RW      0x0100_0108   [3:0] NKF, 1 to 8 (8). [15:8] FIXED (0x01).
+                                                    [25:16] NPIX, 1 to 768 (256).
+   0x010    LM_DAMPING        RW      0x0000_0000   FP32 Levenberg damping added to free diagonals
+   0x014    DEPTH_DAMPING     RW      0x3A83_126F   FP32 e added to every depth Hessian, a positive
+                                                    normal value (1e-3)
+   0x018    PIVOT_THRESHOLD   RW      0x3586_37BD   FP32 bound that a pivot must exceed (1e-6)
+   0x01C    IRQ_STATUS        W1C     0x0000_0000   [0] iteration done, [1] BIST done, [2] request
+                                                    dropped or refused
+   0x020    IRQ_ENABLE        RW      0x0000_0000   [2:0] same bits as IRQ_STATUS
+   0x024    PIVOT_COUNT       RO      0x0000_0000   [5:0] pivots of free unknowns replaced by zero
+   0x028    GROUP_COUNT       RO      0x0000_0000   [9:0] accepted groups, [25:16] malformed groups
+   0x02C    ITER_CYCLES       RO      0x0000_0000   core_clk cycles from the first accepted observation
+                                                    beat to the last increment beat, both counted,
+                                                    saturating at 0xFFFF_FFFF
+   0x040    BIST_PASS         RO      0x0000_0000   [19:0] macro m was tested and passed
+   0x044    BIST_FAILED       RO      0x0000_0000   [19:0] macro m failed
+   0x080    BIST_ADDR_m       RO      0x0000_0000   At 0x080 + 4m, m = 0 to 19. [7:0] first failing
+                                                    address of macro m, [31] macro m failed.
+   =======  ================  ======  ============  ========================================================
+
+Every register is reset by ``presetn`` alone. PIVOT_COUNT, GROUP_COUNT and
+ITER_CYCLES hold the results of the last finished iteration, and BIST_PASS,
+BIST_FAILED and BIST_ADDR_m those of the last finished BIST run.
 
 Macro ``m`` is column ``m mod 6`` of pixel-buffer bank ``m / 6`` for m below
 18, and pose-store macro ``m - 18`` for 18 and 19. ``irq`` is registered and
@@ -213,10 +227,15 @@ is high, one pclk cycle later, while any bit is set in both IRQ_STATUS and
 IRQ_ENABLE.
 
 STATUS bits 6 and 8 are sticky and are cleared by writing 1 to IRQ_STATUS
-bit 2. BUSY is set from the write of START until the iteration's results have
-reached the pclk domain, until the START is refused or dropped, or until the
-core is reset. DONE is set at the end of an iteration and cleared by the next
-START. BIST_BUSY and BIST_DONE behave in the same way for BIST_START, and
+bit 2. BUSY is set by the write of START and falls when the core's busy
+level, synchronised into the pclk domain, falls, when the START is refused
+or dropped, or when the core is reset. The core's busy level falls one core
+cycle before its report is sent, so STATUS can read BUSY and DONE both clear
+for one or two pclk cycles at the end of an iteration. Software must
+therefore wait for DONE or for the interrupt, not for BUSY to fall. DONE is
+set at the end of an iteration and cleared by the next START, also by a
+START that is refused. BIST_BUSY and BIST_DONE behave in the same way for
+BIST_START, and
 BIST_FAIL is set when BIST_FAILED is not zero. CORE_IN_RESET is the core
 reset synchronised into the pclk domain.
 The results of an iteration (STATUS bits 1 and 5, PIVOT_COUNT, GROUP_COUNT,
@@ -233,7 +252,9 @@ PIVOT_THRESHOLD take any FP32 value.
 -------------
 
 Every access takes two pclk cycles (setup and access phase) with ``pready``
-high in the access phase. ``pslverr`` is set in the access phase of the
+high in the access phase. A transfer that is in progress when ``presetn``
+is released is answered one cycle later, with ``pready`` low in the first
+pclk cycle after the release. ``pslverr`` is set in the access phase of the
 following accesses, which change no register and return 0 on a read:
 
 * an access to an address not in the register map
@@ -248,35 +269,56 @@ risen, ends with OKAY and is dropped (section 7).
 ====================
 
 The outcomes below apply when two requests meet on one register, buffer or
-resource.
+resource. The last column names the testbench run that checks the outcome.
+Where no run checks it, the outcome follows from the RTL alone.
 
 .. table:: Outcome of concurrent requests
 
-   ===============================================  ============================================================
-   Case                                             Outcome
-   ===============================================  ============================================================
-   WINDOW or a damping register written during      The write takes effect in the register at once. The
-   an iteration                                     running iteration keeps the copy taken at its START.
-   START while BUSY or while BIST runs              Refused. No iteration starts, and STATUS.START_REFUSED
-                                                    and IRQ_STATUS bit 2 are set.
-   START or BIST_START while the result of the      Refused in the same way.
+   ===============================================  ======================================================  ============
+   Case                                             Outcome                                                 Run
+   ===============================================  ======================================================  ============
+   APB access while the core is in reset            A write of START or BIST_START ends with PSLVERR once   resets_core
+                                                    STATUS.CORE_IN_RESET is set. One that reaches the core
+                                                    before that bit rises ends with OKAY and is dropped
+                                                    (section 7). Every other access proceeds as usual.
+   START during a BIST run                          Refused. No iteration starts, STATUS.START_REFUSED and  none
+                                                    IRQ_STATUS bit 2 are set, and the BIST run goes on and
+                                                    is reported.
+   BIST_START or a ``bist_start`` edge during an    Refused in the same way, and the iteration goes on      iterations
+   iteration                                        undisturbed. BIST never runs during an iteration.
+   START during an iteration                        Refused in the same way, and the iteration goes on      iterations
+                                                    undisturbed.
+   START or BIST_START while the result of the      Refused in the same way.                                none
    last iteration or BIST run is still passing to
    the pclk domain
-   START or BIST_START before the previous START    Refused in the same way, and the previous request
-   or BIST_START has been answered                  goes on.
-   START and BIST_START in one write                The iteration starts and the BIST start is refused.
-   BIST_START or a ``bist_start`` edge while BUSY   Refused in the same way. BIST never runs during an
-                                                    iteration.
-   BIST_MODE or ``bist_mode`` set during an         Not allowed. The macros' inputs switch to BIST at once,
-   iteration                                        so the iteration's results are undefined.
-   START and a ``bist_start`` edge in the same      The one that reaches the core first wins, and the other is
-   core_clk cycle window                            refused. The order is free.
-   ``inc_tready`` low                               The beat is held, and back-substitution stops reading
-                                                    pixel words once the 32-entry increment buffer is full.
-   ``obs_tvalid`` gaps                              Allowed between any two beats. The slot schedule waits.
-   IRQ_STATUS write of 1 in the cycle an event      The event wins, and the bit stays set.
+   START or BIST_START before the previous START    Refused in the same way, and the previous request goes  none
+   or BIST_START has been answered                  on.
+   START and BIST_START in one write                The iteration starts and the BIST start is refused.     none
+   START and a ``bist_start`` edge                  The one that reaches the sequencer first wins and the   none
+                                                    other is refused. In the same core_clk cycle the START
+                                                    wins. The order in which they reach it is free,
+                                                    because each passes its own synchroniser.
+   WINDOW, LM_DAMPING, DEPTH_DAMPING or             The write takes effect in the register at once. The     resets_apb
+   PIVOT_THRESHOLD written during an iteration      running iteration keeps the copy taken in the cycle of
+                                                    its START write.
+   BIST_MODE or ``bist_mode`` set during an         Not allowed. The macros' inputs switch to BIST at       none
+   iteration                                        once, so the iteration's results are undefined.
+   ``inc_tready`` low                               The beat is held, and back-substitution reads no pixel  backpressure
+                                                    word for which the 32-entry increment buffer has no
+                                                    free entry.
+   ``obs_tvalid`` gaps                              Allowed between any two beats. The slot schedule        backpressure
+                                                    waits.
+   IRQ_STATUS write of 1 in the cycle an event      The event wins, and the bit stays set.                  none
    sets the same bit
-   ===============================================  ============================================================
+   STATUS and the result registers read while an    A read returns the registers as they stood at one pclk  every run
+   iteration or BIST run ends                       edge. The results of a run are copied in one cycle, so
+                                                    a read never mixes two runs.
+   ===============================================  ======================================================  ============
+
+The ``resets_apb`` run changes every configuration register during an
+iteration by an APB reset rather than by a write, and checks that the
+iteration's increments are those of the configuration written before its
+START.
 
 7 Resets
 ========
@@ -288,10 +330,11 @@ clock, and the same registered reset drives the logic and the port gates.
 the core logic is in reset, and ``pready`` is low in every cycle in which the
 APB logic is in reset. Both clocks must run while a reset is asserted.
 
-A reset must be held low for at least 5 pclk periods (50 ns, 45 core_clk
-cycles). That covers the two-stage synchronisers of both clocks and the copy
-of each reset that is synchronised into the other domain, so every pending
-crossing is cleared on both sides.
+A reset must be held low for at least the minimum length given in the
+Malappuram-BAS Integration Notes, section 3.3. That length covers the
+two-stage synchronisers of both clocks and the copy of each reset that is
+synchronised into the other domain, so every pending crossing is cleared on
+both sides.
 
 .. table:: Reset of one domain alone
 
@@ -346,17 +389,16 @@ finished and stays high until the next start. ``bist_fail`` rises as soon as
 a macro fails and stays high until the next start, so it is final when
 ``bist_done`` is high.
 
-Each controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down
-r1 w0, up r0) twice over its 256 words, first with a solid background and
-then with a checkerboard, in which bit ``i`` of word ``a`` is
-``i[0] xor a[0]``. BIST_ADDR_m holds the address of macro ``m``'s first
-failing read in test order. A refused ``bist_start`` edge sets
-STATUS.START_REFUSED and IRQ_STATUS bit 2 like a refused APB request.
+The four controllers and their macros, the March C- test and the run time
+are given in the Malappuram-BAS DFT Map, section 2. BIST_ADDR_m holds the
+address of macro ``m``'s first failing read in test order. A refused
+``bist_start`` edge sets STATUS.START_REFUSED and IRQ_STATUS bit 2 like a
+refused APB request.
 
 In test mode ``test_mode`` changes only while both resets are held. APB
-inputs are then sampled on core_clk, pclk is ignored, and a reset pin acts
-at the next core_clk edge. The read-data register of every macro wrapper
-captures the write data with its low ten bits XORed with ``{we, ce, addr}``
-instead of the macro's output, so a BIST run in test mode reports every
-macro failed.
-
+inputs are then sampled and APB outputs driven on core_clk, pclk is ignored,
+and a reset pin acts at the next core_clk edge. The read-data register of
+every macro wrapper captures the write data with its low ten bits XORed with
+``{we, ce, addr}`` instead of the macro's output, so a BIST run in test mode
+reports every macro failed. The tester's rules for the test pins are given
+in the Malappuram-BAS DFT Map, section 4.

@@ -97,6 +97,12 @@ Each of these runs took 24 to 31 s.
 3 Not checked
 =============
 
+The capture test was not completed with Verilator. A model of the same
+netlist and testbench passed the shift test (40 minutes to build, 22 to
+run), and its capture run was ended from outside twice, the second time
+after 1168 of the 2011 unload cycles. Those 1168 cycles, all of them
+captured bits, equal the four-state run bit for bit.
+
 The capture test checks the protocol and the chains around one capture,
 not the captured values, which would need a pattern generator. The
 simulation has no cell delays, so shift and capture timing rest on the

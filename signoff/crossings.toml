@@ -3,22 +3,6 @@
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
-# Scan shift and capture
-# ---------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift", "capture"]
-from   = ["u_apb.command_req", "u_apb.iter_ack", "u_apb.bist_ack", "u_apb.pin_refused_ack",
-          "u_apb.bist_mode_q", "u_apb_reset_sync.held",
-          "u_apb.command_ack", "u_apb.iter_req", "u_apb.bist_req", "u_apb.pin_refused_req",
-          "u_ctrl.bist_busy", "u_apb.core_busy_level", "u_core_reset_sync.held",
-          "u_apb.command_config", "u_apb.command_start", "u_apb.command_bist",
-          "u_apb.command_dropped", "u_apb.command_start_taken", "u_apb.command_bist_taken",
-          "u_apb.iter_report", "u_apb.bist_report"]
-reason = "With test_mode high the test clock mux clocks the APB registers from core_clk and both reset synchronisers are bypassed, so these are paths within one clock that static timing checks at the shift and capture periods."
-
-# ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
 
@@ -26,26 +10,8 @@ reason = "With test_mode high the test clock mux clocks the APB registers from c
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["rst_n", "presetn"]
-to     = ["u_core_reset_sync.meta", "u_apb_reset_sync.meta",
-          "u_apb.u_sync_to_apb.meta[6]", "u_apb.u_sync_to_core.meta[5]"]
-reason = "Each reset pin passes the two-stage reset synchroniser of its domain, and the synchronised reset then passes the synchroniser into the other domain."
-
-# Synthesis maps each reset bypass to one AO222 that also holds the consensus
-# term of the pin and the held stage. With test_mode low the gate's output
-# is the held stage whatever the pin does, so these paths cannot switch a
-# register. The constraints disable the same arcs.
-[[crossing]]
-scheme = "other"
-modes  = ["func", "bist"]
-from   = ["presetn"]
-to     = ["u_apb.*"]
-reason = "presetn reaches the APB registers only through the redundant term of its bypass gate, which has no effect while test_mode is low. They are reset from the held stage of the pclk reset synchroniser."
-
-[[crossing]]
-scheme = "other"
-modes  = ["func", "bist"]
-from   = ["rst_n"]
-reason = "rst_n reaches the core registers only through the redundant term of its bypass gate, which has no effect while test_mode is low. They are reset from the held stage of the core_clk reset synchroniser."
+to     = ["u_core_reset_sync.meta", "u_apb_reset_sync.meta"]
+reason = "Each reset pin passes the two-stage reset synchroniser of its domain. The reset bypass, an AO22 kit cell, is closed by test_mode low, and in the scan modes the APB registers run on core_clk, so these modes have no crossing at all."
 
 [[crossing]]
 scheme = "synchroniser"

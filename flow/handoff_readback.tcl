@@ -271,7 +271,11 @@ if {[string match spef_* $view]} {
   }
   set dangling 0
   foreach {line name} [regexp -all -inline -line {^ +(\S+)$} $report] {
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == input"]
+    # An output pin that repair left without a net has no loads either. The
+    # timer warns (STA-0106) on the net lookup of such a pin, which the
+    # read-back's verdict allows for this view alone.
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
     if {[llength $loads]} {
       fault "driver $name without parasitics has [llength $loads] loads"
     } else {

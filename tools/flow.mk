@@ -123,12 +123,13 @@ HANDOFF_VERDICT = status=$$?; \
 
 # One view (2) read back as kind (1) with libraries (3), in the hand-off
 # folder (4); the abstract also takes its Liberty (5). The physical netlist
-# holds fill, decap and tap cells, which have no timing view.
+# holds fill, decap and tap cells, which have no timing view, and the
+# parasitics read-back looks up the net of outputs that have none (STA-0106).
 READ_BACK = HANDOFF_VIEW=$(1) HANDOFF_FILE=$(2) CORNER_LIBS="$(3)" HANDOFF_LIBERTY=$(5) \
             HANDOFF_NETLIST=$(4)/bas_logic.v HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ROOT=$(CURDIR) \
             TECH_LEF=$(TECH_LEF) CELL_LEFS="$(LEFS)" \
             $(PNR_EXE) -threads $(THREADS) -exit flow/handoff_readback.tcl > $(4)/logs/readback_$(1).log 2>&1; \
-            $(call HANDOFF_VERDICT,$(4)/logs/readback_$(1),READBACK PASS,$(if $(filter netlist,$(1)),has no liberty cell))
+            $(call HANDOFF_VERDICT,$(4)/logs/readback_$(1),READBACK PASS,$(if $(filter netlist,$(1)),has no liberty cell,$(if $(filter spef_%,$(1)),STA-0106)))
 
 # The GDS (1) in KLayout, against the abstract (2) in the same folder
 READ_BACK_GDS = $(PYTHON_EXE) scripts/check_gds.py $(1) --top $(DESIGN) --lef $(2) --abstract 'fakeram_*' \

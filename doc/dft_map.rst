@@ -9,73 +9,130 @@ Malappuram-BAS DFT Map
 1 Scan chains
 =============
 
-The block has 16 scan chains of about 750 flip-flops each, stitched after
-the first global placement. The scan flip-flops are split into four columns
-of equal count from west to east, and each column into four regions of equal
-count from south to north, so chain lengths differ by one flip-flop at most.
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]`` and lies in column
-``k / 4``, region ``k mod 4`` counted from the south. The chains by floorplan
-region are listed in the following table.
+Every flip-flop of ``bas`` is a scan flip-flop (SDFH) on one of 16 chains,
+27,205 in all. The chains are stitched by placement region. The
+scan flip-flops are split into four columns of equal count from west to
+east, and each column into four regions of equal count from south to north,
+so chain lengths differ by one flip-flop at most. After the clock tree is
+built, each chain is ordered again by clock gate, tree buffer and leaf,
+keeping its flip-flops, so that neighbours in a chain share a branch of the
+tree and the shift paths need few hold buffers. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]`` and lies in column ``k / 4``, region
+``k mod 4`` counted from the south. The chains are listed in the following
+table, with the units that hold most of their flip-flops.
 
 .. table:: Chains by region
 
-   ===============  ==========  ==============================================  ==============
-   Chains           Region      Main contents                                   Flip-flops
-   ===============  ==========  ==============================================  ==============
-   0 to 3           West        Ingress, weight unit, observation ports         to be filled
-   4, 8             South       APB registers, BIST controllers B0 to B3,       to be filled
-                                test pins, logic around bank 2
-   5 to 7, 9 to 11  Centre      Lanes, lane schedule, Schur unit, pixel         to be filled
-                                buffer wrappers of banks 0 and 1
-   12 to 15         East        Pose accumulator, pose store wrappers,          to be filled
-                                Cholesky, back-substitution, egress
-   ===============  ==========  ==============================================  ==============
+   =====  ========  ======  ================================================  ====================
+   Chain  Column    Region  Main contents                                     Flip-flops
+   =====  ========  ======  ================================================  ====================
+   0      West      0       Ingress, lanes, lane schedule                     1,700
+   1      West      1       Lanes, lane schedule, back-substitution           1,700
+   2      West      2       Lane schedule, lanes, back-substitution           1,700
+   3      West      3       Lanes, lane schedule, pose accumulator            1,701
+   4      Centre W  0       Ingress, lane schedule                            1,700
+   5      Centre W  1       Ingress, back-substitution                        1,700
+   6      Centre W  2       Lane schedule, pixel-buffer wrappers              1,700
+   7      Centre W  3       Back-substitution, pixel-buffer wrappers          1,701
+   8      Centre E  0       Cholesky unit, APB registers                      1,700
+   9      Centre E  1       Cholesky unit, APB registers                      1,700
+   10     Centre E  2       Egress, Cholesky unit, APB, BIST controllers      1,700
+   11     Centre E  3       Egress, back-substitution, wrappers, BIST         1,701
+   12     East      0       Cholesky unit                                     1,700
+   13     East      1       Cholesky unit                                     1,701
+   14     East      2       Cholesky unit, pose-store wrappers                1,700
+   15     East      3       Pose accumulator, Cholesky unit                   1,701
+   =====  ========  ======  ================================================  ====================
 
-The region boundaries follow the flip-flop counts rather than the unit
-boundaries, so a unit near a boundary can lie in two regions. The flip-flop
-counts are to be filled from the stitched netlist. Every link
-inverts, because the kit's scan flip-flop has only an inverted output. No
-chain ends on the first stage of a synchroniser. In both scan modes the
-pclk domain is clocked from core_clk, and the clock gates are open during
-shift.
+The column and region boundaries follow the flip-flop counts rather than the
+units, so a unit near a boundary is spread over neighbouring chains. The
+kit's scan flip-flop has only an inverted output, so every link inverts and
+a chain of odd length inverts from ``scan_in`` to ``scan_out``. The last
+flip-flop drives ``scan_out`` through a buffer. No chain ends on the first
+stage of a synchroniser. In both scan modes the pclk domain is clocked from
+core_clk, and the clock gates are open while ``scan_en`` is high.
 
 2 Memory BIST
 =============
 
-Four March C- controllers run in parallel, one for each pixel-buffer bank and
-one for the pose store. The macros of one controller share its address and
-write data and are compared in parallel. The macros of each controller are
-listed in the following table.
+Four March C- controllers run in parallel, one for each pixel-buffer bank
+and one for the pose store. The macros of one controller share its address
+and write data and are compared in parallel. The macros of each controller
+are listed in the following table.
 
 .. table:: Macros per BIST controller
 
-   ==========  =====================  =======  ==========  ======================
-   Controller  Memory                 Macros   Macro type  Result bits m
-   ==========  =====================  =======  ==========  ======================
-   B0          Pixel-buffer bank 0    6        256 x 64    0 to 5
-   B1          Pixel-buffer bank 1    6        256 x 64    6 to 11
-   B2          Pixel-buffer bank 2    6        256 x 64    12 to 17
-   B3          Pose store             2        256 x 128   18 and 19
-   ==========  =====================  =======  ==========  ======================
-
-Macro ``m`` of a bank is column ``m mod 6`` of that bank, and macros 18 and 19
-are pose-store macros 0 and 1. Each macro has its own bit in BIST_PASS and
-BIST_FAILED and its own first failing address in BIST_ADDR_m.
-
-3 Test time
-===========
+   ======================  ====================  ======  =========  =========================================  ========
+   Controller              Memory                Macros  Type       Instances                                  Bits m
+   ======================  ====================  ======  =========  =========================================  ========
+   ``g_bank_bist[0]``      Pixel-buffer bank 0   6       256 x 64   ``u_pixbuf.u_bank0_col0`` to ``_col5``     0 to 5
+   ``g_bank_bist[1]``      Pixel-buffer bank 1   6       256 x 64   ``u_pixbuf.u_bank1_col0`` to ``_col5``     6 to 11
+   ``g_bank_bist[2]``      Pixel-buffer bank 2   6       256 x 64   ``u_pixbuf.u_bank2_col0`` to ``_col5``     12 to 17
+   ``u_store_bist``        Pose store            2       256 x 128  ``u_pose_store.u_store0``, ``u_store1``    18, 19
+   ======================  ====================  ======  =========  =========================================  ========
 
 Each controller runs the six March C- elements (up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0, up r0), ten operations per word, first on a solid
 background and then on a checkerboard (bit ``i`` of word ``a`` is
-``i[0] xor a[0]``). One operation takes one core_clk cycle, so a macro of
-``N`` words needs ``2 x 10 x N = 20 N`` operation cycles, which is 5,120 for
-``N = 256``, plus a few cycles of start and compare pipeline. The four
-controllers run together, so this is also the test time of all 20 macros,
-against 12,000 cycles. The cycle count measured by the testbench's ``bist``
-run is to be measured.
+``i[0] xor a[0]``). One operation takes one core_clk cycle, so the 256 words
+of a macro take 5,120 operation cycles. The ``bist`` run of the testbench
+measures 5,130 cycles from the ``bist_start`` edge to ``bist_done``
+(sign-off run of commit 62ca0db), which is 5.70 us at 900 MHz against the
+limit of 12,000 cycles. The extra ten cycles are the start synchroniser and
+the read and compare pipeline. Each macro has its own bit in BIST_PASS and
+BIST_FAILED and its own first failing address in BIST_ADDR_m. In test mode
+the read-data register of every wrapper observes the macro's inputs instead
+of its output, so a BIST run in test mode reports every macro failed.
 
-Scan test shifts at 100 MHz (10 ns) and captures at speed. With ``L``
-flip-flops in the longest chain and ``P`` patterns, the scan test time is
-about ``L x P x 10 ns``, which is 7.5 us per pattern at the planned length of
-750. The pattern count and the stitched chain length are to be measured.
+3 Scan test time
+================
+
+Scan shifts at 100 MHz (10 ns) and captures at 900 MHz (1.111 ns). The
+longest chain holds ``L`` = 1,701 flip-flops, so one pattern is
+loaded in ``L x 10 ns`` = 17.01 us. With the unload of each pattern
+overlapped with the load of the next, ``P`` patterns take
+
+   ``T(P) = (P + 1) x L x 10 ns + P x t_c``
+
+where ``t_c`` is the tester's capture window of one pattern, at least one
+core_clk period plus the turnarounds of ``scan_en``.
+
+The pattern count has not been measured. ABC's functional test generator
+(``&fftest -A 2``, stuck-at faults at every AND node, all-0 and all-1
+patterns first) was run on a full-scan combinational model of the routed
+netlist of commit 8ccfc8d. The model holds the capture mode (``test_mode``
+1, ``scan_en`` 0, ``bist_mode`` 0), cuts the flip-flops into 27,811 pseudo
+inputs and outputs (246 flip-flops without an observable output are removed),
+and gives the macros a constant output, which the test-mode wrappers never
+observe. It has 28,010 inputs, 27,995 outputs and 444,672 AND nodes. Within
+the bound of 20 minutes the generator built a miter of 1.83 million nodes
+and 1.54 million SAT variables and finished two iterations of its search,
+then stopped at the time limit without a pattern set.
+
+4 Test-mode pin rules
+=====================
+
+The tester drives the pins in scan test as listed in the following table.
+The same rules hold for capture at speed.
+
+.. table:: Pins in scan test
+
+   ======================  ================================================================
+   Pin                     Rule
+   ======================  ================================================================
+   ``test_mode``           1 throughout scan test. It changes only while ``rst_n`` and
+                           ``presetn`` are both held low.
+   ``scan_en``             1 to shift, 0 to capture. Shift runs core_clk at 10 ns.
+   ``scan_in[15:0]``       Input of chain k on bit k, timed on core_clk
+   ``scan_out[15:0]``      Output of chain k on bit k, timed on core_clk
+   ``bist_mode``           0 in shift and capture
+   ``bist_start``          0 in shift and capture
+   ``rst_n``, ``presetn``  Reset the registers of their domain directly, timed on core_clk.
+                           Held steady from launch to capture, and no output is strobed
+                           between launch and capture. The capture-mode constraints leave
+                           the paths from these pins through the open reset bypasses
+                           untimed on this rule, and the capture run of the scan check
+                           asserts it.
+   ``core_clk``            10 ns in shift, 1.111 ns from launch to capture
+   ``pclk``                Ignored in test mode, and may toggle
+   ======================  ================================================================

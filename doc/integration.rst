@@ -2,131 +2,222 @@
 .. integration.rst     Integration notes for the chip team
 .. ============================================================================
 
-====================================
+================================
 Malappuram-BAS Integration Notes
-====================================
+================================
 
 1 Design
 ========
 
 Malappuram-BAS (block ``bas``) is the dense bundle-adjustment solver of the
-visual SLAM accelerator. It is delivered as one hard block, implemented flat
-in ASAP7 with its 20 SRAM macros inside. The core runs at 900 MHz, and the
-APB registers run on their own 100 MHz clock. Each Gauss-Newton iteration
-takes the observations of up to 768 source pixels over up to eight keyframes
-on the west edge and returns the pose and depth increments on the east edge.
-The ports, stream formats and registers are defined in the Malappuram-BAS
-Interface Datasheet, and the arithmetic, floorplan and clocking in the
-Malappuram-BAS Specification.
+visual SLAM accelerator. It is delivered as one hard block in ASAP7, built
+flat with its 20 SRAM macros inside. The core runs at 900 MHz and the APB
+registers on their own 100 MHz clock. Each Gauss-Newton iteration takes the
+observations of up to 768 source pixels over up to eight keyframes on the
+west edge and returns the pose and depth increments on the east edge. The
+ports, stream formats, registers and port budgets are defined in the
+Malappuram-BAS Interface Datasheet, and the scan chains, BIST and test time
+in the Malappuram-BAS DFT Map.
 
-Figures marked "to be measured" come from testbench and sign-off runs that
-are still to be made.
+Every figure below names the run that measured it. Figures that rest on the
+macros' typical-only timing view or on the stated macro power are estimates.
 
-2 Clocks and resets
-===================
 
-2.1 Clocks
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is fixed. Its figures are given in the next table, from the
+final layout of commit 62ca0db (sign-off run of that commit).
+
+.. table:: Outline
+
+   ==========================  ================================================
+   Item                        Value
+   ==========================  ================================================
+   Die                         406.62 x 165.24 um (67,189.9 um2), origin (0, 0)
+   Core                        402.3 x 160.92 um, from (2.16, 2.16)
+   Signal routing              M1 to M7
+   Supply mesh                 M8 and M9, with the supply pins
+   ==========================  ================================================
+
+The pixel-buffer banks 0 and 1 and the pose store stand along the north edge
+and bank 2 in the middle of the south edge, each macro with a 1.5 um halo.
+The abstract obstructs every layer it uses over the whole outline.
+
+2.2 Signal pins
+---------------
+
+The 386 signal pins are placed by interface on three edges, as listed in the
+next table. Positions are counted from the die origin. The ranges are set
+by the floorplan, and the counts and layers are those of the final
+layout of commit 62ca0db. The placer chooses each pin's position within its range, and
+the abstract of the hand-off gives the exact positions. Pins on M4 are 0.084 um deep and 0.024 um wide,
+and pins on M5 the reverse. The north edge has no pins.
+
+.. table:: Signal pins by edge and layer
+
+   ======  =====  ================================================  ====  ======================
+   Edge    Layer  Ports                                             Pins  Range
+   ======  =====  ================================================  ====  ======================
+   West    M4     ``obs_tdata[127:0]``, ``obs_tvalid``,             131   y 4.160 to 116.080 um
+                  ``obs_tlast``, ``obs_tready``
+   East    M4     ``inc_tdata[127:0]``, ``inc_tvalid``,             131   y 4.160 to 74.080 um
+                  ``inc_tlast``, ``inc_tready``
+   South   M5     ``paddr``, ``psel``, ``penable``, ``pwrite``,     82    x 4.160 to 131.216 um
+                  ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
+                  ``irq``
+   South   M5     ``core_clk``, ``rst_n``, ``pclk``, ``presetn``    4     x 199.592 to 207.224 um
+   South   M5     ``test_mode``, ``scan_en``, ``scan_in[15:0]``,    38    x 275.168 to 402.460 um
+                  ``scan_out[15:0]``, ``bist_mode``,
+                  ``bist_start``, ``bist_done``, ``bist_fail``
+   ======  =====  ================================================  ====  ======================
+
+The clock and reset pins enter through the channel between the middle pair
+of bank 2, and the test pins lie east of bank 2.
+
+2.3 Supply pins
+---------------
+
+The supply pins are the straps of the mesh on M9 and M8, listed in the next
+table from the final layout of commit 62ca0db. The M9 straps run north to south from y 2.151 to 163.089 um. The M8
+straps run west to east, from x 4.976 to 398.960 um for VDD and from x 3.888
+to 395.760 um for VSS. The abstract carries both layers as pins, so that the
+chip grid can join the block on either.
+
+.. table:: Supply pins
+
+   ====  =====  ======  ======  =======  ============================================
+   Net   Layer  Straps  Width   Pitch    Strap centres
+   ====  =====  ======  ======  =======  ============================================
+   VDD   M9     19      1.6 um  21.6 um  x = 9.36 + 21.6 n um, n = 0 to 18
+   VSS   M9     19      1.6 um  21.6 um  x = 6.16 + 21.6 n um, n = 0 to 18
+   VDD   M8     8       1.6 um  21.6 um  y = 9.36 + 21.6 n um, n = 0 to 7
+   VSS   M8     8       1.6 um  21.6 um  y = 6.16 + 21.6 n um, n = 0 to 7
+   ====  =====  ======  ======  =======  ============================================
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks
 ----------
 
 The block has two functional clocks, listed in the next table.
 
 .. table:: Clocks
 
-   ========  =========  ============  ==================================================
-   Clock     Frequency  Period        Use
-   ========  =========  ============  ==================================================
-   core_clk  900 MHz    1.111 ns      Datapath, macros, BIST, every flip-flop in test
-   pclk      100 MHz    10 ns         APB registers, outside test mode
-   ========  =========  ============  ==================================================
+   ========  =========  ========  ===================================================
+   Clock     Frequency  Period    Use
+   ========  =========  ========  ===================================================
+   core_clk  900 MHz    1.111 ns  Datapath, macros, BIST, and every flip-flop in test
+   pclk      100 MHz    10 ns     APB registers outside test mode
+   ========  =========  ========  ===================================================
 
 The two clocks may come from unrelated sources. Both must run whenever a
 register access, an iteration, a BIST run or a reset is in progress, because
-every crossing between them is a handshake that both sides complete, and each
-reset is also synchronised into the other domain. The block is timed with an
-uncertainty of 30 ps for setup and 8 ps for hold on both clocks and 5% OCV
-derates, at the SS corner (0.63 V, 100 C) and for hold also at FF.
+every crossing between them is a handshake that both sides complete. Both
+are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% derates on
+cells and nets, at SS (0.63 V, 100 C) and for hold also at FF. The insertion
+delay from the pin to the flip-flops is 205 to 286 ps for
+core_clk and 158 to 196 ps for pclk, at SS with the extracted parasitics of
+the final layout (``scripts/check_clock.py``).
 
-2.2 Resets
+3.2 Modes
+---------
+
+The block is signed off in four modes, each with its own constraint file,
+as listed in the next table. The hand-off holds each mode as one standalone
+file (``bas_func.sdc``, ``bas_shift.sdc``, ``bas_capture.sdc`` and
+``bas_bist.sdc``) resolved on the final netlist, with nothing sourced from
+elsewhere.
+
+.. table:: Modes
+
+   =======  ========  ===============  ===========================================  ==============================
+   Mode     core_clk  APB registers    Pins held                                    Constraints
+   =======  ========  ===============  ===========================================  ==============================
+   func     1.111 ns  pclk, 10 ns      test_mode 0, scan_en 0, bist_mode 0          ``constraints/bas_func.sdc``
+   shift    10 ns     core_clk         test_mode 1, scan_en free                    ``constraints/bas_shift.sdc``
+   capture  1.111 ns  core_clk         test_mode 1, scan_en 0, bist_mode 0          ``constraints/bas_capture.sdc``
+   bist     1.111 ns  pclk, 10 ns      test_mode 0, scan_en 0, bist_mode 1          ``constraints/bas_bist.sdc``
+   =======  ========  ===============  ===========================================  ==============================
+
+Crossings between core_clk and pclk are bounded by one core_clk period
+(1.111 ns) with the clock latency ignored, and have no hold check. The same
+bound applies from ``bist_start``, ``rst_n`` and ``presetn`` to their first
+synchroniser stage outside test. ``constraints/bas_flow.sdc`` serves the
+layout flow only, with the test pins free.
+
+3.3 Resets
 ----------
 
-Both resets are active low and asynchronous at the pins. Inside, each passes a
-two-stage synchroniser of its own clock for assertion and release, and the
-registered result resets the logic and gates the ports of its domain. The
-minimum lengths are given in the following table.
+Both resets are active low and asynchronous at the pins. Inside, each passes
+a two-stage synchroniser of its own clock for assertion and release, and is
+also synchronised into the other domain. The minimum lengths are given in the
+next table.
 
 .. table:: Resets
 
-   ========  ==========  ==========================================================
-   Reset     Domain      Minimum low time, with both clocks running
-   ========  ==========  ==========================================================
-   rst_n     core_clk    5 pclk periods (50 ns, 45 core_clk cycles)
-   presetn   pclk        5 pclk periods (50 ns, 45 core_clk cycles)
-   ========  ==========  ==========================================================
+   ========  ========  ===========================================================
+   Reset     Domain    Minimum low time, with both clocks running
+   ========  ========  ===========================================================
+   rst_n     core_clk  5 pclk periods (50 ns, 45 core_clk cycles)
+   presetn   pclk      5 pclk periods (50 ns, 45 core_clk cycles)
+   ========  ========  ===========================================================
 
 At power-up both resets are held low for at least 50 ns after both clocks
-have started, and they may then be released in either order. The first APB
-access may follow in the pclk cycle after presetn is released. START is
-written only after STATUS.CORE_IN_RESET reads 0. While that bit is set, a
-write of START or BIST_START ends with PSLVERR. A START written after the
-core reset has begun but before CORE_IN_RESET rises is dropped and reported
-by STATUS.START_DROPPED and IRQ_STATUS bit 2.
+have started, and may then be released in either order. The first APB access
+may follow in the pclk cycle after the release of ``presetn``. START is
+written only after STATUS.CORE_IN_RESET reads 0. Either reset may later be
+asserted alone, with the outcomes given in the Malappuram-BAS Interface
+Datasheet, section 7. In test mode both synchronisers are bypassed and the
+reset pins act on the registers directly, timed on core_clk.
 
-Either reset may later be asserted alone. A core reset abandons the iteration
-or BIST run in progress and raises no interrupt for it, so software that
-resets the core starts the iteration again once CORE_IN_RESET has fallen. An
-APB reset alone lets a running iteration finish, and the iteration is
-reported as usual when it ends after the reset has been released. IRQ_ENABLE
-is then 0 again and must be rewritten. The complete rules are given in the
-Malappuram-BAS Interface Datasheet, section 7.
+4 Tester access
+===============
 
-In test mode both synchronisers are bypassed and the reset pins reset the
-registers directly, so the tester drives ``rst_n`` and ``presetn`` as inputs
-timed on core_clk.
+Every test pin in the south-east range of the south edge must reach the
+tester from the chip pins, and ``rst_n``, ``presetn`` and ``core_clk`` must
+be controllable by the tester in test mode. The rules for scan shift at
+100 MHz, capture at speed, ``test_mode``, ``scan_en``, ``bist_mode`` and the
+reset pins, which the tester holds steady from launch to capture, are given
+in the Malappuram-BAS DFT Map, section 4. Capture mode and the layout flow
+leave the paths from ``rst_n`` and ``presetn`` through the open reset
+bypasses to the outputs untimed, on that rule. Memory BIST runs from the
+pins alone (section 6).
 
-3 Stream interfaces
-===================
+5 Latency and throughput
+========================
 
-The interfaces, their edges and their budgets are listed in the next table.
-A budget is the external delay, counted from the mean clock arrival at the
-port registers, and the inputs and outputs of one interface share it. Inputs
-are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with a 10 fF load.
+The measured latencies and the iteration time are given in the next table.
+All are counted in core_clk cycles and checked by the RTL's assertions or
+the testbench.
 
-.. table:: Interfaces and budgets
+.. table:: Latency and throughput
 
-   ==========================  =====  ========  ===================  ====
-   Interface                   Edge   Clock     External delay       Pins
-   ==========================  =====  ========  ===================  ====
-   Observations (obs_*)        West   core_clk  500 ps               131
-   Increments (inc_*)          East   core_clk  550 ps               131
-   APB and irq                 South  pclk      4 ns                 82
-   Scan and BIST               South  core_clk  40% of the period    38
-   Clocks and resets           South  none      asynchronous resets  4
-   ==========================  =====  ========  ===================  ====
+   =================================================  ======  ===============  ====================================
+   Figure                                             Limit   Measured         Run
+   =================================================  ======  ===============  ====================================
+   Pixel-buffer read address to lane operand          5       4                RTL assertion, workload run
+   Pixel-buffer read to depth beat at the east edge   36      32, 33 under     RTL assertion, workload and
+                                                              back-pressure    backpressure runs
+   Iteration of 256 pixels over eight keyframes,      60,000  57,681           workload run, sign-off run of
+   first observation beat to last increment beat                               commit 62ca0db
+   =================================================  ======  ===============  ====================================
 
-The observation source sends pixel groups of one or two observations in
-increasing pixel order and sets LAST in the header of the last group.
-``obs_tready`` is high only while an iteration accumulates and one of the two
-group buffers is free. It rises after START once the pose store has been
-cleared, which takes 256 core_clk cycles. Gaps in ``obs_tvalid`` are allowed
-between any two beats. Each accepted group takes one slot of 128 core_clk
-cycles on the lanes, so a source that keeps the lanes busy delivers one group
-every 128 cycles on average.
+The 36-cycle bound holds while ``inc_tready`` stays high. A low
+``inc_tready`` holds the beat, and the pixel-word reads stop once the
+32-entry increment buffer is full. ``obs_tready`` rises after START once the
+pose store has been cleared (256 cycles, outside the iteration time). Each
+accepted pixel group takes one slot of 128 cycles on the lanes, so a source
+that keeps the lanes busy delivers one group every 128 cycles on average,
+and a 768-pixel iteration takes correspondingly longer than the 256-pixel
+figure.
 
-The increment stream carries ``ceil(6 NKF / 4)`` pose beats and then one beat
-for each pixel, with ``inc_tlast`` on the last. While ``inc_tready`` is high,
-each depth beat leaves the block at most 36 core_clk cycles after its pixel
-word is read, the latency on which the map writer's schedule rests. A low
-``inc_tready`` holds the beat and stops the reads of pixel words once the
-32-entry increment buffer is full, so the bound applies only while the sink
-keeps ``inc_tready`` high. The measured latency is to be measured.
-
-A 256-pixel iteration over eight keyframes must finish within 60,000
-core_clk cycles from the first accepted observation beat to the last
-increment beat. ITER_CYCLES reports the figure of every iteration. The
-measured figure of the sustained workload is to be measured.
-
-4 Register programming
-======================
+6 Operation
+===========
 
 Registers are at byte addresses in the pclk domain. An iteration is run with
 the accesses in the next table.
@@ -152,31 +243,10 @@ the accesses in the next table.
    9     Write IRQ_STATUS (0x01C)   1 to each bit to be cleared
    ====  =========================  =====================================================
 
-The configuration is copied into the core when START is taken, so the
-registers of the next iteration may be written while one runs. A START is
-refused while an iteration or BIST run is in progress, while the result of
-the last one is still being passed to the pclk domain, and while the previous
-START or BIST_START has not been answered. A refused START starts nothing and
-sets STATUS.START_REFUSED and IRQ_STATUS bit 2.
-
-WINDOW accepts NKF from 1 to 8 and NPIX from 1 to 768, and DEPTH_DAMPING
-accepts positive normal FP32 values only. A write outside these ranges ends
-with PSLVERR and leaves the register unchanged.
-
-The results are read as follows. STATUS.NONFINITE means that the solve met a
-value that is not finite and every pose increment was sent as zero. A
-non-zero PIVOT_COUNT means that unknowns of free keyframes were held at zero
-because their pivots did not pass PIVOT_THRESHOLD, which usually calls for
-more Levenberg damping or another fixed keyframe. The malformed count in
-GROUP_COUNT [25:16] shows groups that the source sent against the stream
-rules. Their pixels get a zero increment with OBSERVED clear.
-
-5 Memory BIST
-=============
-
-Four controllers test the 20 macros in parallel with March C-, as listed in
-the Malappuram-BAS DFT Map. A run is started from the pins or over APB. The
-pin sequence is given in the next table.
+The configuration is copied at the START write, so the registers of the next
+iteration may be written while one runs. Memory BIST is started from the pins
+as listed in the next table, or over APB by writing CONTROL with 0x102
+(BIST_MODE and BIST_START) and CONTROL with 0 after the run.
 
 .. table:: BIST from the pins
 
@@ -185,118 +255,144 @@ pin sequence is given in the next table.
    ====  ================================================================
    1     Set ``bist_mode`` high and hold it for the whole run
    2     Raise ``bist_start`` (asynchronous, the rising edge starts BIST)
-   3     Wait for ``bist_done`` high
+   3     Wait for ``bist_done`` high (run time in the DFT Map, section 2)
    4     Read ``bist_fail``, high when any macro failed
    5     Read BIST_PASS, BIST_FAILED and BIST_ADDR_m over APB if needed
    6     Set ``bist_mode`` and ``bist_start`` low
    ====  ================================================================
 
-Over APB, CONTROL is written with 0x100 (BIST_MODE) and then with 0x102
-(BIST_MODE and BIST_START), or with 0x102 alone. The end of the run sets
-STATUS.BIST_DONE and IRQ_STATUS bit 1. STATUS.BIST_FAIL, BIST_PASS,
-BIST_FAILED and the 20 BIST_ADDR_m registers then give the result of each
-macro, and CONTROL is written with 0 to leave BIST mode.
-
-BIST is refused while an iteration runs, and BIST_MODE or ``bist_mode`` must
+BIST is refused while an iteration runs, and ``bist_mode`` or BIST_MODE must
 not be set during an iteration, because they switch every macro input to
-BIST at once. A ``bist_start`` pin held high across a reset release starts
-nothing. BIST overwrites every macro, so the contents of the pixel buffer and
-the pose store are lost. A run takes 5,120 operation cycles plus a few cycles
-of start and compare pipeline, against 12,000. The measured figure is to be
-measured.
+BIST at once. BIST overwrites every macro, so the contents of the pixel
+buffer and the pose store are lost.
 
-6 Scan test
-===========
+7 Power and IR drop
+===================
 
-``test_mode`` high selects scan test. The test clock multiplexer then clocks
-the pclk domain from core_clk, so every scan flip-flop shifts and captures on
-core_clk and pclk is not used. The test pins are used as listed in the next
-table.
+The power of the macros is not taken from a characterised model. The
+specification states 3 mW for each 256x64 macro and 5 mW for each 256x128
+macro accessed in every cycle, listed in the next table, and every power or
+IR-drop figure that rests on it is an estimate.
 
-.. table:: Test pins in scan
+.. table:: Macro power assumption
 
-   ===============  ===========================================================
-   Pin              Use
-   ===============  ===========================================================
-   test_mode        1, static in both scan modes
-   scan_en          1 to shift at 100 MHz, 0 to capture at 900 MHz
-   scan_in[15:0]    Input of chain k on bit k
-   scan_out[15:0]   Output of chain k on bit k
-   rst_n, presetn   Direct resets of their domains, timed on core_clk
-   bist_mode        0
-   bist_start       0
-   ===============  ===========================================================
+   ================  =====  =====  ======
+   Macro             Count  Each   Total
+   ================  =====  =====  ======
+   fakeram_256x64    18     3 mW   54 mW
+   fakeram_256x128   2      5 mW   10 mW
+   All macros        20            64 mW
+   ================  =====  =====  ======
 
-The 16 chains hold about 750 flip-flops each, with lengths within 5% of one
-another, and are stitched by placement region as shown in the
-Malappuram-BAS DFT Map. The kit's scan flip-flop has an inverted output only,
-so every link of a chain inverts, and the patterns take the inversion from
-the stitched netlist. The clock gates are open while ``scan_en`` is high and
-follow their functional enables in capture. In test mode the read-data
-register of each macro wrapper captures the write data folded with the
-address and controls, so the logic in front of each macro is observable and
-the logic behind it controllable without the macro.
+The static drop must stay within 2% of the supply on each rail, with the
+workload's activity and with every macro in BIST. It is measured in both
+cases on the final layout, as given in the next table. The 2% is the block's
+own share, and the drop of the chip grid adds to it.
 
-``scan_out`` is tied low in the RTL and is driven by the chains only in the
-stitched netlist, so a chip-level RTL simulation sees it low.
+.. table:: Power and static IR drop (estimates)
 
-7 Power
-=======
+   ==========================================  ==========================
+   Figure                                      Value
+   ==========================================  ==========================
+   Power of the workload run                   158.8 mW (layout of 8ccfc8d)
+   Static IR drop, workload activity           1.59% (layout of 8ccfc8d)
+   Static IR drop, all 20 macros in BIST       1.60% (layout of 8ccfc8d)
+   ==========================================  ==========================
 
-The macro power assumed by the specification is given in the next table, for
-a macro accessed in every cycle. It is not taken from a characterised model,
-so every IR-drop figure that rests on it is an estimate.
+8 Size
+======
 
-.. table:: Macro power assumptions
+The block synthesises to 129,405 cells (27,205 of them flip-flops) against
+the planned estimate of about 50,000, after the removal of the lanes' unused
+slot registers took away 4,505 cells (record mutants-c1739fa). Most of the excess
+lies in the Cholesky unit with the back-substitution, at 4.3 times their
+planned share, and in the lane schedule with the lanes, at 1.8 times. The
+next table gives
+the count by unit from a synthesis with the unit boundaries kept (run
+synth-lanes6, 135,897 cells, 133,351 flat), against the shares of the plan,
+which total 56,500.
 
-   ================  =====  ===========  ======
-   Macro             Count  Each         Total
-   ================  =====  ===========  ======
-   fakeram_256x64    18     3 mW         54 mW
-   fakeram_256x128   2      5 mW         10 mW
-   All macros        20                  64 mW
-   ================  =====  ===========  ======
+.. table:: Cells by unit
 
-Cell power is to be measured, with the activity of the sustained workload on
-the routed netlist. The supply pins are on the M8 and M9 mesh. The static
-drop must stay within 2% of the supply on each rail, at full load and with
-every macro in BIST, and the measured drop is to be measured. That 2% is the
-block's own share, and the drop of the chip grid adds to it.
+   ==============================================  =======  ======  ===========================================
+   Units                                           Cells    Plan    Cause
+   ==============================================  =======  ======  ===========================================
+   Cholesky unit, back-substitution                53,214   12,500  The Cholesky unit keeps the inverse
+                                                                    diagonal, the current column, the solution
+                                                                    and a two-row fetch buffer in 8,160
+                                                                    flip-flops. The back-substitution keeps its
+                                                                    own adder tree and the pixel words in
+                                                                    flight on its 32-cycle path.
+   Lane schedule, six lanes                        32,692   18,500  The operand multiplexers select among 35
+                                                                    to 99 sources of 16 bits for every lane.
+   Ingress with the weight unit                    11,791   6,500
+   Macro wrappers, BIST controllers                12,913   8,000
+   Schur unit, pose accumulator                    12,189   8,500
+   Egress, APB registers                           9,770    none
+   Pixel buffer, pose store, sequencer, top        3,328    2,500
+   Total                                           135,897  56,500
+   ==============================================  =======  ======  ===========================================
 
-8 Hand-off views
-================
+The table predates the removal of the slot registers, which took 2,812
+cells from the six lanes and 211 from the lane schedule in a synthesis with
+the same boundaries kept.
 
-``make handoff`` writes the hand-off views of the final routed block into
-``build/handoff/``. The views are listed in the next table.
+Six lanes are kept, because four lanes would take 49,152 cycles for the
+accumulation alone and pass the 60,000-cycle iteration limit.
+
+9 Macros and timing views
+=========================
+
+The 20 macros (18 ``fakeram_256x64`` and 2 ``fakeram_256x128``) come with a
+typical-only Liberty view. They are therefore timed with a 10% derate (0.90
+early, 1.10 late) against 5% for cells and nets, at every corner. Every slack
+that passes through a macro, and the timing arcs of the block's own Liberty
+views that pass through one, are estimates.
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views of the final layout into
+``build/handoff/``, each from the final database after the ECO stage, and
+reads each one back once with a tool that uses it. The views are listed in
+the next table.
 
 .. table:: Hand-off views
 
-   ==========  ================================================================
-   View        Content
-   ==========  ================================================================
-   GDS         Layout of the routed block with the standard cells merged in
-   LEF         Abstract of the block with its signal and supply pins
-   Liberty     Timing model of the block
-   Netlist     Gate-level Verilog with the scan chains stitched
-   SPEF        Extracted parasitics of the routed block
-   SDC         One constraint file for each mode (func, shift, capture, bist)
-   ==========  ================================================================
+   ==================  =========================================================
+   View                Content
+   ==================  =========================================================
+   ``bas.gds``         Routed block with the standard cells merged in. The 20
+                       memories are the kit's abstract views, not real arrays.
+   ``bas.v``           Final netlist with every cell and the supply pins
+   ``bas_logic.v``     Final netlist without fill, tap and decap cells, for
+                       simulation and equivalence
+   ``bas.lef``         Abstract with the signal pins, the supply pins on M8 and
+                       M9, and obstructions by layer
+   ``bas_slow.lib``    Timing model at SS, from extracted parasitics
+   ``bas_fast.lib``    Timing model at FF, written in a session of its own
+   ``bas_slow.spef``   Extracted parasitics, slow corner
+   ``bas_fast.spef``   Extracted parasitics, fast corner (the kit has one set
+                       of extraction rules, so both hold the same values)
+   ``bas_MODE.sdc``    One standalone constraint file for each mode (section 3.2)
+   ``bas_scan.json``   The 16 chains with their scan ports, lengths and order
+   ``MANIFEST.rst``    Each view with its generator, checksum, commit and
+                       read-back result
+   ==================  =========================================================
 
-Timing in the Liberty model that passes through a macro rests on the macros'
-typical-only Liberty with a 10% derate, and is an estimate.
+The timing models cover the func mode and leave out exceptions that name
+internal points. They are written from constraints without driving cells.
 
-9 Known limits
-==============
+11 Known limits
+===============
 
 The following limits apply to the block as delivered.
 
-* The block is not signed off yet, and every figure marked "to be measured"
-  is still open.
-* The macros have a typical timing view only. Slacks and latencies that rest
-  on them are estimates, and so are the IR-drop figures.
+* The macros have a typical timing view only, and their power is stated,
+  not characterised. Slacks through the macros and the power and IR-drop
+  figures are estimates.
 * The 36-cycle increment latency holds only while ``inc_tready`` is high.
-* The 60,000-cycle bound applies to 256 pixels. Every accepted group costs
-  128 cycles, so a 768-pixel iteration takes correspondingly longer.
+* The 60,000-cycle bound applies to 256 pixels.
 * Observations must arrive in increasing pixel order. A group that breaks a
   stream rule is dropped and counted, and its pixel gets a zero increment.
 * An iteration abandoned by a core reset is not reported, and must be
@@ -304,3 +400,5 @@ The following limits apply to the block as delivered.
 * Iterations and BIST exclude each other, and BIST destroys the memory
   contents. An APB reset during a BIST run started over APB clears
   BIST_MODE, so the results of that run are not valid.
+* The scan pattern count is not measured (Malappuram-BAS DFT Map,
+  section 3).

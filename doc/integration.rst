@@ -120,8 +120,8 @@ register access, an iteration, a BIST run or a reset is in progress, because
 every crossing between them is a handshake that both sides complete. Both
 are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% derates on
 cells and nets, at SS (0.63 V, 100 C) and for hold also at FF. The insertion
-delay from the pin to the flip-flops is 205 to 286 ps for
-core_clk and 158 to 196 ps for pclk, at SS with the extracted parasitics of
+delay from the pin to the flip-flops is 207 to 289 ps for
+core_clk and 159 to 196 ps for pclk, at SS with the extracted parasitics of
 the final layout (``scripts/check_clock.py``).
 
 3.2 Modes
@@ -294,9 +294,9 @@ own share, and the drop of the chip grid adds to it.
    ==========================================  ==========================
    Figure                                      Value
    ==========================================  ==========================
-   Power of the workload run                   158.8 mW (layout of 8ccfc8d)
-   Static IR drop, workload activity           1.59% (layout of 8ccfc8d)
-   Static IR drop, all 20 macros in BIST       1.60% (layout of 8ccfc8d)
+   Power of the workload run                   159.1 mW (sign-off run of 62ca0db)
+   Static IR drop, workload activity           1.59%, 11.1 mV (sign-off run of 62ca0db)
+   Static IR drop, all 20 macros in BIST       1.60%, 11.2 mV (sign-off run of 62ca0db)
    ==========================================  ==========================
 
 8 Size

@@ -16,3 +16,4 @@ grt-place-aim,2026-12-25,3121197 with flow changes,global route,0.0143,0.0000,0.
 route-afd8e97,2026-12-25,afd8e97 with flow changes,final,0.0226,0.0000,0.0082,80,0,38296,133553,routed and GDS; sign-off slack electrical placement routing passed (setup +0.033 hold +0.0068 ns in the mode files); layout tool timing on extracted parasitics (flow constraints); overflow at global route with free tracks; 5042 hold buffers
 route-8ccfc8d,2026-12-25,8ccfc8d,final,0.0242,0.0000,,70,0,38126,133910,frozen RTL routed to GDS by make final (8 threads); layout tool timing with extracted parasitics (flow constraints); whole sign-off run on this layout in build/signoff/bas
 signoff-62ca0db,2026-12-25,62ca0db,final (make signoff from empty),0.0372,0.0000,0.0106,48,0,21623,129385,SIGNOFF PASS 28 checks; own checks; 354 hold buffers (32 on scan shift); global-route overflow 48 with detailed route clean
+release-1.0,2026-12-25,5dfda35,final (make signoff and release run from empty),0.0372,0.0000,0.0106,48,0,21623,129385,release run SIGNOFF PASS 29 checks with record compared; make handoff 13 views read back; layout identical to 62ca0db

@@ -276,6 +276,26 @@ worst-paths: $(FINAL_DEF)
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(LEFS) \
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --out $(PATHS_DIR) --jobs 4
 
+# Stuck-at pattern count and coverage of the final netlist, for the scan
+# test time in the DFT map. The SAT step is bounded by solver resource
+# units rather than time, so a rerun gives the same patterns. Three loads
+# are then simulated through the chains, and each captured flop must equal
+# the generator's prediction.
+ATPG_DIR = $(B)/atpg
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: patterns
+patterns: $(B)/done/final
+	mkdir -p $(ATPG_DIR)
+	g++ -O2 -std=c++17 -o $(ATPG_DIR)/atpg scripts/atpg/atpg.cpp -lz3 -lz -lpthread
+	$(ATPG_DIR)/atpg --netlist $(RESULTS)/6_final.v --lib-dir $(NLDM_DIR) --out $(ATPG_DIR) \
+	  --threads 4 --dump-cells $(ATPG_DIR)/cell_tables.txt > $(ATPG_DIR)/atpg.log 2>&1 \
+	  || { tail -n 20 $(ATPG_DIR)/atpg.log; exit 1; }
+	python3 scripts/atpg/check_cells.py $(ATPG_DIR)/cell_tables.txt --lib-dir $(NLDM_DIR)
+	python3 scripts/atpg/check_capture.py --netlist $(RESULTS)/6_final.v --atpg $(ATPG_DIR)/atpg \
+	  --patterns $(ATPG_DIR) --build $(ATPG_DIR)/capture --simulator "$(SCAN_SIM)" --threads 4
+	cat $(ATPG_DIR)/summary.txt
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

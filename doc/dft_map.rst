@@ -97,17 +97,40 @@ overlapped with the load of the next, ``P`` patterns take
 where ``t_c`` is the tester's capture window of one pattern, at least one
 core_clk period plus the turnarounds of ``scan_en``.
 
-The pattern count has not been measured. ABC's functional test generator
-(``&fftest -A 2``, stuck-at faults at every AND node, all-0 and all-1
-patterns first) was run on a full-scan combinational model of the routed
-netlist of commit 8ccfc8d. The model holds the capture mode (``test_mode``
-1, ``scan_en`` 0, ``bist_mode`` 0), cuts the flip-flops into 27,811 pseudo
-inputs and outputs (246 flip-flops without an observable output are removed),
-and gives the macros a constant output, which the test-mode wrappers never
-observe. It has 28,010 inputs, 27,995 outputs and 444,672 AND nodes. Within
-the bound of 20 minutes the generator built a miter of 1.83 million nodes
-and 1.54 million SAT variables and finished two iterations of its search,
-then stopped at the time limit without a pattern set.
+The pattern count was measured on the routed netlist of release 1.0 by
+the project's own stuck-at pattern generator (``make patterns``). It
+models one capture cycle of full scan, with ``test_mode`` at 1 and
+``scan_en`` and ``bist_mode`` at 0. Every flip-flop state is a pseudo
+input and every next state a pseudo output, and the macro outputs are held
+at 0. Because the clock gates take their test enable from ``scan_en``, the
+17,976 flip-flops behind them capture only where the gate's functional
+enable is 1. Random patterns come first, then one SAT-generated test for
+each fault that is left, merged into shared patterns and compacted. Three
+loads simulated through the chains of the routed netlist captured exactly
+the values that the generator predicts. The results are given in the
+following table.
+
+.. table:: Stuck-at patterns of the final netlist
+
+   ===========================================  ==============
+   Figure                                       Value
+   ===========================================  ==============
+   Faults (cell outputs and fanout branches)    1,050,734
+   Detected                                     884,556
+   Untestable                                   166,047
+   Aborted at the solver's resource limit       131
+   Fault coverage                               84.18%
+   Test coverage (untestable faults excluded)   99.99%
+   Patterns ``P``                               4,023
+   ===========================================  ==============
+
+Of the untestable faults, 54,274 lie on the scan-in pins, which the chain
+test covers instead, 34,354 lie behind the test-mode constants, 3,596 have
+no observable path, and 73,823 were proven redundant by the solver, 69,976
+of them on an input pin that synthesis joined to another input of the same
+cell. With ``P`` = 4,023 the scan test takes ``T(P)`` = 68.45 ms plus
+4,023 capture windows. Transition faults and the expected responses for
+the tester are not produced.
 
 4 Test-mode pin rules
 =====================

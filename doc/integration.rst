@@ -186,7 +186,9 @@ reset pins, which the tester holds steady from launch to capture, are given
 in the Malappuram-BAS DFT Map, section 4. Capture mode and the layout flow
 leave the paths from ``rst_n`` and ``presetn`` through the open reset
 bypasses to the outputs untimed, on that rule. Memory BIST runs from the
-pins alone (section 6).
+pins alone (section 6). Scan test of the block takes 4,023 stuck-at
+patterns, about 68.5 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
+section 3).
 
 5 Latency and throughput
 ========================
@@ -400,5 +402,6 @@ The following limits apply to the block as delivered.
 * Iterations and BIST exclude each other, and BIST destroys the memory
   contents. An APB reset during a BIST run started over APB clears
   BIST_MODE, so the results of that run are not valid.
-* The scan pattern count is not measured (Malappuram-BAS DFT Map,
-  section 3).
+* The stuck-at pattern count (4,023) comes from the project's own
+  generator, which writes no expected responses for a tester, and no
+  transition-fault patterns exist (Malappuram-BAS DFT Map, section 3).

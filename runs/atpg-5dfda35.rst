@@ -39,8 +39,8 @@ solver, open patterns and seeded fill, and the patterns of a batch are
 simulated in lane order at its end. The solver is bounded by resource
 units (12 million, about 2 s) rather than by time. Two whole runs with four
 threads then wrote byte-identical pattern files (SHA-256 ``a5a17bc3f423``,
-first model). Runs with two and four threads were compared only on a
-shortened run, where they were equal.
+first model). With the final model a whole run with two threads (1,388 s)
+wrote the same pattern file as the runs with four.
 
 2 Capture check and the clock gates
 ===================================
@@ -139,6 +139,5 @@ Only three loads were simulated, with ``rst_n`` and ``presetn`` at 1 and
 the other inputs at the testbench's values, so the patterns' own input
 values and the primary outputs were not compared, and the faulty machine
 was not simulated. No expected responses for a tester are written.
-Transition faults were not generated. A full run with two threads was not
-made. The resource units belong to the installed Z3 (4.13.3), so another
+Transition faults were not generated. The resource units belong to the installed Z3 (4.13.3), so another
 version can give other patterns.

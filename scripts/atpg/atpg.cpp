@@ -2469,7 +2469,7 @@ int main(int argc, char** argv)
     both("          of the model; buffer and inverter faults collapsed for generation only\n");
     both("Order     SAT work in batches of %d classes over %d lanes, solver limit %u resource units;\n",
          options.batch, options.lanes, options.sat_rlimit);
-    both("          figures and patterns repeat exactly for the same options and --threads\n\n");
+    both("          figures and patterns repeat exactly for the same options, whatever --threads\n\n");
     both("%-36s %12d\n", "Cells modelled (logic)", model.logic_cells);
     both("%-36s %12d\n", "Cells modelled (scan flip-flops)", model.flop_cells);
     both("%-36s %12d\n", "Cells left out (clock network)", model.clock_cells);

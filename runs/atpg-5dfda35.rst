@@ -139,5 +139,5 @@ Only three loads were simulated, with ``rst_n`` and ``presetn`` at 1 and
 the other inputs at the testbench's values, so the patterns' own input
 values and the primary outputs were not compared, and the faulty machine
 was not simulated. No expected responses for a tester are written.
-Transition faults were not generated. The resource units belong to the installed Z3 (4.13.3), so another
-version can give other patterns.
+Transition faults were not generated. The resource units belong to the
+installed Z3 (4.13.3), so another version can give other patterns.

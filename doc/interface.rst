@@ -227,17 +227,9 @@ is high, one pclk cycle later, while any bit is set in both IRQ_STATUS and
 IRQ_ENABLE.
 
 STATUS bits 6 and 8 are sticky and are cleared by writing 1 to IRQ_STATUS
-bit 2. BUSY is set by the write of START and falls when the core's busy
-level, synchronised into the pclk domain, falls, when the START is refused
-or dropped, or when the core is reset. The core's busy level falls one core
-cycle before its report is sent, so STATUS can read BUSY and DONE both clear
-for one or two pclk cycles at the end of an iteration. Software must
-therefore wait for DONE or for the interrupt, not for BUSY to fall. DONE is
-set at the end of an iteration and cleared by the next START, also by a
-START that is refused. BIST_BUSY and BIST_DONE behave in the same way for
-BIST_START, and
-BIST_FAIL is set when BIST_FAILED is not zero. CORE_IN_RESET is the core
-reset synchronised into the pclk domain.
+bit 2. BIST_FAIL is set when BIST_FAILED is not zero. CORE_IN_RESET is the
+core reset synchronised into the pclk domain. BUSY, DONE, BIST_BUSY and
+BIST_DONE follow section 5.2.
 The results of an iteration (STATUS bits 1 and 5, PIVOT_COUNT, GROUP_COUNT,
 ITER_CYCLES) are copied into the pclk domain together when it ends, so a
 read never mixes two iterations.
@@ -264,6 +256,67 @@ following accesses, which change no register and return 0 on a read:
 
 A START that reaches the core while it is in reset, before CORE_IN_RESET has
 risen, ends with OKAY and is dropped (section 7).
+
+5.2 BUSY and DONE
+-----------------
+
+BUSY is set from the pclk cycle after a write of START ends with OKAY until
+DONE is set, and falls in the pclk cycle in which DONE rises. A STATUS read
+therefore never returns BUSY and DONE both clear while an iteration that was
+started runs or is being reported, and never returns both set. Software can
+poll until BUSY falls and then read DONE. DONE is set when the report of an
+iteration reaches the pclk domain, together with IRQ_STATUS bit 0 and the
+result registers, and is cleared by the next START write, also by one that
+is then refused. BIST_BUSY and BIST_DONE follow the same rule for
+BIST_START and IRQ_STATUS bit 1.
+
+BUSY falls without DONE only where no report can come. The outcome of each
+such case, and of the cases where a run meets another request or a reset, is
+given in the following table. A pclk cycle in the table is counted from the
+rising edge of pclk at which the named bit changes.
+
+.. table:: BUSY and DONE when requests meet
+
+   ====================================  ==================================================================
+   Case                                  BUSY and DONE
+   ====================================  ==================================================================
+   START taken                           BUSY set from the cycle after the write, falls as DONE rises.
+   START during BIST                     Refused. BUSY set from the cycle after the write, falls in the
+                                         cycle in which START_REFUSED is set. DONE, cleared by the write,
+                                         stays clear. BIST_BUSY stays set and BIST_DONE clear until the
+                                         BIST run ends, then BIST_BUSY falls as BIST_DONE rises.
+   START while the report of the last    Refused. BUSY set from the cycle after the write. The report sets
+   iteration is still passing to the     DONE, and START_REFUSED is set in the same cycle or one cycle
+   pclk domain                           apart. BUSY falls in the cycle in which one of them is set.
+   START written before the previous     Refused at the write. BUSY and DONE unchanged.
+   request was answered
+   START during an iteration             Refused. BUSY stays set and DONE clear until the running
+                                         iteration ends, then BUSY falls as DONE rises.
+   START dropped, core in reset          BUSY falls in the cycle in which START_DROPPED is set. DONE stays
+                                         clear.
+   ``rst_n`` alone during a run          The run is abandoned. BUSY or BIST_BUSY falls no later than one
+                                         cycle after CORE_IN_RESET rises. DONE or BIST_DONE stays clear.
+   ``presetn`` alone during a run        STATUS returns to its reset value. After the release, BUSY or
+                                         BIST_BUSY rests on the core's own busy level, so it reads set
+                                         while the run goes on and falls as DONE or BIST_DONE rises. A
+                                         report lost in the reset (section 7) leaves DONE clear, and BUSY
+                                         then falls within four cycles of the release.
+   BIST_START during an iteration        Refused. BIST_BUSY set from the cycle after the write, falls in
+                                         the cycle in which START_REFUSED is set, and BIST_DONE stays
+                                         clear. BUSY and DONE are undisturbed.
+   ``bist_start`` edge during an         Refused. BIST_BUSY can read set for one cycle, and BIST_DONE is
+   iteration                             unchanged. BUSY and DONE are undisturbed.
+   BIST run from the ``bist_start`` pin  BIST_BUSY rests on the core's busy level and falls in the cycle in
+                                         which the run's report arrives. BIST_DONE is set in that cycle,
+                                         or stays set from an earlier run.
+   ====================================  ==================================================================
+
+BUSY is built from the request of the START write, held until the iteration's
+report arrives, and from the core's busy level, synchronised into the pclk
+domain. That level falls one core cycle before the report is sent (two for
+BIST), so the two can arrive one pclk cycle apart. BUSY therefore stays set
+for up to two pclk cycles after the level falls, until the report has
+arrived.
 
 6 Requests that meet
 ====================

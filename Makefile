@@ -61,7 +61,7 @@ $(B)/stamp/floorplan: $(B)/done/synth FORCE
 	$(call stamp,$< flow/floorplan.py flow/floorplan_setup.tcl flow/scan_insert.tcl flow/config.mk tools/flow.mk,$(PNR_SETTINGS) $(FLOORPLAN_ARGS))
 
 $(B)/stamp/place: $(B)/done/floorplan FORCE
-	$(call stamp,$< flow/scan_stitch.tcl,)
+	$(call stamp,$< flow/scan_stitch.tcl flow/pin_placement.tcl flow/pin_map.tcl,)
 
 $(B)/stamp/cts: $(B)/done/place FORCE
 	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl,)

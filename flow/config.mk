@@ -50,7 +50,8 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(FLOORPLAN_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_ROOT)/flow/pin_placement.tcl
+export BAS_PIN_MAP                   = $(FLOW_ROOT)/flow/pin_map.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 

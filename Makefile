@@ -212,6 +212,19 @@ handoff: $(B)/done/final
 	  > $(H)/logs/scan.log 2>&1
 	@$(MAKE) --no-print-directory handoff-check
 
+# Pins, layers and rectangles of the abstract, the supply pins, and the arcs
+# of the interface ports in both timing views, against an earlier hand-off
+# folder (REFERENCE). Arc values are listed; a pin or arc that differs fails.
+REFERENCE ?=
+INTERFACE_PORTS = 'p*' 'obs_*' 'inc_*' irq
+
+.PHONY: compare-abstract
+compare-abstract:
+	test -n "$(REFERENCE)"
+	python3 scripts/compare_abstract.py --old-lef $(REFERENCE)/bas.lef --new-lef $(H)/bas.lef \
+	  --old-lib $(REFERENCE)/bas_slow.lib --new-lib $(H)/bas_slow.lib \
+	  --old-lib $(REFERENCE)/bas_fast.lib --new-lib $(H)/bas_fast.lib --ports $(INTERFACE_PORTS)
+
 .PHONY: handoff-check
 handoff-check:
 	@rm -f $(H)/logs/readback_* $(H)/MANIFEST.rst && mkdir -p $(H)/logs $(HANDOFF_WORK)

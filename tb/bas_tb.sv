@@ -40,6 +40,7 @@ module bas_tb;
   localparam int ST_BIST_DONE     = 3;
   localparam int ST_NONFINITE     = 5;
   localparam int ST_START_DROPPED = 6;
+  localparam int ST_CORE_IN_RESET = 7;
   localparam int ST_START_REFUSED = 8;
 
   localparam int MACROS = 20;
@@ -291,6 +292,393 @@ module bas_tb;
       if (apb_reset_edges == 0 && (^{pready, irq} === 1'bx))
         fail($sformatf("unknown APB output: pready %b irq %b", pready, irq));
     end
+  end
+
+  // ==========================================================================
+  // STATUS around the end of a run
+  // ==========================================================================
+
+  // Every completed transfer is taken from the bus, whoever started it, and
+  // each STATUS read is judged against the request or run still pending.
+  // Watch 0 follows BUSY and DONE, watch 1 BIST_BUSY and BIST_DONE.
+  localparam int WATCH_IDLE  = 0;   // nothing pending
+  localparam int WATCH_ARMED = 1;   // pin BIST, BIST_BUSY not yet read
+  localparam int WATCH_OPEN  = 2;   // request written or run going on
+  localparam int WATCH_LOST  = 3;   // report taken as lost to presetn
+
+  localparam int POLL_LIMIT  = 5000;
+
+  logic        bus_sel;
+  logic        bus_enable;
+  logic        bus_write;
+  logic        bus_ready;
+  logic        bus_error;
+  logic [11:0] bus_addr;
+  logic [31:0] bus_wdata;
+  logic [31:0] bus_rdata;
+
+  longint      apb_cycle;
+  longint      setup_cycle;
+  realtime     setup_time;
+  longint      apb_release_cycle;
+  bit          apb_held;
+  bit          core_held;
+  bit          sticky_read;
+  int          status_ends;
+  int          status_reads;
+  int          poll_count;
+  bit          poll_wanted [0:1];
+  bit          poll_to_end [0:1];
+  bit          last_bist_busy;
+  longint      last_read_cycle;
+
+  // Watches
+  int          watch_state [0:1];
+  bit          watch_pin [0:1];            // started from the bist_start pin
+  bit          watch_in_run [0:1];         // START written again during the run
+  bit          watch_sticky [0:1];         // START_REFUSED or START_DROPPED read before the write
+  bit          watch_core_reset [0:1];     // rst_n low since the write
+  bit          watch_core_release [0:1];   // and high again
+  longint      watch_cir_cycle [0:1];      // first read with CORE_IN_RESET since
+  bit          watch_apb_reset [0:1];      // presetn low since the write
+  bit          watch_went_on [0:1];        // busy read more than four cycles after its release
+  logic [31:0] watch_lost_value [0:1];
+  longint      watch_lost_cycle [0:1];
+  realtime     watch_lost_time [0:1];
+  longint      watch_last_cycle [0:1];
+
+  initial begin
+    apb_cycle         = 0;
+    setup_cycle       = 0;
+    setup_time        = 0.0;
+    apb_release_cycle = -1;
+    apb_held          = 1'b0;
+    core_held         = 1'b0;
+    sticky_read       = 1'b0;
+    status_ends       = 0;
+    status_reads      = 0;
+    poll_count        = 0;
+    last_bist_busy    = 1'b0;
+    last_read_cycle   = -1;
+    for (int d = 0; d < 2; d++) begin
+      poll_wanted[d]        = 1'b0;
+      poll_to_end[d]        = 1'b0;
+      watch_state[d]        = WATCH_IDLE;
+      watch_pin[d]          = 1'b0;
+      watch_in_run[d]       = 1'b0;
+      watch_sticky[d]       = 1'b0;
+      watch_core_reset[d]   = 1'b0;
+      watch_core_release[d] = 1'b0;
+      watch_cir_cycle[d]    = -1;
+      watch_apb_reset[d]    = 1'b0;
+      watch_went_on[d]      = 1'b0;
+      watch_lost_value[d]   = '0;
+      watch_lost_cycle[d]   = -1;
+      watch_lost_time[d]    = 0.0;
+      watch_last_cycle[d]   = -1;
+    end
+  end
+
+  function automatic string busy_name(input int d);
+    return d == 0 ? "BUSY" : "BIST_BUSY";
+  endfunction
+
+  function automatic string done_name(input int d);
+    return d == 0 ? "DONE" : "BIST_DONE";
+  endfunction
+
+  function automatic string status_at(input logic [31:0] value, input longint cycle, input realtime at);
+    return $sformatf("STATUS 0x%08h at pclk cycle %0d (t=%0.2f ns)", value, cycle, at);
+  endfunction
+
+  // A watch is settled when its run has been reported, refused, dropped or
+  // abandoned, or when its report is taken as lost and eight more cycles
+  // have shown nothing
+  function automatic bit status_settled(input int d);
+    if (watch_state[d] == WATCH_IDLE)
+      return 1'b1;
+    return watch_state[d] == WATCH_LOST && watch_last_cycle[d] >= watch_lost_cycle[d] + 8;
+  endfunction
+
+  // Poll STATUS in every transfer slot until the watch settles, or after
+  // presetn until an iteration is seen to go on, because its last beat
+  // starts another polling
+  function automatic bit status_poll_done(input int d);
+    return status_settled(d) || (!poll_to_end[d] && watch_went_on[d]);
+  endfunction
+
+  task automatic status_poll(input int d, input bit to_end);
+    if (status_settled(d))
+      return;
+    poll_to_end[d] = to_end || (poll_wanted[d] && poll_to_end[d]);
+    poll_wanted[d] = 1'b1;
+    if (!u_apb.poll) begin
+      u_apb.poll_addr = STATUS;
+      u_apb.poll_skip = 1'b0;
+      u_apb.poll      = 1'b1;
+      poll_count      = 0;
+    end
+  endtask
+
+  // The last increment beat or the rise of bist_done marks an end. The
+  // reads after it fall on the pclk edges of one parity counted from the
+  // mark, so a one-cycle event is seen at one phase of pclk only. The
+  // parity follows the Thue-Morse sequence of the end count: it changes
+  // from every even end to the next, and ends repeated at any fixed
+  // stride, such as those of a sweep, still meet both parities. A polling
+  // in progress is moved by one idle cycle where needed.
+  task automatic status_mark_end(input int d);
+    bit phase;
+    if (status_settled(d))
+      return;
+    phase = ^status_ends;
+    status_ends++;
+    if (!u_apb.poll) begin
+      status_poll(d, 1'b1);
+      u_apb.poll_skip = phase;
+    end
+    else begin
+      status_poll(d, 1'b1);
+      if (setup_cycle[0] != (apb_cycle[0] ^ phase))
+        u_apb.poll_skip = 1'b1;
+    end
+  endtask
+
+  task automatic status_open(input int d, input bit pin);
+    if (watch_state[d] == WATCH_OPEN && !pin && !watch_pin[d]) begin
+      watch_in_run[d] = 1'b1;
+      return;
+    end
+    watch_state[d]        = pin ? WATCH_ARMED : WATCH_OPEN;
+    watch_pin[d]          = pin;
+    watch_in_run[d]       = 1'b0;
+    watch_sticky[d]       = sticky_read;
+    watch_core_reset[d]   = (rst_n !== 1'b1);
+    watch_core_release[d] = 1'b0;
+    watch_cir_cycle[d]    = -1;
+    watch_apb_reset[d]    = 1'b0;
+    watch_went_on[d]      = 1'b0;
+  endtask
+
+  // BIST from the pin: the watch opens at the first read with BIST_BUSY
+  task automatic status_watch_pin();
+    status_open(1, 1'b1);
+    status_poll(1, 1'b1);
+  endtask
+
+  // An iteration seen running after presetn, although its START write was
+  // abandoned, must report
+  task automatic status_watch_after_apb_reset();
+    if (watch_state[0] != WATCH_IDLE && watch_state[0] != WATCH_LOST)
+      return;
+    status_open(0, 1'b0);
+    watch_sticky[0]    = 1'b1;
+    watch_apb_reset[0] = 1'b1;
+    watch_went_on[0]   = 1'b1;
+  endtask
+
+  task automatic status_close(input int d);
+    watch_state[d] = WATCH_IDLE;
+  endtask
+
+  task automatic status_fail(input int d, input logic [31:0] value, input string rule);
+    fail({status_at(value, setup_cycle, setup_time), ": ", rule});
+    status_close(d);
+  endtask
+
+  task automatic status_fail_lost(input int d, input logic [31:0] value);
+    fail($sformatf("%s: %s and %s both clear after presetn, but %s shows the run went on",
+                   status_at(watch_lost_value[d], watch_lost_cycle[d], watch_lost_time[d]), busy_name(d),
+                   done_name(d), status_at(value, setup_cycle, setup_time)));
+    status_close(d);
+  endtask
+
+  task automatic status_check(input logic [31:0] value);
+    bit busy;
+    bit done;
+    bit in_reset;
+    bit sticky;
+
+    status_reads++;
+    in_reset = value[ST_CORE_IN_RESET];
+    sticky   = value[ST_START_REFUSED] | value[ST_START_DROPPED];
+    for (int d = 0; d < 2; d++) begin
+      busy = value[2 * d];
+      done = value[2 * d + 1];
+      watch_last_cycle[d] = setup_cycle;
+      if (watch_core_reset[d] && in_reset && watch_cir_cycle[d] < 0)
+        watch_cir_cycle[d] = setup_cycle;
+
+      case (watch_state[d])
+        WATCH_IDLE: begin
+          if (d == 0 && busy && done)
+            status_fail(d, value, "BUSY and DONE both set");
+          if (d == 1 && busy && last_bist_busy && setup_cycle <= last_read_cycle + 2)
+            status_fail(d, value, $sformatf("BIST_BUSY also read at pclk cycle %0d with no BIST run",
+                                            last_read_cycle));
+        end
+
+        WATCH_ARMED: begin
+          if (busy)
+            watch_state[d] = WATCH_OPEN;
+        end
+
+        WATCH_LOST: begin
+          if (busy || done)
+            status_fail_lost(d, value);
+        end
+
+        default: begin
+          if (!watch_pin[d] && busy && done)
+            status_fail(d, value, $sformatf("%s and %s both set", busy_name(d), done_name(d)));
+          else if (done && !busy)
+            status_close(d);
+          else if (!busy && !done) begin
+            // Abandoned by rst_n, closed once the core is out of reset
+            if (watch_core_reset[d] && (in_reset || watch_core_release[d])) begin
+              if (!in_reset && watch_core_release[d])
+                status_close(d);
+            end
+            // Refused or dropped
+            else if (!watch_in_run[d] && !watch_sticky[d] && sticky)
+              status_close(d);
+            // Report lost to presetn, unless the run shows later
+            else if (watch_apb_reset[d] && !watch_went_on[d]) begin
+              watch_state[d]      = WATCH_LOST;
+              watch_lost_value[d] = value;
+              watch_lost_cycle[d] = setup_cycle;
+              watch_lost_time[d]  = setup_time;
+            end
+            else
+              status_fail(d, value, $sformatf("%s and %s both clear before %s", busy_name(d), done_name(d),
+                                              done_name(d)));
+          end
+          else if (busy && in_reset && watch_core_reset[d] && setup_cycle > watch_cir_cycle[d])
+            status_fail(d, value, $sformatf("%s still set after CORE_IN_RESET was read at pclk cycle %0d",
+                                            busy_name(d), watch_cir_cycle[d]));
+          else if (busy && watch_apb_reset[d] && !apb_held && setup_cycle > apb_release_cycle + 5)
+            watch_went_on[d] = 1'b1;
+        end
+      endcase
+    end
+
+    sticky_read     = sticky;
+    last_bist_busy  = value[ST_BIST_BUSY];
+    last_read_cycle = setup_cycle;
+
+    for (int d = 0; d < 2; d++)
+      if (poll_wanted[d] && status_poll_done(d))
+        poll_wanted[d] = 1'b0;
+    if (u_apb.poll) begin
+      poll_count++;
+      if (!poll_wanted[0] && !poll_wanted[1])
+        u_apb.poll = 1'b0;
+      else if (poll_count > POLL_LIMIT) begin
+        fail($sformatf("STATUS polled %0d times and no run ended", poll_count));
+        poll_wanted[0] = 1'b0;
+        poll_wanted[1] = 1'b0;
+        u_apb.poll     = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic status_apb_reset();
+    sticky_read = 1'b0;
+    for (int d = 0; d < 2; d++)
+      if (watch_state[d] == WATCH_ARMED || watch_state[d] == WATCH_OPEN) begin
+        watch_apb_reset[d] = 1'b1;
+        watch_went_on[d]   = 1'b0;
+        status_poll(d, d == 1);
+      end
+  endtask
+
+  task automatic status_core_reset();
+    for (int d = 0; d < 2; d++)
+      if (watch_state[d] == WATCH_ARMED || watch_state[d] == WATCH_OPEN) begin
+        watch_core_reset[d]   = 1'b1;
+        watch_core_release[d] = 1'b0;
+        watch_cir_cycle[d]    = -1;
+        status_poll(d, 1'b1);
+      end
+  endtask
+
+  // Bus sampled where the master samples it
+  always @(negedge apb_clk) begin
+    bus_sel    = psel;
+    bus_enable = penable;
+    bus_write  = pwrite;
+    bus_ready  = pready;
+    bus_error  = pslverr;
+    bus_addr   = paddr;
+    bus_wdata  = pwdata;
+    bus_rdata  = prdata;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_cycle++;
+    if (started) begin
+      if (presetn !== 1'b1) begin
+        if (!apb_held)
+          status_apb_reset();
+        apb_held = 1'b1;
+      end
+      else if (apb_held) begin
+        apb_held          = 1'b0;
+        apb_release_cycle = apb_cycle;
+      end
+
+      if (rst_n !== 1'b1) begin
+        if (!core_held)
+          status_core_reset();
+        core_held = 1'b1;
+      end
+      else if (core_held) begin
+        core_held = 1'b0;
+        for (int d = 0; d < 2; d++)
+          if (watch_core_reset[d])
+            watch_core_release[d] = 1'b1;
+      end
+
+      if (bus_sel === 1'b1 && bus_enable === 1'b0) begin
+        setup_cycle = apb_cycle;
+        setup_time  = $realtime;
+      end
+      else if (bus_sel === 1'b1 && bus_enable === 1'b1 && bus_ready === 1'b1 && bus_error === 1'b0 &&
+               presetn === 1'b1) begin
+        if (!bus_write && bus_addr == STATUS)
+          status_check(bus_rdata);
+        else if (bus_write && bus_addr == CONTROL && bus_wdata[0])
+          status_open(0, 1'b0);
+        else if (bus_write && bus_addr == CONTROL && bus_wdata[1]) begin
+          status_open(1, 1'b0);
+          status_poll(1, 1'b1);
+        end
+        else if (bus_write && bus_addr == IRQ_STATUS && bus_wdata[2])
+          sticky_read = 1'b0;
+      end
+    end
+  end
+
+  // Ends of iterations and BIST runs
+  longint tlast_seen;
+  logic   bist_done_seen;
+
+  initial begin
+    tlast_seen     = -1;
+    bist_done_seen = 1'b0;
+  end
+
+  always @(posedge core_clk)
+    if (u_sink.tlast_cycle != tlast_seen) begin
+      tlast_seen = u_sink.tlast_cycle;
+      if (tlast_seen >= 0)
+        status_mark_end(0);
+    end
+
+  always @(negedge core_clk) begin
+    if (bist_done === 1'b1 && bist_done_seen !== 1'b1)
+      status_mark_end(1);
+    bist_done_seen = bist_done;
   end
 
   // ==========================================================================
@@ -722,6 +1110,7 @@ module bas_tb;
     repeat (4) @(posedge core_clk);
     #(0.41);
     bist_start = 1'b1;
+    status_watch_pin();
     wait_bist_done_pin(20000, done);
     $display("FIGURE bist_cycles %0d", bist_cycles);
     if (!done)
@@ -1071,6 +1460,7 @@ module bas_tb;
     end
     ran = (u_source.first_accept_cycle >= 0);
     if (ran) begin
+      status_watch_after_apb_reset();
       u_sink.wait_done(iteration_budget(), done);
       if (!done)
         fail($sformatf("presetn %0.2f ns from START: the iteration started but did not finish", offset));
@@ -1223,6 +1613,7 @@ module bas_tb;
       repeat (4) @(posedge core_clk);
       #(0.41);
       bist_start = 1'b1;
+      status_watch_pin();
     end
     bist_start_cycle = core_cycle;
     bist_done_cycle  = -1;
@@ -1528,6 +1919,27 @@ module bas_tb;
     u_source.gap_percent = 0;
   endtask
 
+  // START refused during an iteration, which then ends as usual
+  task automatic run_start_refused(input string case_name);
+    logic [31:0] unused;
+    int          result;
+
+    begin_case(case_name, 0);
+    fork
+      stream_iteration(0);
+      begin
+        while (u_source.sent < 20)
+          @(posedge core_clk);
+        u_apb.access(1'b1, CONTROL, START, unused, result);
+        if (result != u_apb.OKAY)
+          fail("START while busy did not end with OKAY");
+        wait_status(32'h0000_0101, 32'h0000_0101, 20, "START_REFUSED while BUSY");
+      end
+    join
+    check_results(32'h1 << ST_START_REFUSED);
+    $display("checked %s/iter0 with a refused START: %0d cycles", case_name, measured_cycles);
+  endtask
+
   // Back-to-back iterations, then requests refused while busy
   task automatic run_iterations();
     logic [31:0] unused;
@@ -1566,6 +1978,8 @@ module bas_tb;
     join
     check_results(32'h1 << ST_START_REFUSED);
     u_apb.expect_reg("STATUS", STATUS, 32'h0000_0140, 32'h0);
+    run_start_refused("small");
+    run_start_refused("small");
     run_all_iterations("small", 0);
   endtask
 
@@ -1619,6 +2033,7 @@ module bas_tb;
   int     seed;
 
   task automatic finish_run();
+    $display("%0d STATUS reads checked, %0d ends polled", status_reads, status_ends);
     if (total_errors() == 0) begin
       $display("%0d iterations checked at %0.1f ns", iterations_checked, $realtime);
       $display("BENCH PASS");

@@ -31,16 +31,28 @@ module bas_tb_apb (
   int unsigned errors;
   bit          busy;
 
+  // While poll is set, reads of poll_addr fill every transfer slot with no
+  // idle cycle between them, and other accesses wait until it is cleared.
+  // poll_skip leaves one idle cycle before the first of them.
+  bit          poll;
+  bit          poll_skip;
+  logic [11:0] poll_addr;
+  int unsigned poll_reads;
+
   initial begin
-    paddr    = '0;
-    psel     = 1'b0;
-    penable  = 1'b0;
-    pwrite   = 1'b0;
-    pwdata   = '0;
-    accesses = 0;
-    errors   = 0;
-    busy     = 1'b0;
-    drive_ns = 1.0;
+    paddr      = '0;
+    psel       = 1'b0;
+    penable    = 1'b0;
+    pwrite     = 1'b0;
+    pwdata     = '0;
+    accesses   = 0;
+    errors     = 0;
+    busy       = 1'b0;
+    drive_ns   = 1.0;
+    poll       = 1'b0;
+    poll_skip  = 1'b0;
+    poll_addr  = '0;
+    poll_reads = 0;
   end
 
   task automatic fail(input string message);
@@ -70,29 +82,48 @@ module bas_tb_apb (
     response       = OKAY;
   end
 
+  // A caller's read of the polled register takes the next slot
+  function automatic bit caller_first();
+    return request && (!poll || (!request_write && request_addr == poll_addr));
+  endfunction
+
   // Setup phase from the next pclk edge, access phase from the one after,
   // then wait states while PREADY is low. A transfer that meets presetn low
   // is abandoned, because the slave forgets it. Outputs change a little
   // after a rising edge, and the slave's answer is sampled at the falling
   // edge before the rising edge that completes the transfer, so no
   // simulator's ordering within a time step can change what is seen.
+  // While polling, the next setup phase follows the completing edge.
   initial begin : driver
     int          waits;
     logic        sampled_ready;
     logic        sampled_error;
     logic [31:0] sampled_rdata;
+    bit          chained;
+    bit          background;
+    logic [11:0] addr;
+    chained = 1'b0;
     forever begin
-      wait (request);
-      response_rdata = '0;
-      response       = OKAY;
-
-      @(posedge pclk);
-      #(drive_ns);
+      if (!chained) begin
+        wait (request || poll);
+        if (!caller_first() && poll_skip) begin
+          poll_skip = 1'b0;
+          @(posedge pclk);
+        end
+        @(posedge pclk);
+        #(drive_ns);
+      end
+      background = !caller_first();
+      addr       = background ? poll_addr : request_addr;
+      if (!background) begin
+        response_rdata = '0;
+        response       = OKAY;
+      end
       psel    = 1'b1;
       penable = 1'b0;
-      pwrite  = request_write;
-      paddr   = request_addr;
-      pwdata  = request_write ? request_wdata : 32'hDEAD_BEEF;
+      pwrite  = background ? 1'b0 : request_write;
+      paddr   = addr;
+      pwdata  = (!background && request_write) ? request_wdata : 32'hDEAD_BEEF;
 
       @(posedge pclk);
       #(drive_ns);
@@ -106,34 +137,59 @@ module bas_tb_apb (
         sampled_rdata  = prdata;
         @(posedge pclk);
         if (presetn !== 1'b1) begin
-          response = ABORTED;
+          if (!background)
+            response = ABORTED;
           break;
         end
         if (sampled_ready === 1'b1) begin
-          response_rdata = sampled_rdata;
-          response       = (sampled_error === 1'b1) ? SLVERR : OKAY;
-          if (^sampled_error === 1'bx || (!request_write && ^sampled_rdata === 1'bx))
-            fail($sformatf("apb: unknown PSLVERR or PRDATA at 0x%03h", request_addr));
+          if (!background) begin
+            response_rdata = sampled_rdata;
+            response       = (sampled_error === 1'b1) ? SLVERR : OKAY;
+          end
+          if (^sampled_error === 1'bx || (!pwrite && ^sampled_rdata === 1'bx))
+            fail($sformatf("apb: unknown PSLVERR or PRDATA at 0x%03h", addr));
           break;
         end
         if (sampled_ready !== 1'b0) begin
-          fail($sformatf("apb: PREADY unknown at 0x%03h", request_addr));
+          fail($sformatf("apb: PREADY unknown at 0x%03h", addr));
           break;
         end
         waits++;
         if (waits > MAX_WAITS) begin
-          fail($sformatf("apb: no PREADY after %0d wait states at 0x%03h", waits, request_addr));
-          response = ABORTED;
+          fail($sformatf("apb: no PREADY after %0d wait states at 0x%03h", waits, addr));
+          if (!background)
+            response = ABORTED;
           break;
         end
       end
 
       #(drive_ns);
-      psel    = 1'b0;
-      penable = 1'b0;
-      pwrite  = 1'b0;
-      accesses++;
-      request = 1'b0;
+      if (!poll) begin
+        psel    = 1'b0;
+        penable = 1'b0;
+        pwrite  = 1'b0;
+      end
+      if (background) begin
+        poll_reads++;
+      end
+      else begin
+        accesses++;
+        request = 1'b0;
+      end
+
+      // A caller gets the rest of this time step to post its next request,
+      // which is then served ahead of the background reads
+      chained = 1'b0;
+      if (poll) begin
+        #(0.01);
+        chained = caller_first() || (poll && !poll_skip);
+        if (!chained) begin
+          poll_skip = 1'b0;
+          psel      = 1'b0;
+          penable   = 1'b0;
+          pwrite    = 1'b0;
+        end
+      end
     end
   end
 

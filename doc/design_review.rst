@@ -14,7 +14,7 @@ and recomputing its budgets. Rows 1 to 8 below are the findings of the design
 review of the plan, rows 9 to 14 those of a second review of the plan,
 row 15 a fault found while the RTL was written, and rows 16 to 25 the
 findings of a reading of the first routed layout, its sign-off run and its
-documents. A finding is serious when it
+documents. Row 25 is fixed in release 1.1. A finding is serious when it
 gives wrong results, a hang or a missed target, and minor when it only
 narrows a margin or a check.
 
@@ -151,10 +151,10 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - The floorplan takes the frozen die and core as given, and the die area is a locked goal.
      - goals check of the sign-off run (die area), scripts/check_floorplan.py
    * - 25
-     - STATUS can read BUSY and DONE both clear for one or two pclk cycles at the end of an iteration or a BIST run, because the core's busy level falls one core cycle before its report is sent. Software that polls until BUSY falls and then reads DONE can take a finished iteration for an abandoned one.
+     - STATUS can read BUSY and DONE both clear for one or two pclk cycles at the end of an iteration or a BIST run, wherever BUSY rests on the core's busy level alone: after an APB reset alone in mid-run, after a START refused during an iteration, and in a BIST run from the pin. That level falls one core cycle before the report is sent (two for BIST), and the two can reach the pclk domain one edge apart. Software that polls until BUSY falls and then reads DONE can take a finished iteration for an abandoned one.
      - Minor
-     - No RTL change after the freeze. The interface datasheet tells software to wait for DONE or the interrupt. The testbench polls DONE.
-     - A scratch STATUS monitor on the iterations run saw the one-cycle gap; no committed run checks it (open)
+     - Fixed in release 1.1. BUSY and BIST_BUSY hold for two pclk cycles after the core's level falls, until the report has arrived, once the level has been seen high for two cycles (Interface Datasheet, section 5.2). Six pclk flip-flops are added.
+     - The STATUS check of the testbench in every run that ends an iteration or a BIST run. It failed on the RTL of release 1.0 in iterations and resets_apb and passes on release 1.1 (runs/release-1.1.rst)
 
 2 Checked and found sound
 =========================

@@ -226,6 +226,8 @@ module bas_apb (
 
   assign bist_mode = bist_mode_q;
 
+  logic        busy_bit;
+  logic        bist_busy_bit;
   logic [31:0] status_word;
 
   assign status_word = {23'd0,
@@ -235,9 +237,9 @@ module bas_apb (
                         iter_copy.nonfinite,
                         |bist_copy.failed,
                         bist_done,
-                        bist_running || bist_busy_apb,
+                        bist_busy_bit,
                         iter_done,
-                        iter_running || core_busy_apb};
+                        busy_bit};
 
   logic [31:0] read_value;
 
@@ -524,6 +526,37 @@ module bas_apb (
       end
     end
   end
+
+  // Busy tails
+  // The core's busy level falls one or two core cycles before its report
+  // request rises, so the two can reach this domain one pclk edge apart.
+  // BUSY therefore holds for two pclk cycles after the level falls, until the
+  // report is seen, which covers the case where the level alone carries
+  // BUSY (after an APB reset alone, or a refused START during an iteration).
+  // The level must have been high for two samples, so that the one-cycle
+  // busy pulse of a refused bist_start edge is not stretched.
+  logic [2:0] core_busy_history;
+  logic [2:0] bist_busy_history;
+  logic       core_busy_tail;
+  logic       bist_busy_tail;
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      core_busy_history <= 3'd0;
+      bist_busy_history <= 3'd0;
+    end else begin
+      core_busy_history <= {core_busy_history[1:0], core_busy_apb};
+      bist_busy_history <= {bist_busy_history[1:0], bist_busy_apb};
+    end
+  end
+
+  assign core_busy_tail = core_busy_history[1] && (core_busy_history[0] || core_busy_history[2]);
+  assign bist_busy_tail = bist_busy_history[1] && (bist_busy_history[0] || bist_busy_history[2]);
+
+  assign busy_bit      = iter_running || core_busy_apb ||
+                         (core_busy_tail && !iter_seen && !core_in_reset);
+  assign bist_busy_bit = bist_running || bist_busy_apb ||
+                         (bist_busy_tail && !bist_seen && !core_in_reset);
 
   // ==========================================================================
   // Start requests, core side

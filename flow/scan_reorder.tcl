@@ -27,6 +27,27 @@ proc first_stage {inst} {
   regexp {(^|[./])meta(\\?\[|$|\$)} [$inst getName]
 }
 
+# A flop clocked through the test clock mux belongs to the pclk domain
+proc pclk_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[$cell getName] eq "u_pclk_mux.u_and_or"} {
+      return 1
+    }
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -294,9 +315,15 @@ for {set k 0} {$k < $chains} {incr k} {
     set order $reversed
   }
 
-  for {set moved 0} {[first_stage [$block findInst [lindex $order end]]] && $moved < 8} {incr moved} {
-    set order [linsert [lrange $order 0 end-1] end-[expr {$moved + 1}] [lindex $order end]]
+  # As at stitching, the last flop that is neither a first stage nor in the
+  # pclk domain moves to the end.
+  for {set i [expr {[llength $order] - 1}]} {$i > 0} {incr i -1} {
+    set inst [$block findInst [lindex $order $i]]
+    if {![first_stage $inst] && ![pclk_domain $inst]} {
+      break
+    }
   }
+  set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
   if {[llength $order] != [llength $old] || [lsort $order] ne [lsort $old]} {
     error "chain $k lost or gained flops in its new order"
   }

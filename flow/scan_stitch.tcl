@@ -61,10 +61,47 @@ proc snake {region band} {
   return [lmap flop $sorted { lindex $flop 0 }]
 }
 
-# A chain that ends on a synchroniser's first stage would carry that stage's
-# unsettled value to scan_out, so such a flop moves forward one place.
+# The last flop of a chain drives scan_out, which functional mode times
+# against core_clk. A synchroniser's first stage would carry its unsettled
+# value there, and a flop clocked through the test clock mux (the pclk
+# domain) would make a crossing, so the last flop that is neither moves to
+# the end.
 proc first_stage {inst} {
   regexp {(^|[./])meta(\\?\[|$|\$)} [$inst getName]
+}
+
+proc pclk_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[$driver getName] eq "u_pclk_mux.u_and_or"} {
+      return 1
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc settle_end {chain} {
+  for {set i [expr {[llength $chain] - 1}]} {$i > 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {![first_stage $inst] && ![pclk_domain $inst]} {
+      break
+    }
+  }
+  return [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
 }
 
 # ============================================================================
@@ -111,9 +148,7 @@ set scan_enable [port_net $block scan_en]
 set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
   set chain [snake [lindex $regions $k] $band]
-  for {set moved 0} {[first_stage [lindex $chain end]] && $moved < 8} {incr moved} {
-    set chain [linsert [lrange $chain 0 end-1] end-[expr {$moved + 1}] [lindex $chain end]]
-  }
+  set chain [settle_end $chain]
   lappend lengths [llength $chain]
 
   # scan_in to the first flop

@@ -276,8 +276,8 @@ def compare_liberty(label, old_view, new_view, patterns, lines):
             failures += 1
             continue
         group = re.sub(r"\[\d+\]$", "", name)
-        summary = groups.setdefault(group, {"pins": 0, "arcs": 0, "largest": 0.0, "where": "",
-                                            "capacitance": 0.0})
+        summary = groups.setdefault(group, {"pins": 0, "arcs": 0, "capacitance": 0.0,
+                                            "delay": (0.0, ""), "transition": (0.0, "")})
         summary["pins"] += 1
         before = float(old[name]["attributes"].get("capacitance", 0.0))
         after = float(new[name]["attributes"].get("capacitance", 0.0))
@@ -305,13 +305,16 @@ def compare_liberty(label, old_view, new_view, patterns, lines):
                             continue
                         value = interpolate(target, x, y)
                         change = max(change, abs(value - reference[2][i][j]))
-                if change > summary["largest"]:
-                    summary["largest"] = change
-                    summary["where"] = f"{name} {key[1]} from {key[0]} {table}"
+                kind = "transition" if table.endswith("transition") else "delay"
+                if change > summary[kind][0]:
+                    summary[kind] = (change, f"{name} {key[1]} {table}")
     for group, summary in groups.items():
-        lines.append(f"{label} {group}: {summary['pins']} pins, {summary['arcs']} arcs, largest "
-                     f"table change {summary['largest']:.2f} ({summary['where'] or 'none'}), "
-                     f"largest capacitance change {summary['capacitance']:.3f}")
+        delay, delay_where = summary["delay"]
+        transition, transition_where = summary["transition"]
+        lines.append(f"{label} {group}: {summary['pins']} pins, {summary['arcs']} arcs, largest change "
+                     f"of a delay or constraint {delay:.1f} ({delay_where or 'none'}), of a "
+                     f"transition {transition:.1f} ({transition_where or 'none'}), of pin "
+                     f"capacitance {summary['capacitance']:.2f}")
     return failures
 
 

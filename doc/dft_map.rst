@@ -10,7 +10,7 @@ Malappuram-BAS DFT Map
 =============
 
 Every flip-flop of ``bas`` is a scan flip-flop (SDFH) on one of 16 chains,
-27,205 in all. The chains are stitched by placement region. The
+27,211 in all. The chains are stitched by placement region. The
 scan flip-flops are split into four columns of equal count from west to
 east, and each column into four regions of equal count from south to north,
 so chain lengths differ by one flip-flop at most. After the clock tree is
@@ -19,37 +19,38 @@ keeping its flip-flops, so that neighbours in a chain share a branch of the
 tree and the shift paths need few hold buffers. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]`` and lies in column ``k / 4``, region
 ``k mod 4`` counted from the south. The chains are listed in the following
-table, with the units that hold most of their flip-flops.
+table from the final layout of release 1.1, with the units that hold at
+least a tenth of their flip-flops. The lane schedule includes the lanes.
 
 .. table:: Chains by region
 
-   =====  ========  ======  ================================================  ====================
-   Chain  Column    Region  Main contents                                     Flip-flops
-   =====  ========  ======  ================================================  ====================
-   0      West      0       Ingress, lanes, lane schedule                     1,700
-   1      West      1       Lanes, lane schedule, back-substitution           1,700
-   2      West      2       Lane schedule, lanes, back-substitution           1,700
-   3      West      3       Lanes, lane schedule, pose accumulator            1,701
-   4      Centre W  0       Ingress, lane schedule                            1,700
-   5      Centre W  1       Ingress, back-substitution                        1,700
-   6      Centre W  2       Lane schedule, pixel-buffer wrappers              1,700
-   7      Centre W  3       Back-substitution, pixel-buffer wrappers          1,701
-   8      Centre E  0       Cholesky unit, APB registers                      1,700
-   9      Centre E  1       Cholesky unit, APB registers                      1,700
-   10     Centre E  2       Egress, Cholesky unit, APB, BIST controllers      1,700
-   11     Centre E  3       Egress, back-substitution, wrappers, BIST         1,701
-   12     East      0       Cholesky unit                                     1,700
-   13     East      1       Cholesky unit                                     1,701
-   14     East      2       Cholesky unit, pose-store wrappers                1,700
-   15     East      3       Pose accumulator, Cholesky unit                   1,701
-   =====  ========  ======  ================================================  ====================
+   =====  ========  ======  ==================================================  ==========
+   Chain  Column    Region  Main contents                                       Flip-flops
+   =====  ========  ======  ==================================================  ==========
+   0      West      0       Back-substitution, lane schedule                    1,700
+   1      West      1       Lane schedule, back-substitution                    1,701
+   2      West      2       Lane schedule, ingress                              1,700
+   3      West      3       Ingress, lane schedule                              1,701
+   4      Centre W  0       Back-substitution, lane schedule, pose accumulator  1,700
+   5      Centre W  1       Ingress, back-substitution, lane schedule           1,701
+   6      Centre W  2       Ingress, back-substitution, pixel-buffer wrappers   1,701
+   7      Centre W  3       Ingress, BIST, back-substitution, APB registers     1,701
+   8      Centre E  0       Cholesky unit, egress, pose accumulator             1,700
+   9      Centre E  1       Cholesky unit, egress                               1,701
+   10     Centre E  2       Egress, Cholesky unit, pixel-buffer wrappers        1,701
+   11     Centre E  3       APB registers, pixel-buffer wrappers, egress        1,701
+   12     East      0       Cholesky unit                                       1,700
+   13     East      1       Cholesky unit, pose accumulator                     1,701
+   14     East      2       Cholesky unit, pose accumulator                     1,701
+   15     East      3       Cholesky unit                                       1,701
+   =====  ========  ======  ==================================================  ==========
 
 The column and region boundaries follow the flip-flop counts rather than the
 units, so a unit near a boundary is spread over neighbouring chains. The
 kit's scan flip-flop has only an inverted output, so every link inverts and
 a chain of odd length inverts from ``scan_in`` to ``scan_out``. The last
 flip-flop drives ``scan_out`` through a buffer. No chain ends on the first
-stage of a synchroniser. In both scan modes the pclk domain is clocked from
+stage of a synchroniser or on a flip-flop of the pclk domain. In both scan modes the pclk domain is clocked from
 core_clk, and the clock gates are open while ``scan_en`` is high.
 
 2 Memory BIST
@@ -97,7 +98,7 @@ overlapped with the load of the next, ``P`` patterns take
 where ``t_c`` is the tester's capture window of one pattern, at least one
 core_clk period plus the turnarounds of ``scan_en``.
 
-The pattern count was measured on the routed netlist of release 1.0 by
+The pattern count was measured on the routed netlist of release 1.1 by
 the project's own stuck-at pattern generator (``make patterns``). It
 models one capture cycle of full scan, with ``test_mode`` at 1 and
 ``scan_en`` and ``bist_mode`` at 0. Every flip-flop state is a pseudo
@@ -115,21 +116,21 @@ following table.
    ===========================================  ==============
    Figure                                       Value
    ===========================================  ==============
-   Faults (cell outputs and fanout branches)    1,050,734
-   Detected                                     884,556
-   Untestable                                   166,047
-   Aborted at the solver's resource limit       131
-   Fault coverage                               84.18%
+   Faults (cell outputs and fanout branches)    1,049,824
+   Detected                                     884,131
+   Untestable                                   165,583
+   Aborted at the solver's resource limit       110
+   Fault coverage                               84.22%
    Test coverage (untestable faults excluded)   99.99%
-   Patterns ``P``                               4,023
+   Patterns ``P``                               4,232
    ===========================================  ==============
 
-Of the untestable faults, 54,274 lie on the scan-in pins, which the chain
-test covers instead, 34,354 lie behind the test-mode constants, 3,596 have
-no observable path, and 73,823 were proven redundant by the solver, 69,976
+Of the untestable faults, 54,264 lie on the scan-in pins, which the chain
+test covers instead, 34,293 lie behind the test-mode constants, 4,180 have
+no observable path, and 72,846 were proven redundant by the solver, 69,030
 of them on an input pin that synthesis joined to another input of the same
-cell. With ``P`` = 4,023 the scan test takes ``T(P)`` = 68.45 ms plus
-4,023 capture windows. Transition faults and the expected responses for
+cell. With ``P`` = 4,232 the scan test takes ``T(P)`` = 72.00 ms plus
+4,232 capture windows. Transition faults and the expected responses for
 the tester are not produced.
 
 4 Test-mode pin rules

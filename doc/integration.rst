@@ -52,10 +52,12 @@ The abstract obstructs every layer it uses over the whole outline.
 
 The 386 signal pins are placed by interface on three edges, as listed in the
 next table. Positions are counted from the die origin. The ranges are set
-by the floorplan, and the counts and layers are those of the final
-layout of commit 62ca0db. The placer chooses each pin's position within its range, and
-the abstract of the hand-off gives the exact positions. Pins on M4 are 0.084 um deep and 0.024 um wide,
-and pins on M5 the reverse. The north edge has no pins.
+by the floorplan. Each pin stands where the final layout of release 1.0
+put it, because the flow fixes every signal pin at that position from the
+pin map generated from that layout, so a later netlist keeps the abstract's
+pin map. The abstract of the hand-off gives the exact positions. Pins on
+M4 are 0.084 um deep and 0.024 um wide, and pins on M5 the reverse. The
+north edge has no pins.
 
 .. table:: Signal pins by edge and layer
 
@@ -186,8 +188,8 @@ reset pins, which the tester holds steady from launch to capture, are given
 in the Malappuram-BAS DFT Map, section 4. Capture mode and the layout flow
 leave the paths from ``rst_n`` and ``presetn`` through the open reset
 bypasses to the outputs untimed, on that rule. Memory BIST runs from the
-pins alone (section 6). Scan test of the block takes 4,023 stuck-at
-patterns, about 68.5 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
+pins alone (section 6). Scan test of the block takes 4,232 stuck-at
+patterns, about 72.0 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
 section 3).
 
 5 Latency and throughput
@@ -304,7 +306,7 @@ own share, and the drop of the chip grid adds to it.
 8 Size
 ======
 
-The block synthesises to 129,405 cells (27,205 of them flip-flops) against
+The block synthesises to 128,693 cells (27,211 of them flip-flops) against
 the planned estimate of about 50,000, after the removal of the lanes' unused
 slot registers took away 4,505 cells (record mutants-c1739fa). Most of the excess
 lies in the Cholesky unit with the back-substitution, at 4.3 times their
@@ -402,6 +404,6 @@ The following limits apply to the block as delivered.
 * Iterations and BIST exclude each other, and BIST destroys the memory
   contents. An APB reset during a BIST run started over APB clears
   BIST_MODE, so the results of that run are not valid.
-* The stuck-at pattern count (4,023) comes from the project's own
+* The stuck-at pattern count (4,232) comes from the project's own
   generator, which writes no expected responses for a tester, and no
   transition-fault patterns exist (Malappuram-BAS DFT Map, section 3).

@@ -214,7 +214,9 @@ handoff: $(B)/done/final
 
 # Pins, layers and rectangles of the abstract, the supply pins, and the arcs
 # of the interface ports in both timing views, against an earlier hand-off
-# folder (REFERENCE). Arc values are listed; a pin or arc that differs fails.
+# folder (REFERENCE). Arc values are listed, with each interface group's
+# worst delay and constraint at 46.08 fF, the middle load index of both
+# views; a pin or arc that differs fails.
 REFERENCE ?=
 INTERFACE_PORTS = 'p*' 'obs_*' 'inc_*' irq
 
@@ -223,7 +225,8 @@ compare-abstract:
 	test -n "$(REFERENCE)"
 	python3 scripts/compare_abstract.py --old-lef $(REFERENCE)/bas.lef --new-lef $(H)/bas.lef \
 	  --old-lib $(REFERENCE)/bas_slow.lib --new-lib $(H)/bas_slow.lib \
-	  --old-lib $(REFERENCE)/bas_fast.lib --new-lib $(H)/bas_fast.lib --ports $(INTERFACE_PORTS)
+	  --old-lib $(REFERENCE)/bas_fast.lib --new-lib $(H)/bas_fast.lib --ports $(INTERFACE_PORTS) \
+	  --load 46.08
 
 .PHONY: handoff-check
 handoff-check:

@@ -260,7 +260,7 @@ def pin_arcs(pin, templates):
     return arcs
 
 
-def compare_liberty(label, old_view, new_view, patterns, lines):
+def compare_liberty(label, old_view, new_view, patterns, lines, load=None):
     """Each common arc's tables are compared at the old table's grid points
     that lie inside the new table's indices, with the new table interpolated
     there, since the writer chooses its own indices for each view."""
@@ -308,6 +308,27 @@ def compare_liberty(label, old_view, new_view, patterns, lines):
                 kind = "transition" if table.endswith("transition") else "delay"
                 if change > summary[kind][0]:
                     summary[kind] = (change, f"{name} {key[1]} {table}")
+    if load is not None:
+        worst = {}
+        for view, tag in ((old_view, "old"), (new_view, "new")):
+            view_pins, view_templates = view
+            for name in selected:
+                if name not in view_pins:
+                    continue
+                group = re.sub(r"\[\d+\]$", "", name)
+                for key, tables in pin_arcs(view_pins[name], view_templates).items():
+                    for table_name, table in tables.items():
+                        if table_name.endswith("transition"):
+                            continue
+                        kind = "clock to output" if table_name.startswith("cell_") else key[1]
+                        point = load if len(table[1]) > 1 else table[1][0]
+                        value = interpolate(table, table[0][0], point)
+                        entry = worst.setdefault((group, kind), {})
+                        entry[tag] = max(entry.get(tag, value), value)
+        for (group, kind), entry in sorted(worst.items()):
+            if "old" in entry and "new" in entry:
+                lines.append(f"{label} {group} {kind} at {load:g} fF: worst {entry['old']:.1f} before, "
+                             f"{entry['new']:.1f} now ({entry['new'] - entry['old']:+.1f})")
     for group, summary in groups.items():
         delay, delay_where = summary["delay"]
         transition, transition_where = summary["transition"]
@@ -330,6 +351,8 @@ def main():
     parser.add_argument("--old-lib", action="append", default=[], help="old Liberty, one per corner")
     parser.add_argument("--new-lib", action="append", default=[], help="new Liberty, same order")
     parser.add_argument("--ports", nargs="+", required=True, help="port name patterns")
+    parser.add_argument("--load", type=float, help="also list each group's worst delay and constraint "
+                        "at the smallest input slew and this output load (fF)")
     arguments = parser.parse_args()
 
     if len(arguments.old_lib) != len(arguments.new_lib) or not arguments.old_lib:
@@ -341,7 +364,7 @@ def main():
         for old_path, new_path in zip(arguments.old_lib, arguments.new_lib):
             label = f"Liberty {new_path.rsplit('/', 1)[-1]}"
             failures += compare_liberty(label, read_liberty(old_path), read_liberty(new_path),
-                                        arguments.ports, lines)
+                                        arguments.ports, lines, arguments.load)
     except (OSError, ValueError, IndexError) as error:
         print(f"ABSTRACT COMPARE FAIL cannot read: {error}")
         return 1

@@ -78,7 +78,7 @@ background and then on a checkerboard (bit ``i`` of word ``a`` is
 ``i[0] xor a[0]``). One operation takes one core_clk cycle, so the 256 words
 of a macro take 5,120 operation cycles. The ``bist`` run of the testbench
 measures 5,130 cycles from the ``bist_start`` edge to ``bist_done``
-(sign-off run of commit 62ca0db), which is 5.70 us at 900 MHz against the
+(release run of commit 19b4589), which is 5.70 us at 900 MHz against the
 limit of 12,000 cycles. The extra ten cycles are the start synchroniser and
 the read and compare pipeline. Each macro has its own bit in BIST_PASS and
 BIST_FAILED and its own first failing address in BIST_ADDR_m. In test mode

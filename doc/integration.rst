@@ -30,7 +30,8 @@ macros' typical-only timing view or on the stated macro power are estimates.
 -----------
 
 The outline is fixed. Its figures are given in the next table, from the
-final layout of commit 62ca0db (sign-off run of that commit).
+final layout of release 1.1, the same as those of release 1.0 (release
+run of commit 19b4589).
 
 .. table:: Outline
 
@@ -84,7 +85,8 @@ of bank 2, and the test pins lie east of bank 2.
 ---------------
 
 The supply pins are the straps of the mesh on M9 and M8, listed in the next
-table from the final layout of commit 62ca0db. The M9 straps run north to south from y 2.151 to 163.089 um. The M8
+table from the final layout of release 1.1, whose supply pins equal those
+of release 1.0. The M9 straps run north to south from y 2.151 to 163.089 um. The M8
 straps run west to east, from x 4.976 to 398.960 um for VDD and from x 3.888
 to 395.760 um for VSS. The abstract carries both layers as pins, so that the
 chip grid can join the block on either.
@@ -205,10 +207,10 @@ the testbench.
    Figure                                             Limit   Measured         Run
    =================================================  ======  ===============  ====================================
    Pixel-buffer read address to lane operand          5       4                RTL assertion, workload run
-   Pixel-buffer read to depth beat at the east edge   36      32, 33 under     RTL assertion, workload and
-                                                              back-pressure    backpressure runs
-   Iteration of 256 pixels over eight keyframes,      60,000  57,681           workload run, sign-off run of
-   first observation beat to last increment beat                               commit 62ca0db
+   Pixel-buffer read to depth beat at the east edge   36      32               RTL assertion, workload and
+                                                                               backpressure runs
+   Iteration of 256 pixels over eight keyframes,      60,000  57,681           workload run, release run of
+   first observation beat to last increment beat                               commit 19b4589
    =================================================  ======  ===============  ====================================
 
 The 36-cycle bound holds while ``inc_tready`` stays high. A low
@@ -298,9 +300,9 @@ own share, and the drop of the chip grid adds to it.
    ==========================================  ==========================
    Figure                                      Value
    ==========================================  ==========================
-   Power of the workload run                   159.1 mW (sign-off run of 62ca0db)
-   Static IR drop, workload activity           1.59%, 11.1 mV (sign-off run of 62ca0db)
-   Static IR drop, all 20 macros in BIST       1.60%, 11.2 mV (sign-off run of 62ca0db)
+   Power of the workload run                   157.6 mW (release run of 19b4589)
+   Static IR drop, workload activity           1.57%, 11.0 mV (release run of 19b4589)
+   Static IR drop, all 20 macros in BIST       1.60%, 11.2 mV (make signoff at 19b4589)
    ==========================================  ==========================
 
 8 Size

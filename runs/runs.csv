@@ -17,3 +17,7 @@ route-afd8e97,2026-12-25,afd8e97 with flow changes,final,0.0226,0.0000,0.0082,80
 route-8ccfc8d,2026-12-25,8ccfc8d,final,0.0242,0.0000,,70,0,38126,133910,frozen RTL routed to GDS by make final (8 threads); layout tool timing with extracted parasitics (flow constraints); whole sign-off run on this layout in build/signoff/bas
 signoff-62ca0db,2026-12-25,62ca0db,final (make signoff from empty),0.0372,0.0000,0.0106,48,0,21623,129385,SIGNOFF PASS 28 checks; own checks; 354 hold buffers (32 on scan shift); global-route overflow 48 with detailed route clean
 release-1.0,2026-12-25,5dfda35,final (make signoff and release run from empty),0.0372,0.0000,0.0106,48,0,21623,129385,release run SIGNOFF PASS 29 checks with record compared; make handoff 13 views read back; layout identical to 62ca0db
+status-fix-first,2026-12-26,15fdd35 with the RTL of c61c149,final,0.0287,0.0000,0.0105,120,0,,128693,first layout of the release 1.1 RTL; layout tool timing; the IO placer moved pins on the east and south edges; not kept
+status-fix-pinmap,2026-12-26,5167024 with the RTL of c61c149,final,0.0206,0.0000,0.0106,116,0,,128693,pins at the 1.0 map; layout tool timing; sign-off run failed crossings (chain 7 ended on a pclk flop); not kept
+record-1.1,2026-12-26,e870586,final,0.0441,0.0000,0.0093,61,0,21541,128673,signoff run --record SIGNOFF PASS 28 checks; 294 hold buffers (111 on pose-store write data)
+release-1.1,2026-12-26,19b4589,final (make signoff and release run from empty),0.0441,0.0000,0.0093,61,0,21541,128673,make signoff every step passed; release run SIGNOFF PASS 29 checks, record compared, 77 min; make handoff 13 views read back; LEF identical to release 1.0

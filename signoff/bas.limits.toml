@@ -73,10 +73,10 @@ load_ff    = 10.0
 # Outline, throughput and test time
 # ---------------------------------------------------------------------------
 
-# 406.62 x 165.24 um: 53% utilisation of the frozen netlist at 2.5:1
+# Area-recovered outline: 53% utilisation of a 106,000-cell netlist at 2.5:1
 [[goal]]
 figure = "die_area_um2"
-max    = 67200
+max    = 60000
 
 [[goal]]
 figure = "bench_iteration_cycles"

@@ -14,7 +14,7 @@ and recomputing its budgets. Rows 1 to 8 below are the findings of the design
 review of the plan, rows 9 to 14 those of a second review of the plan,
 row 15 a fault found while the RTL was written, and rows 16 to 25 the
 findings of a reading of the first routed layout, its sign-off run and its
-documents. Row 25 is fixed in release 1.1. A finding is serious when it
+documents. Row 25 is fixed in release 1.1. Rows 26 to 28 are the findings of the review of the area-recovery plan of release 2.0. A finding is serious when it
 gives wrong results, a hang or a missed target, and minor when it only
 narrows a margin or a check.
 
@@ -155,6 +155,21 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - Minor
      - Fixed in release 1.1. BUSY and BIST_BUSY hold for two pclk cycles after the core's level falls, until the report has arrived, once the level has been seen high for two cycles (Interface Datasheet, section 5.2). Six pclk flip-flops are added.
      - The STATUS check of the testbench in every run that ends an iteration or a BIST run. It failed on the RTL of release 1.0 in iterations and resets_apb and passes on release 1.1 (runs/release-1.1.rst)
+   * - 26
+     - The first cell budget of release 2.0 counted 8,160 flip-flops in the Cholesky arrays, where the column, inverse diagonal and solution hold 4,608 and each fetch-buffer entry 268 bits, and removed only the inverse diagonal. Writing the twelve solution words into the store at the end of the solve needs the 12-way, 128-bit selection that it removed from the egress, because the macro has no write mask. It added 1,920 flip-flops of per-bank transport and write-data registers without budgeting them, and assumed flat synthesis 3% below the count with boundaries kept where the first synthesis gave 1.9%. Rebuilt from these, the plan came to about 107,000 cells against its target of 100,000, and the die to about 59,900 um2 against 58,000.
+     - Serious
+     - The budget is rebuilt change by change from the structures removed and added (specification, section 14.2). The back substitution writes the solution words through one staging register as it produces them. The bank registers are not duplicated, and the bank select and transport register move to the centre band instead. The target is 106,000 cells and a die of at most 60,000 um2.
+     - Synthesis with unit boundaries kept after each change, recorded against its budget line (make units), and the size and goals checks of the release 2.0 sign-off run
+   * - 27
+     - Source keyframe 3 with targets 1 and 5 needs the swapped orientation for observation 0 and the normal one for observation 1. With orientation applied at load, the source pose's operands sit at position 6 in one observation's rows and at position 0 in the other's, so entry (0,0) of block (3,3), one FP32 sum of four products across both observations, still needs a select by orientation. Splitting that sum by observation changes its rounding and the expected beats. The source pose's gradient and cross terms fail the same way.
+     - Serious
+     - The orientation stays selected per lane, and the lane schedule saves cells by taking each lane's products from a fixed subset of the sources (specification, section 14.2).
+     - workload and limits runs, whose cases hold both orientations of each pair, bit for bit
+   * - 28
+     - A CORDIC loop of one register stage adds a variable shifter of 1 to 13 on 22 bits, a constant table and a load select to a stage that already missed by 33.9 ps at one iteration a stage, and held the worst sign-off path of release 1.0 at +37 ps. At two cycles an iteration without interleaving, four weights take 136 cycles against the slot of 128, which adds about 2,048 cycles and passes 60,000.
+     - Serious
+     - The loop is two register stages deep, and the two weights of each observation, which arrive together in beat 0, are interleaved through it, so four weights take about 88 cycles.
+     - Placed timing of the weight unit at the slow corner before the RTL freeze, and the workload run's iteration_cycles figure
 
 2 Checked and found sound
 =========================

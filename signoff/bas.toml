@@ -52,3 +52,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement"
+
+# ---------------------------------------------------------------------------
+# Size
+# ---------------------------------------------------------------------------
+
+# Area-recovered derivative: cells after synthesis at six lanes
+[[goal]]
+figure = "synth_cells"
+max    = 106000

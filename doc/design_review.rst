@@ -14,7 +14,7 @@ and recomputing its budgets. Rows 1 to 8 below are the findings of the design
 review of the plan, rows 9 to 14 those of a second review of the plan,
 row 15 a fault found while the RTL was written, and rows 16 to 25 the
 findings of a reading of the first routed layout, its sign-off run and its
-documents. Row 25 is fixed in release 1.1. Rows 26 to 28 are the findings of the review of the area-recovery plan of release 2.0. A finding is serious when it
+documents. Row 25 is fixed in release 1.1. Rows 26 to 28 are the findings of a first reading of the area-recovery plan of release 2.0, and rows 29 to 36 those of a second reading of the changed plan by a reviewer given only the requirements and the plan. A finding is serious when it
 gives wrong results, a hang or a missed target, and minor when it only
 narrows a margin or a check.
 
@@ -170,6 +170,46 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - Serious
      - The loop is two register stages deep, and the two weights of each observation, which arrive together in beat 0, are interleaved through it, so four weights take about 88 cycles.
      - Placed timing of the weight unit at the slow corner before the RTL freeze, and the workload run's iteration_cycles figure
+   * - 29
+     - The plan moved the non-finite guard to the egress, so only the pose beats were zeroed, while the depth pass read the raw solution. With NKF = 2, keyframe 0 fixed and one pixel with weight 1 and J[0] = 2^64, entry (0,0) of the store is infinite in a fixed row and NONFINITE is set, but x[6..11] stay finite. Release 1.1 computes every depth increment with dx = 0, the plan with those x, so every pixel that sees keyframe 1 gets different bits and no flag.
+     - Serious
+     - The guard also zeroes the solution operands of the depth pass at the solution's read port (specification, section 14.2).
+     - overflow run (a gradient overflow, the plan's case A). Case B is not among the locked cases, so it is not run.
+   * - 30
+     - The cell goal of 106,000 rested on a flat count 2.6% below the count with boundaries kept, a factor the plan did not derive, with no margin, and the cells that each change adds were not netted. With the ratio of release 1.0's counts the plan came to about 109,800.
+     - Serious
+     - The baseline is measured on release 1.1 with the ratio of its flat and kept counts, each change's figure is net of what it adds, and a margin of 3% below the goal is held before the RTL freeze (specification, sections 14.1 and 14.2).
+     - make units after each change, against its budget line, and the synth_cells goal of the sign-off run
+   * - 31
+     - The die limit rested on 0.141 um2 a cell with about 0.5% margin. At 0.1427 um2 a cell, or 107,288 cells at 0.141, the outline of 53% passes 60,000 um2.
+     - Serious
+     - The outline is sized from the measured cell area of the frozen netlist, and the freeze record states the margin (specification, section 14.5).
+     - die_area_um2 goal of the sign-off run and the record of the RTL freeze
+   * - 32
+     - The inverses are produced one at a time into words that hold four, and the store writes whole words. A plain write of inv[1] destroys inv[0]. A word written only when full leaves inv[4m] reading the +0 of the clear when the scaled row needs it, so U[4m][*] is silently zero. A read-modify-write adds about 200 to 250 cycles on the chain of reciprocal square roots. The forward substitution's use of the inverse was not counted.
+     - Serious
+     - The scaled row and the forward substitution take each inverse from the reciprocal square root's output register. Only the back substitution reads the store, after a merge register has written each full word and the partial last word (specification, section 14.3).
+     - workload, limits (one keyframe, odd NKF) and pivot runs, bit for bit
+   * - 33
+     - The increments are produced in descending order, and for an odd NKF the first word is half full. After a run with NKF = 8 and then NKF = 1, the staging register would still hold x2 and x3 of the first run, and the egress would send them in the lanes of unknowns 6 and 7 where release 1.1 sends +0. The increments had no words in the map, and nothing ordered the egress's first read after the macro captured the last write.
+     - Serious
+     - The staging register is loaded with +0 at the start of each word, the increments take words 328 to 339, and the egress reads only after the last write is captured (specification, section 14.3).
+     - iterations run (two iterations back to back) and the limits run's one-keyframe case, bit for bit
+   * - 34
+     - Six adds of a pixel on two adders over three cycles fill them exactly. With each add three cycles after the previous one, every add of every pixel falls on the same cycle of three, and the pixels in flight collide. If the new operand selection needs its own register, five hops add five cycles and the increment path reaches edge 39 against 36.
+     - Minor
+     - A fixed schedule at offsets 0, 3, 7, 10, 14 and 17 cycles, alternating between the adders, with the operand selection inside the adders' first stage (specification, section 14.4).
+     - latency assertion and check (pixel-buffer read to increment), backpressure run
+   * - 35
+     - The new term table changes the order in which terms reach the pose accumulator, so the stall count of release 1.1 need not hold, and 1,282 cycles of margin is about a quarter of it. The first group's weights now take about 88 cycles, not in the budget. The flush line of 200 cycles could not hold two flush slots of 128.
+     - Minor
+     - The workload run measures the iteration after each change, the first group's wait is in the budget, and a change that leaves less than 500 cycles of margin is reworked (specification, section 14.6).
+     - workload run, FIGURE iteration_cycles, after each change
+   * - 36
+     - Removing mostly non-critical cells raises the SLVT share by up to the ratio of the counts, 1.21, and the adders' new operand selection lies on the Cholesky chain.
+     - Minor
+     - None needed. Release 1.1 has 9.6% SLVT, so the share stays near 11.7% against 25% (specification, section 14.7).
+     - SLVT check of make signoff on the release 2.0 layout
 
 2 Checked and found sound
 =========================

@@ -28,6 +28,7 @@ LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 # The equivalence check reads the stage paths above.
 include tools/equiv.mk
 include tools/checks.mk
+include tools/units.mk
 
 .PHONY: all synth floorplan place cts grt route final check picture timing handoff signoff worst-paths ci ci-function ci-flow ci-checks clean FORCE
 all: final timing handoff

@@ -40,26 +40,20 @@ module bas_ingress
     BUF_DONE
   } buffer_state_t;
 
-  // Wide enough that a result tag cannot alias a newer group of the same
-  // buffer: a malformed group can be one beat long, so a buffer can restart
-  // every cycle while its old requests are still in the exponential pipeline.
-  localparam int SEQ_BITS = $clog2(EXP_LATENCY + 4) + 1;
-
+  // A pair is the two weights of one observation
   typedef struct packed {
-    logic                valid;
-    logic [SEQ_BITS-1:0] seq;
-    logic                obs;
-    logic                row;
-  } weight_tag_t;
+    logic valid;
+    logic live;
+    logic buffer;
+    logic obs;
+  } pair_t;
 
   group_t                  buffer      [2];
   buffer_state_t           state       [2];
-  logic [SEQ_BITS-1:0]     buffer_seq  [2];
   logic [3:0]              weight_done [2];
   logic [3:0]              arrived     [2];
   logic                    fill_ptr;
   logic                    read_ptr;
-  logic [SEQ_BITS-1:0]     next_seq;
 
   logic [2:0]              beat;
   logic                    take;
@@ -86,16 +80,24 @@ module bas_ingress
   logic                    last_pending;
   logic                    beat_seen;
 
-  logic [15:0]             issue_conf   [2];
-  logic [1:0]              issue_phase;
-  logic [SEQ_BITS-1:0]     issue_seq;
-  logic                    issue_obs;
+  logic [1:0]              pending      [2];
+  logic [1:0]              pending_next [2];
+  logic                    dropped      [2];
+  logic [3:0]              waiting;
+  logic                    next_valid;
+  logic                    next_buffer;
+  logic                    next_obs;
+  logic                    issue;
+  logic                    issue_second;
+  pair_t                   issued;
+  pair_t                   flight      [2];
+  pair_t                   flight_next [2];
+  logic                    result_row;
+  logic                    result_live;
   logic [15:0]             exp_in;
+  logic                    exp_ready;
   logic [15:0]             exp_out;
   logic                    exp_valid;
-  weight_tag_t             tag_in;
-  weight_tag_t             tag_pipe [EXP_LATENCY];
-  weight_tag_t             tag_out;
 
   // ==========================================================================
   // Stream handshake
@@ -219,8 +221,8 @@ module bas_ingress
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       arrived[b] = '0;
-      if (tag_out.valid && tag_out.seq == buffer_seq[b]) begin
-        arrived[b][{tag_out.obs, tag_out.row}] = 1'b1;
+      if (result_live && flight[0].buffer == 1'(b)) begin
+        arrived[b][{flight[0].obs, result_row}] = 1'b1;
       end
     end
   end
@@ -229,17 +231,13 @@ module bas_ingress
     if (rst) begin
       state[0]       <= BUF_FREE;
       state[1]       <= BUF_FREE;
-      buffer_seq[0]  <= '0;
-      buffer_seq[1]  <= '0;
       weight_done[0] <= '0;
       weight_done[1] <= '0;
       fill_ptr       <= 1'b0;
       read_ptr       <= 1'b0;
-      next_seq       <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (take && beat == 3'd0 && fill_ptr == 1'(b)) begin
-          buffer_seq[b]  <= next_seq;
           weight_done[b] <= '0;
         end else if (group_end && group_good && fill_ptr == 1'(b) && beat == 3'd3) begin
           weight_done[b] <= weight_done[b] | arrived[b] | 4'b1100;
@@ -256,9 +254,6 @@ module bas_ingress
         end
       end
 
-      if (take && beat == 3'd0) begin
-        next_seq <= next_seq + 1'b1;
-      end
       if (group_end && group_good) begin
         fill_ptr <= ~fill_ptr;
       end
@@ -279,7 +274,8 @@ module bas_ingress
   // is ready, valid or not, so obs_tvalid does not fan out to the data
   // registers. Only the accepted beat is still there when the beat count
   // moves on. Observation 1 is cleared at beat 0, so a one-observation
-  // group hands over +0 for all of it.
+  // group hands over +0 for all of it. The weight fields hold the log
+  // confidences until the weight unit writes its results over them.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (obs_tready && fill_ptr == 1'(b)) begin
@@ -302,6 +298,8 @@ module bas_ingress
         if (beat[1:0] == 2'd0) begin
           buffer[b].resid[beat[2]][0]     <= obs_tdata[47:32];
           buffer[b].resid[beat[2]][1]     <= obs_tdata[63:48];
+          buffer[b].weight[beat[2]][0]    <= obs_tdata[79:64];
+          buffer[b].weight[beat[2]][1]    <= obs_tdata[95:80];
           buffer[b].jac_depth[beat[2]][0] <= obs_tdata[111:96];
           buffer[b].jac_depth[beat[2]][1] <= obs_tdata[127:112];
         end
@@ -314,8 +312,8 @@ module bas_ingress
         end
       end
 
-      if (tag_out.valid && tag_out.seq == buffer_seq[b] && state[b] != BUF_FREE) begin
-        buffer[b].weight[tag_out.obs][tag_out.row] <= exp_out;
+      if (result_live && flight[0].buffer == 1'(b)) begin
+        buffer[b].weight[flight[0].obs][result_row] <= exp_out;
       end
     end
   end
@@ -324,63 +322,122 @@ module bas_ingress
   // Weights
   // ==========================================================================
 
-  // Both log confidences of a header are issued in the two cycles after it
+  // A pair waits in its weight fields from its header beat until the unit
+  // takes it. A malformed group drops its pairs, including those already in
+  // the unit, whose results then come back unused.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      dropped[b]      = group_end & ~group_good & (fill_ptr == 1'(b));
+      pending_next[b] = pending[b];
+      if (issue && next_buffer == 1'(b)) begin
+        pending_next[b][next_obs] = 1'b0;
+      end
+      if (take && fill_ptr == 1'(b) && beat[1:0] == 2'd0) begin
+        pending_next[b][beat[2]] = 1'b1;
+      end
+      if (dropped[b]) begin
+        pending_next[b] = '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_phase <= '0;
-    end else if (take && beat[1:0] == 2'd0) begin
-      issue_phase <= 2'b01;
+      pending[0] <= '0;
+      pending[1] <= '0;
     end else begin
-      issue_phase <= {issue_phase[0], 1'b0};
+      pending <= pending_next;
+    end
+  end
+
+  // The next pair is chosen one cycle ahead, in hand-over order, and held
+  // while it is issued
+  assign waiting = {pending_next[~read_ptr], pending_next[read_ptr]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+    end else if (!issue) begin
+      next_valid <= |waiting;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (obs_tready && beat[1:0] == 2'd0) begin
-      issue_conf[0] <= obs_tdata[79:64];
-      issue_conf[1] <= obs_tdata[95:80];
-    end
-    if (take && beat[1:0] == 2'd0) begin
-      issue_obs     <= beat[2];
-      issue_seq     <= (beat == 3'd0) ? next_seq : buffer_seq[fill_ptr];
+    if (!issue) begin
+      if (waiting[1:0] != 2'd0) begin
+        next_buffer <= read_ptr;
+        next_obs    <= ~waiting[0];
+      end else begin
+        next_buffer <= ~read_ptr;
+        next_obs    <= ~waiting[2];
+      end
     end
   end
 
-  assign exp_in       = issue_phase[1] ? issue_conf[1] : issue_conf[0];
-  assign tag_in.valid = |issue_phase;
-  assign tag_in.seq   = issue_seq;
-  assign tag_in.obs   = issue_obs;
-  assign tag_in.row   = issue_phase[1];
+  // Row 0 goes in with the issue, row 1 in the cycle after
+  assign issue  = next_valid & exp_ready & ~issue_second;
+  assign exp_in = buffer[next_buffer].weight[next_obs][issue_second];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_second <= 1'b0;
+    end else begin
+      issue_second <= issue;
+    end
+  end
 
   bas_weight_exp u_weight_exp (
     .clk       (clk),
     .rst       (rst),
-    .en        (1'b1),
-    .in_valid  (tag_in.valid),
+    .in_valid  (issue | issue_second),
+    .in_ready  (exp_ready),
     .l         (exp_in),
     .out_valid (exp_valid),
     .w         (exp_out)
   );
 
+  // Pairs in the unit, oldest first. Results come back in issue order, row 0
+  // first.
+  assign issued      = '{valid: 1'b1, live: ~dropped[next_buffer], buffer: next_buffer, obs: next_obs};
+  assign result_live = exp_valid & flight[0].live;
+
+  always_comb begin
+    flight_next = flight;
+    for (int e = 0; e < 2; e++) begin
+      if (dropped[flight[e].buffer]) begin
+        flight_next[e].live = 1'b0;
+      end
+    end
+    if (exp_valid && result_row) begin
+      flight_next[0] = flight_next[1];
+      flight_next[1] = '0;
+    end
+    if (issue) begin
+      flight_next[flight_next[0].valid] = issued;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < EXP_LATENCY; i++) begin
-        tag_pipe[i] <= '0;
-      end
+      flight[0]  <= '0;
+      flight[1]  <= '0;
+      result_row <= 1'b0;
     end else begin
-      tag_pipe[0] <= tag_in;
-      for (int i = 1; i < EXP_LATENCY; i++) begin
-        tag_pipe[i] <= tag_pipe[i - 1];
+      flight <= flight_next;
+      if (exp_valid) begin
+        result_row <= ~result_row;
       end
     end
   end
 
-  assign tag_out = tag_pipe[EXP_LATENCY - 1];
-
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (exp_valid == tag_out.valid)
-        else $error("weight unit latency differs from EXP_LATENCY");
+      assert (!(issue_second && !exp_ready))
+        else $error("weight unit refused row 1 of a pair");
+      assert (!(issue && flight[1].valid))
+        else $error("more than two pairs in the weight unit");
+      assert (!(exp_valid && !flight[0].valid))
+        else $error("weight result without a pair in the unit");
     end
   end
 

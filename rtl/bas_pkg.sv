@@ -23,7 +23,7 @@ package bas_pkg;
   localparam int FP32_MUL_LATENCY = 3;
   localparam int RCP_LATENCY      = 11;
   localparam int RSQRT_LATENCY    = 26;
-  localparam int EXP_LATENCY      = 20;
+  localparam int EXP_LATENCY      = 37;
 
   // Lane: operands at the lane inputs to a finished sum at out_*; the products
   // of one sum exactly LANE_SPACING cycles apart

@@ -9,8 +9,8 @@
 module bas_weight_exp (
   input  logic        clk,
   input  logic        rst,
-  input  logic        en,
   input  logic        in_valid,
+  output logic        in_ready,
   input  logic [15:0] l,
   output logic        out_valid,
   output logic [15:0] w
@@ -31,8 +31,8 @@ module bas_weight_exp (
 
   localparam int ITERATIONS [15] = '{1, 2, 3, 4, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 13};
 
-  // One iteration per stage from iteration 1 on; iteration 0 ends stage 5
-  localparam int CORDIC_STAGES = 14;
+  // Iteration 0 ends stage 5, the others run in the loop
+  localparam int LOOP_ITERATIONS = 14;
 
   // Iteration 0 starts from a positive angle and the constant inverse gain,
   // so it only adds x/2 to x and takes atanh(1/2) from the angle. That angle
@@ -62,22 +62,16 @@ module bas_weight_exp (
   endfunction
 
   // ==========================================================================
-  // Valid pipeline
+  // Stage 0: input register
   // ==========================================================================
 
-  localparam int STAGES = 6 + CORDIC_STAGES;
-
-  logic [STAGES-1:0] valid;
+  // The log confidence is registered first, because the ingress selects it
+  // among its buffers
+  logic [15:0] s0_l;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid <= '0;
-    end else if (en) begin
-      valid <= {valid[STAGES-2:0], in_valid};
-    end
+    s0_l <= l;
   end
-
-  assign out_valid = valid[STAGES-1];
 
   // ==========================================================================
   // Stage 1: theta magnitude with 16 fraction bits, saturated
@@ -90,23 +84,21 @@ module bas_weight_exp (
   logic [22:0] magnitude;
   logic [22:0] limit;
 
-  assign l_nan       = (l[14:7] == 8'hFF) & (l[6:0] != 7'd0);
-  assign l_big       = (l[14:7] >= 8'd134);
-  assign right_shift = 8'd134 - l[14:7];
-  assign magnitude   = (l[14:7] == 8'd0 || right_shift > 8'd23) ? 23'd0
-                     : 23'({1'b1, l[6:0], 16'd0} >> right_shift[4:0]);
-  assign limit       = l[15] ? THETA_MIN : THETA_MAX;
+  assign l_nan       = (s0_l[14:7] == 8'hFF) & (s0_l[6:0] != 7'd0);
+  assign l_big       = (s0_l[14:7] >= 8'd134);
+  assign right_shift = 8'd134 - s0_l[14:7];
+  assign magnitude   = (s0_l[14:7] == 8'd0 || right_shift > 8'd23) ? 23'd0
+                     : 23'({1'b1, s0_l[6:0], 16'd0} >> right_shift[4:0]);
+  assign limit       = s0_l[15] ? THETA_MIN : THETA_MAX;
 
   logic [22:0] s1_magnitude;
   logic        s1_sign;
   logic        s1_nan;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s1_magnitude <= (l_big || magnitude > limit) ? limit : magnitude;
-      s1_sign      <= l[15];
-      s1_nan       <= l_nan;
-    end
+    s1_magnitude <= (l_big || magnitude > limit) ? limit : magnitude;
+    s1_sign      <= s0_l[15];
+    s1_nan       <= l_nan;
   end
 
   // ==========================================================================
@@ -139,11 +131,9 @@ module bas_weight_exp (
   logic        s2_nan;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s2_sum   <= theta_signed.sum;
-      s2_carry <= theta_signed.carry;
-      s2_nan   <= s1_nan;
-    end
+    s2_sum   <= theta_signed.sum;
+    s2_carry <= theta_signed.carry;
+    s2_nan   <= s1_nan;
   end
 
   // Product bits [15:0] only feed carries
@@ -158,11 +148,9 @@ module bas_weight_exp (
   logic        s3_nan;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s3_power    <= product[40:32];
-      s3_fraction <= product[31:16];
-      s3_nan      <= s2_nan;
-    end
+    s3_power    <= product[40:32];
+    s3_fraction <= product[31:16];
+    s3_nan      <= s2_nan;
   end
 
   // ==========================================================================
@@ -189,18 +177,17 @@ module bas_weight_exp (
   assign gamma_join  = carry_save(gamma_left.sum, gamma_left.carry, gamma_right.sum);
   assign gamma_all   = carry_save(gamma_join.sum, gamma_join.carry, gamma_right.carry);
 
+  // The power leaves stage 4 biased as a BF16 exponent
   logic [32:0] s4_sum;
   logic [32:0] s4_carry;
-  logic [8:0]  s4_power;
+  logic [9:0]  s4_exponent;
   logic        s4_nan;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s4_sum   <= gamma_all.sum[32:0];
-      s4_carry <= gamma_all.carry[32:0];
-      s4_power <= s3_power;
-      s4_nan   <= s3_nan;
-    end
+    s4_sum      <= gamma_all.sum[32:0];
+    s4_carry    <= gamma_all.carry[32:0];
+    s4_exponent <= {s3_power[8], s3_power} + 10'd127;
+    s4_nan      <= s3_nan;
   end
 
   // Bits [15:0] only feed carries
@@ -212,102 +199,239 @@ module bas_weight_exp (
 
   // Angle after iteration 0
   logic [20:0] s5_angle;
-  logic [8:0]  s5_power;
+  logic [9:0]  s5_exponent;
   logic        s5_nan;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      s5_angle <= {gamma_wide[32:16], ANGLE_LOW};
-      s5_power <= s4_power;
-      s5_nan   <= s4_nan;
-    end
+    s5_angle    <= {gamma_wide[32:16], ANGLE_LOW};
+    s5_exponent <= s4_exponent;
+    s5_nan      <= s4_nan;
   end
 
   // ==========================================================================
-  // CORDIC: x += d x 2^-i, z -= d atanh(2^-i), d = sign of z
+  // Pair sequencing
   // ==========================================================================
 
-  // x stays below 2^22 and |z| below 2^20 for every gamma in [0, ln2)
-  for (genvar k = 1; k < 15; k++) begin : g_iteration
-    localparam int SHIFT = ITERATIONS[k];
+  // A pair is a weight taken with in_ready and an optional second weight in
+  // the cycle after it. The two pass the front end one cycle apart and then
+  // alternate in the two-stage loop, the first in stage A on even turns. The
+  // next pair is taken from REFILL_TURN on, so that its first weight leaves
+  // stage 5 in the turn in which the last result of the loop is read.
+  localparam int         FRONT_STAGES = 6;
+  localparam int         LAST_TURN    = 2 * LOOP_ITERATIONS + 1;
+  localparam int         REFILL_TURN  = LAST_TURN - FRONT_STAGES;
+  localparam logic [4:0] IDLE_TURN    = 5'(LAST_TURN + 1);
 
-    logic [21:0] x_in;
-    logic [20:0] z_in;
-    logic        down;
-    logic [21:0] step_x;
-    logic [20:0] step_z;
-    logic [21:0] x_next;
-    // The angle after the last iteration is not read
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [20:0] z_next;
-    /* verilator lint_on UNUSEDSIGNAL */
+  logic       take_first;
+  logic       second_slot;
+  logic       second_taken;
+  logic [2:0] front_stage;
+  logic [2:0] front_next;
+  logic [4:0] turn;
+  logic [4:0] turn_next;
+  logic       load_first;
+  logic       load_second;
+  logic       load;
 
-    if (k == 1) begin : g_first
-      assign x_in = X_FIRST;
-      assign z_in = s5_angle;
-    end else begin : g_registered
-      always_ff @(posedge clk) begin
-        if (en) begin
-          x_in <= g_iteration[k-1].x_next;
-          z_in <= g_iteration[k-1].z_next;
-        end
-      end
+  assign in_ready    = second_slot | ((front_stage == 3'd0) & (turn >= 5'(REFILL_TURN)));
+  assign take_first  = in_valid & in_ready & ~second_slot;
+  assign load_first  = (front_stage == 3'(FRONT_STAGES));
+  assign load_second = (turn == 5'd0);
+  assign front_next  = take_first ? 3'd1 : (load_first || front_stage == 3'd0) ? 3'd0 : front_stage + 3'd1;
+  assign turn_next   = load_first ? 5'd0 : (turn == IDLE_TURN) ? IDLE_TURN : turn + 5'd1;
+
+  // The load select of stage A is decoded one cycle ahead, since it drives
+  // every bit of the loop. An idle loop loads from stage 5 in every cycle, so
+  // that it stops toggling.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_slot <= 1'b0;
+      front_stage <= '0;
+      turn        <= IDLE_TURN;
+      load        <= 1'b1;
+    end else begin
+      second_slot <= take_first;
+      front_stage <= front_next;
+      turn        <= turn_next;
+      load        <= (front_next == 3'(FRONT_STAGES)) | (turn_next == 5'd0) | (turn_next == IDLE_TURN);
     end
-
-    assign down   = z_in[20];
-    assign step_x = x_in >> SHIFT;
-    assign step_z = {1'b0, EXP_ATANH[SHIFT]};
-    assign x_next = down ? (x_in - step_x) : (x_in + step_x);
-    assign z_next = down ? (z_in + step_z) : (z_in - step_z);
   end
-
-  logic [21:0] x_final;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      x_final <= g_iteration[14].x_next;
+    if (second_slot) begin
+      second_taken <= in_valid;
     end
   end
 
-  logic [9:0] power_line [CORDIC_STAGES];
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      power_line[0] <= {s5_nan, s5_power};
-      for (int i = 1; i < CORDIC_STAGES; i++) begin
-        power_line[i] <= power_line[i-1];
+  // Stage A runs loop iteration turn / 2 + 1. Its shift and angle are set
+  // one turn ahead, the shift as one-hot selects of two mux levels (by 0 to
+  // 3, then by 0, 4, 8 or 12), so that no table or decoder lies in the loop.
+  function automatic logic [3:0] loop_shift(input logic [3:0] index);
+    loop_shift = 4'd0;
+    for (int k = 1; k <= LOOP_ITERATIONS; k++) begin
+      if (index == 4'(k - 1)) begin
+        loop_shift = 4'(ITERATIONS[k]);
       end
     end
+  endfunction
+
+  logic [3:0]  shift_next;
+  logic [3:0]  shift_fine;
+  logic [3:0]  shift_coarse;
+  logic [19:0] angle_step;
+
+  assign shift_next = loop_shift(turn_next[4:1]);
+
+  always_ff @(posedge clk) begin
+    shift_fine   <= 4'd1 << shift_next[1:0];
+    shift_coarse <= 4'd1 << shift_next[3:2];
+    angle_step   <= EXP_ATANH[shift_next];
   end
 
   // ==========================================================================
-  // Final stage: 2^Q x to BF16, round to nearest even, flush below 2^-126
+  // CORDIC loop: x += d x 2^-i, z -= d atanh(2^-i), d = sign of z
   // ==========================================================================
 
-  logic [8:0]  power;
-  logic        nan_in;
-  logic [6:0]  kept;
-  logic        guard;
-  logic        rest;
+  // x stays below 2^22 and |z| below 2^20 for every gamma in [0, ln2). Both
+  // sums are split at bit SPLIT: stage A adds the low parts behind the
+  // shifter, stage B the high parts with the carry.
+  localparam int SPLIT = 7;
+
+  logic [21:0]    x_in;
+  logic [20:0]    z_in;
+  logic [10:0]    exponent_in;
+  logic           live_in;
+  logic           down;
+  logic [21:0]    shift_by_fine;
+  logic [21:0]    shifted;
+  logic [21:0]    step_x;
+  logic [20:0]    step_z;
+  logic [SPLIT:0] low_x;
+  logic [SPLIT:0] low_z;
+
+  always_comb begin
+    shift_by_fine = '0;
+    shifted       = '0;
+    for (int i = 0; i < 4; i++) begin
+      shift_by_fine = shift_by_fine | ({22{shift_fine[i]}} & (x_in >> i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      shifted = shifted | ({22{shift_coarse[i]}} & (shift_by_fine >> (4 * i)));
+    end
+  end
+
+  assign down   = z_in[20];
+  assign step_x = shifted ^ {22{down}};
+  assign step_z = {1'b0, angle_step} ^ {21{~down}};
+  assign low_x  = {1'b0, x_in[SPLIT-1:0]} + {1'b0, step_x[SPLIT-1:0]} + {{SPLIT{1'b0}}, down};
+  assign low_z  = {1'b0, z_in[SPLIT-1:0]} + {1'b0, step_z[SPLIT-1:0]} + {{SPLIT{1'b0}}, ~down};
+
+  logic [21:SPLIT] mid_x;
+  logic [21:SPLIT] mid_step_x;
+  logic [SPLIT:0]  mid_low_x;
+  logic [20:SPLIT] mid_z;
+  logic [20:SPLIT] mid_step_z;
+  logic [SPLIT:0]  mid_low_z;
+  logic [10:0]     mid_exponent;
+  logic            mid_live;
+
+  always_ff @(posedge clk) begin
+    mid_x        <= x_in[21:SPLIT];
+    mid_step_x   <= step_x[21:SPLIT];
+    mid_low_x    <= low_x;
+    mid_z        <= z_in[20:SPLIT];
+    mid_step_z   <= step_z[20:SPLIT];
+    mid_low_z    <= low_z;
+    mid_exponent <= exponent_in;
+  end
+
+  logic [21:SPLIT] high_x;
+  logic [20:SPLIT] high_z;
+
+  assign high_x = mid_x + mid_step_x + {{(21-SPLIT){1'b0}}, mid_low_x[SPLIT]};
+  assign high_z = mid_z + mid_step_z + {{(20-SPLIT){1'b0}}, mid_low_z[SPLIT]};
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      x_in        <= X_FIRST;
+      z_in        <= s5_angle;
+      exponent_in <= {s5_nan, s5_exponent};
+    end else begin
+      x_in        <= {high_x, mid_low_x[SPLIT-1:0]};
+      z_in        <= {high_z, mid_low_z[SPLIT-1:0]};
+      exponent_in <= mid_exponent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_in  <= 1'b0;
+      mid_live <= 1'b0;
+    end else begin
+      live_in  <= load ? (load_first | (load_second & second_taken)) : mid_live;
+      mid_live <= live_in;
+    end
+  end
+
+  // ==========================================================================
+  // Final stages: 2^Q x to BF16, round to nearest even, flush below 2^-126
+  // ==========================================================================
+
+  // Stage A holds the first result on turn LAST_TURN - 1, the second on
+  // LAST_TURN. The rounding decision is registered ahead of the increment.
+  logic       final_turn;
+  logic [6:0] kept;
+  logic       guard;
+  logic       rest;
+
+  assign final_turn = (turn[4:1] == 4'(LOOP_ITERATIONS));
+  assign kept       = x_in[21] ? x_in[20:14] : x_in[19:13];
+  assign guard      = x_in[21] ? x_in[13] : x_in[12];
+  assign rest       = (x_in[11:0] != 12'd0) | (x_in[21] & x_in[12]);
+
+  logic        round_valid;
+  logic        round_high;
+  logic [6:0]  round_kept;
   logic        round_up;
-  logic [7:0]  rounded;
-  logic [9:0]  exp_out;
-
-  assign {nan_in, power} = power_line[CORDIC_STAGES-1];
-  assign kept     = x_final[21] ? x_final[20:14] : x_final[19:13];
-  assign guard    = x_final[21] ? x_final[13] : x_final[12];
-  assign rest     = (x_final[11:0] != 12'd0) | (x_final[21] & x_final[12]);
-  assign round_up = guard & (rest | kept[0]);
-  assign rounded  = {1'b0, kept} + {7'd0, round_up};
-  assign exp_out  = {power[8], power} + 10'd127 + {9'd0, x_final[21]} + {9'd0, rounded[7]};
+  logic [10:0] round_exponent;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      if (nan_in || exp_out[9] || exp_out == 10'd0) begin
-        w <= 16'd0;
-      end else begin
-        w <= {1'b0, exp_out[7:0], rounded[6:0]};
-      end
+    if (rst) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= live_in & final_turn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_high     <= x_in[21];
+    round_kept     <= kept;
+    round_up       <= guard & (rest | kept[0]);
+    round_exponent <= exponent_in;
+  end
+
+  logic [9:0] exponent;
+  logic       nan_in;
+  logic [7:0] rounded;
+  logic [9:0] exp_out;
+
+  assign {nan_in, exponent} = round_exponent;
+  assign rounded            = {1'b0, round_kept} + {7'd0, round_up};
+  assign exp_out            = exponent + {9'd0, round_high} + {9'd0, rounded[7]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= round_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (nan_in || exp_out[9] || exp_out == 10'd0) begin
+      w <= 16'd0;
+    end else begin
+      w <= {1'b0, exp_out[7:0], rounded[6:0]};
     end
   end
 

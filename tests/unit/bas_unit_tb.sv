@@ -52,9 +52,8 @@ module bas_unit_tb;
     bas_fp32_rsqrt u_dut (.clk, .rst, .en, .in_valid, .ready, .a, .out_valid, .y);
   end else begin : g_exp
     logic [15:0] weight;
-    assign ready = 1'b1;
-    assign y     = {16'd0, weight};
-    bas_weight_exp u_dut (.clk, .rst, .en, .in_valid, .l(a[15:0]), .out_valid, .w(weight));
+    assign y = {16'd0, weight};
+    bas_weight_exp u_dut (.clk, .rst, .in_valid, .in_ready(ready), .l(a[15:0]), .out_valid, .w(weight));
   end
 
   // ==========================================================================
@@ -126,7 +125,8 @@ module bas_unit_tb;
       if (sent >= count) begin
         break;
       end
-      en       = ($urandom_range(99) >= hold_percent);
+      // The weight unit has no stall input
+      en       = (UNIT == "exp") || ($urandom_range(99) >= hold_percent);
       in_valid = ($urandom_range(99) >= gap_percent);
       a        = vectors[sent][95:64];
       b        = vectors[sent][63:32];

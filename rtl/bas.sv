@@ -325,6 +325,11 @@ module bas
   logic [31:0]                   bs_recip_hess;
   logic                          bs_recip_valid;
   logic [31:0]                   bs_recip;
+  logic [1:0]                    borrow_valid;
+  logic [1:0][31:0]              borrow_a;
+  logic [1:0][31:0]              borrow_b;
+  logic [1:0]                    borrow_sum_valid;
+  logic [1:0][31:0]              borrow_sum;
 
   logic                          rmw_valid;
   rmw_t                          rmw;
@@ -332,7 +337,8 @@ module bas
 
   // The lane schedule (with the lanes and the Schur unit) and the
   // back-substitution run on the gated lane clock, which is open from START
-  // to the end of the output phase
+  // to the end of the output phase. The back-substitution borrows the
+  // Cholesky unit's two adders, whose clock is open through that phase too.
   bas_lane_sched u_lane_sched (
     .clk               (lanes_clk),
     .rst               (rst),
@@ -367,32 +373,37 @@ module bas
   );
 
   bas_backsub u_backsub (
-    .clk            (lanes_clk),
-    .rst            (rst),
-    .bs_start       (bs_start),
-    .cfg_npix       (cfg_npix),
-    .iteration      (iteration),
-    .bs_done        (bs_done),
-    .dx             (dx),
-    .pix_rd_en      (out_rd_en),
-    .pix_rd_pixel   (out_rd_pixel),
-    .pix_rd_data    (pix_rd_data),
-    .bs_issue       (bs_issue),
-    .bs_op_a        (bs_op_a),
-    .bs_op_b        (bs_op_b),
-    .bs_first       (bs_first),
-    .bs_last        (bs_last),
-    .lane_sum_valid (lane_sum_valid),
-    .lane_sum       (lane_sum),
-    .bs_recip_start (bs_recip_start),
-    .bs_recip_hess  (bs_recip_hess),
-    .bs_recip_valid (bs_recip_valid),
-    .bs_recip       (bs_recip),
-    .dep_valid      (dep_valid),
-    .dep_data       (dep_data),
-    .dep_last       (dep_last),
-    .dep_ready      (dep_ready),
-    .dep_space      (dep_space)
+    .clk              (lanes_clk),
+    .rst              (rst),
+    .bs_start         (bs_start),
+    .cfg_npix         (cfg_npix),
+    .iteration        (iteration),
+    .bs_done          (bs_done),
+    .dx               (dx),
+    .pix_rd_en        (out_rd_en),
+    .pix_rd_pixel     (out_rd_pixel),
+    .pix_rd_data      (pix_rd_data),
+    .bs_issue         (bs_issue),
+    .bs_op_a          (bs_op_a),
+    .bs_op_b          (bs_op_b),
+    .bs_first         (bs_first),
+    .bs_last          (bs_last),
+    .lane_sum_valid   (lane_sum_valid),
+    .lane_sum         (lane_sum),
+    .bs_recip_start   (bs_recip_start),
+    .bs_recip_hess    (bs_recip_hess),
+    .bs_recip_valid   (bs_recip_valid),
+    .bs_recip         (bs_recip),
+    .borrow_valid     (borrow_valid),
+    .borrow_a         (borrow_a),
+    .borrow_b         (borrow_b),
+    .borrow_sum_valid (borrow_sum_valid),
+    .borrow_sum       (borrow_sum),
+    .dep_valid        (dep_valid),
+    .dep_data         (dep_data),
+    .dep_last         (dep_last),
+    .dep_ready        (dep_ready),
+    .dep_space        (dep_space)
   );
 
   bas_pixbuf u_pixbuf (
@@ -490,7 +501,12 @@ module bas
     .store_we            (chol_we),
     .store_row           (chol_row),
     .store_wdata         (chol_wdata),
-    .store_rdata         (store_rdata)
+    .store_rdata         (store_rdata),
+    .borrow_valid        (borrow_valid),
+    .borrow_a            (borrow_a),
+    .borrow_b            (borrow_b),
+    .borrow_sum_valid    (borrow_sum_valid),
+    .borrow_sum          (borrow_sum)
   );
 
   // ==========================================================================

@@ -37,6 +37,13 @@ module bas_backsub
   input  logic                          bs_recip_valid,
   input  logic [31:0]                   bs_recip,
 
+  // Adders of the Cholesky unit
+  output logic [1:0]                    borrow_valid,
+  output logic [1:0][31:0]              borrow_a,
+  output logic [1:0][31:0]              borrow_b,
+  input  logic [1:0]                    borrow_sum_valid,
+  input  logic [1:0][31:0]              borrow_sum,
+
   // Egress
   output logic                          dep_valid,
   output logic [127:0]                  dep_data,
@@ -46,14 +53,20 @@ module bas_backsub
 );
 
   // Cycles after the read request: operands of the three products of a lane,
-  // lane sums, the three adder levels, W - S and the product with 1/Cd
+  // lane sums, the adds on the two borrowed adders (the pairs on adder 0,
+  // the half, the total and W - S on adder 1), the product with 1/Cd
   localparam int AT_SOURCE   = 4;
   localparam int AT_TARGET1  = AT_SOURCE + LANE_SPACING;
   localparam int AT_TARGET2  = AT_TARGET1 + LANE_SPACING;
   localparam int AT_LANES    = AT_TARGET2 + LANE_LATENCY;
-  localparam int AT_TREE     = AT_LANES + 3 * FP32_ADD_LATENCY;
-  localparam int AT_DIFF     = AT_TREE + FP32_ADD_LATENCY;
-  localparam int AT_RESULT   = AT_DIFF + FP32_MUL_LATENCY;
+  localparam int AT_PAIR0    = AT_LANES + 1;
+  localparam int AT_PAIR1    = AT_PAIR0 + FP32_ADD_LATENCY;
+  localparam int AT_PAIR2    = AT_PAIR1 + FP32_ADD_LATENCY;
+  localparam int AT_HALF     = AT_PAIR1 + FP32_ADD_LATENCY;
+  localparam int AT_TOTAL    = AT_HALF + FP32_ADD_LATENCY;
+  localparam int AT_DIFF     = AT_TOTAL + FP32_ADD_LATENCY;
+  localparam int AT_SCALE    = AT_DIFF + FP32_ADD_LATENCY;
+  localparam int AT_RESULT   = AT_SCALE + FP32_MUL_LATENCY;
   localparam int AT_RECIP    = AT_SOURCE + FP32_ADD_LATENCY + RCP_LATENCY;
   localparam int PIPE        = AT_RESULT + 1;
   localparam int FRAME       = 3 * LANE_SPACING;
@@ -157,7 +170,6 @@ module bas_backsub
   // ==========================================================================
 
   logic [PIPE-1:0]      pipe_valid;
-  logic [9:0]           pipe_pixel [PIPE];
   logic [1:0]           pipe_slot [PIPE];
 
   always_ff @(posedge clk) begin
@@ -169,11 +181,9 @@ module bas_backsub
   end
 
   always_ff @(posedge clk) begin
-    pipe_pixel[0] <= pixel;
-    pipe_slot[0]  <= 2'(frame);
+    pipe_slot[0] <= 2'(frame);
     for (int i = 1; i < PIPE; i++) begin
-      pipe_pixel[i] <= pipe_pixel[i-1];
-      pipe_slot[i]  <= pipe_slot[i-1];
+      pipe_slot[i] <= pipe_slot[i-1];
     end
   end
 
@@ -239,12 +249,22 @@ module bas_backsub
   // Reciprocal and pixel context
   // ==========================================================================
 
-  localparam int W_DELAY   = AT_TREE - AT_SOURCE;
-  localparam int R_DELAY   = AT_DIFF - AT_RECIP;
+  // W and 1/Cd wait in queues of one entry a pixel, each read into a
+  // register one cycle before use. At three pixels a frame, at most nine
+  // pixels lie between the word and W - S, and six between 1/Cd and the
+  // product.
+  localparam int W_ENTRIES = 9;
+  localparam int R_ENTRIES = 6;
   localparam int TAG_DELAY = AT_RESULT - AT_SOURCE;
 
-  logic [31:0] gradient_pipe [W_DELAY];
-  logic [31:0] recip_pipe [R_DELAY];
+  logic [31:0] gradient_queue [W_ENTRIES];
+  logic [3:0]  gradient_write;
+  logic [3:0]  gradient_read;
+  logic [31:0] gradient;
+  logic [31:0] recip_queue [R_ENTRIES];
+  logic [2:0]  recip_write;
+  logic [2:0]  recip_read;
+  logic [31:0] recip;
   logic        observed_pipe [TAG_DELAY];
   logic        observed_now;
 
@@ -253,14 +273,39 @@ module bas_backsub
   assign observed_now   = word.tag.valid && word.tag.iteration == iteration;
 
   always_ff @(posedge clk) begin
-    gradient_pipe[0] <= word.depth_grad;
-    for (int i = 1; i < W_DELAY; i++) begin
-      gradient_pipe[i] <= gradient_pipe[i-1];
+    if (state == BS_ROUND) begin
+      gradient_write <= '0;
+      gradient_read  <= '0;
+      recip_write    <= '0;
+      recip_read     <= '0;
+    end else begin
+      if (at_source) begin
+        gradient_write <= (gradient_write == 4'(W_ENTRIES - 1)) ? 4'd0 : gradient_write + 4'd1;
+      end
+      if (pipe_valid[AT_DIFF-2]) begin
+        gradient_read <= (gradient_read == 4'(W_ENTRIES - 1)) ? 4'd0 : gradient_read + 4'd1;
+      end
+      if (bs_recip_valid) begin
+        recip_write <= (recip_write == 3'(R_ENTRIES - 1)) ? 3'd0 : recip_write + 3'd1;
+      end
+      if (pipe_valid[AT_SCALE-2]) begin
+        recip_read <= (recip_read == 3'(R_ENTRIES - 1)) ? 3'd0 : recip_read + 3'd1;
+      end
     end
-    recip_pipe[0] <= bs_recip;
-    for (int i = 1; i < R_DELAY; i++) begin
-      recip_pipe[i] <= recip_pipe[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_source) begin
+      gradient_queue[gradient_write] <= word.depth_grad;
     end
+    if (bs_recip_valid) begin
+      recip_queue[recip_write] <= bs_recip;
+    end
+    gradient <= gradient_queue[gradient_read];
+    recip    <= recip_queue[recip_read];
+  end
+
+  always_ff @(posedge clk) begin
     observed_pipe[0] <= observed_now;
     for (int i = 1; i < TAG_DELAY; i++) begin
       observed_pipe[i] <= observed_pipe[i-1];
@@ -271,87 +316,114 @@ module bas_backsub
   // Sum across lanes: S = ((P0 + P1) + (P2 + P3)) + (P4 + P5)
   // ==========================================================================
 
-  logic [2:0]        pair_valid;
-  logic [2:0][31:0]  pair_sum;
-  logic [31:0]       pair_late [FP32_ADD_LATENCY];
-  logic              half_valid;
-  logic [31:0]       half_sum;
-  logic              total_valid;
-  logic [31:0]       total;
-  logic              diff_valid;
-  logic [31:0]       diff;
+  // The two adders of the Cholesky unit, idle while this unit runs, take
+  // every add of a pixel. Adder 0 adds one pair of lane sums a cycle from
+  // its operand register: P0 + P1 of the three pixels of a frame, then
+  // their P2 + P3, then their P4 + P5. Adder 1 takes the half, the total
+  // and W - S, each from the adder outputs in the cycle they appear. Both
+  // adders are busy in every cycle of a full frame.
+  //
+  // The operand register costs one cycle, which puts the egress output at
+  // edge 36, the limit. It is kept because the lane sums cross from the
+  // centre band to the Cholesky unit in the east band, too far for the
+  // wire, the select and the adder's first stage in one cycle.
+  logic              load_pair0;
+  logic              load_pair1;
+  logic              load_pair2;
+  logic              at_half;
+  logic              at_total;
+  logic [1:0][31:0]  pair1_delay [FP32_ADD_LATENCY];
+  logic [1:0][31:0]  held_pair2 [3];
+  logic [1:0]        slot_lanes;
+  logic [1:0]        slot_pair2;
+  logic [31:0]       pair0_delay [FP32_ADD_LATENCY];
   logic              result_valid;
   logic [31:0]       result;
 
-  for (genvar i = 0; i < 3; i++) begin : g_pair
-    bas_fp32_add u_pair (
-      .clk       (clk),
-      .rst       (rst),
-      .en        (1'b1),
-      .in_valid  (lane_sum_valid[2*i]),
-      .a         (lane_sum[2*i]),
-      .b         (lane_sum[2*i+1]),
-      .out_valid (pair_valid[i]),
-      .y         (pair_sum[i])
-    );
-  end
+  assign load_pair0 = pipe_valid[AT_PAIR0-2];
+  assign load_pair1 = pipe_valid[AT_PAIR1-2];
+  assign load_pair2 = pipe_valid[AT_PAIR2-2];
+  assign at_half    = pipe_valid[AT_HALF-1];
+  assign at_total   = pipe_valid[AT_TOTAL-1];
+  assign slot_lanes = pipe_slot[AT_LANES-1];
+  assign slot_pair2 = pipe_slot[AT_PAIR2-2];
 
-  bas_fp32_add u_half (
-    .clk       (clk),
-    .rst       (rst),
-    .en        (1'b1),
-    .in_valid  (pair_valid[0]),
-    .a         (pair_sum[0]),
-    .b         (pair_sum[1]),
-    .out_valid (half_valid),
-    .y         (half_sum)
-  );
-
+  // Lane sums waiting for adder 0
   always_ff @(posedge clk) begin
-    pair_late[0] <= pair_sum[2];
+    pair1_delay[0] <= lane_sum[3:2];
     for (int i = 1; i < FP32_ADD_LATENCY; i++) begin
-      pair_late[i] <= pair_late[i-1];
+      pair1_delay[i] <= pair1_delay[i-1];
+    end
+    if (pipe_valid[AT_LANES-1]) begin
+      held_pair2[slot_lanes] <= lane_sum[5:4];
     end
   end
 
-  bas_fp32_add u_total (
-    .clk       (clk),
-    .rst       (rst),
-    .en        (1'b1),
-    .in_valid  (half_valid),
-    .a         (half_sum),
-    .b         (pair_late[FP32_ADD_LATENCY-1]),
-    .out_valid (total_valid),
-    .y         (total)
-  );
+  // Adder 0 operand register. Both valid bits are registered, so that the
+  // select in front of each adder starts at a flip-flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      borrow_valid[0] <= 1'b0;
+    end else begin
+      borrow_valid[0] <= load_pair0 | load_pair1 | load_pair2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pair1) begin
+      borrow_a[0] <= pair1_delay[FP32_ADD_LATENCY-1][0];
+      borrow_b[0] <= pair1_delay[FP32_ADD_LATENCY-1][1];
+    end else if (load_pair2) begin
+      borrow_a[0] <= held_pair2[slot_pair2][0];
+      borrow_b[0] <= held_pair2[slot_pair2][1];
+    end else begin
+      borrow_a[0] <= lane_sum[0];
+      borrow_b[0] <= lane_sum[1];
+    end
+  end
+
+  // P0 + P1 waiting for P2 + P3
+  always_ff @(posedge clk) begin
+    pair0_delay[0] <= borrow_sum[0];
+    for (int i = 1; i < FP32_ADD_LATENCY; i++) begin
+      pair0_delay[i] <= pair0_delay[i-1];
+    end
+  end
+
+  // Adder 1 operands. The sign flip alone negates S, since the adder
+  // returns no subnormal and every NaN operand gives the same NaN.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      borrow_valid[1] <= 1'b0;
+    end else begin
+      borrow_valid[1] <= pipe_valid[AT_HALF-2] | pipe_valid[AT_TOTAL-2] | pipe_valid[AT_DIFF-2];
+    end
+  end
+
+  always_comb begin
+    if (at_half) begin
+      borrow_a[1] = pair0_delay[FP32_ADD_LATENCY-1];
+      borrow_b[1] = borrow_sum[0];
+    end else if (at_total) begin
+      borrow_a[1] = borrow_sum[1];
+      borrow_b[1] = borrow_sum[0];
+    end else begin
+      borrow_a[1] = gradient;
+      borrow_b[1] = {~borrow_sum[1][31], borrow_sum[1][30:0]};
+    end
+  end
 
   // ==========================================================================
   // z = (W - S) / Cd
   // ==========================================================================
 
-  logic [31:0] neg_total;
-
-  assign neg_total = (total[30:23] == 8'hFF && total[22:0] != 23'd0) ? 32'h7FC0_0000
-                   : (total[30:23] == 8'd0) ? {~total[31], 31'd0} : {~total[31], total[30:0]};
-
-  bas_fp32_add u_diff (
-    .clk       (clk),
-    .rst       (rst),
-    .en        (1'b1),
-    .in_valid  (total_valid),
-    .a         (gradient_pipe[W_DELAY-1]),
-    .b         (neg_total),
-    .out_valid (diff_valid),
-    .y         (diff)
-  );
-
   bas_fp32_mul u_scale (
     .clk       (clk),
     .rst       (rst),
     .en        (1'b1),
-    .in_valid  (diff_valid),
-    .a         (diff),
-    .b         (recip_pipe[R_DELAY-1]),
+    .in_valid  (pipe_valid[AT_SCALE-1]),
+    .a         (borrow_sum[1]),
+    .b         (recip),
     .out_valid (result_valid),
     .y         (result)
   );
@@ -364,9 +436,17 @@ module bas_backsub
   logic       observed;
   logic [9:0] result_pixel;
 
-  assign finite       = result[30:23] != 8'hFF;
-  assign observed     = observed_pipe[TAG_DELAY-1];
-  assign result_pixel = pipe_pixel[AT_RESULT-1];
+  assign finite   = result[30:23] != 8'hFF;
+  assign observed = observed_pipe[TAG_DELAY-1];
+
+  // Results leave in the order of the reads, so a count names their pixels
+  always_ff @(posedge clk) begin
+    if (state == BS_ROUND) begin
+      result_pixel <= '0;
+    end else if (pipe_valid[AT_RESULT-1]) begin
+      result_pixel <= result_pixel + 10'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -401,11 +481,22 @@ module bas_backsub
   a_recip_timing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       pipe_valid[AT_RECIP-1] == bs_recip_valid);
 
+  // Pixels written and not yet read, with the one being written
+  a_queue_depth : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $countones(pipe_valid[AT_DIFF-2:AT_SOURCE-1]) <= W_ENTRIES
+      && $countones(pipe_valid[AT_SCALE-2:AT_RECIP-1]) <= R_ENTRIES);
+
   a_result_timing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       state == BS_IDLE || pipe_valid[AT_RESULT-1] == result_valid);
 
-  a_pairs_aligned : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      state == BS_IDLE || pair_valid == '0 || pair_valid == '1);
+  // Every borrowed add returns after the adder latency, and no add of the
+  // solve is in flight
+  a_borrow_timing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      state == BS_IDLE || borrow_sum_valid == $past(borrow_valid, FP32_ADD_LATENCY));
+
+  // The frame keeps the steps of one adder apart
+  a_borrow_steps : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $onehot0({load_pair0, load_pair1, load_pair2}) && $onehot0({at_half, at_total, pipe_valid[AT_DIFF-1]}));
 
   a_no_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(dep_valid && !dep_ready && pipe_valid[AT_RESULT-1]));

@@ -26,7 +26,14 @@ module bas_cholesky
   output logic [1:0]                  store_we,
   output logic [1:0][7:0]             store_row,
   output logic [1:0][127:0]           store_wdata,
-  input  logic [1:0][127:0]           store_rdata
+  input  logic [1:0][127:0]           store_rdata,
+
+  // Adders lent to the back-substitution
+  input  logic [1:0]                  borrow_valid,
+  input  logic [1:0][31:0]            borrow_a,
+  input  logic [1:0][31:0]            borrow_b,
+  output logic [1:0]                  borrow_sum_valid,
+  output logic [1:0][31:0]            borrow_sum
 );
 
   localparam logic [31:0] POSITIVE_ZERO = 32'h0000_0000;
@@ -512,7 +519,17 @@ module bas_cholesky
       add_b[0]        = free_j ? lm_damping : NEGATIVE_ZERO;
       add_in_valid[0] = 1'b1;
     end
+    for (int p = 0; p < 2; p++) begin
+      if (borrow_valid[p]) begin
+        add_a[p]        = borrow_a[p];
+        add_b[p]        = borrow_b[p];
+        add_in_valid[p] = 1'b1;
+      end
+    end
   end
+
+  assign borrow_sum_valid = add_out_valid;
+  assign borrow_sum       = sum;
 
   // slot registers
   always_ff @(posedge clk) begin
@@ -1073,6 +1090,8 @@ module bas_cholesky
         else $error("cholesky: damping add collides with an issued operation");
       assert (!(write_valid && load_read))
         else $error("cholesky: load read during a write-back");
+      assert (!(|borrow_valid) || (state == IDLE && pipe_idle && !damp_issue))
+        else $error("cholesky: adder lent while the solve runs");
     end
   end
 

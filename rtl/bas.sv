@@ -440,6 +440,8 @@ module bas
   logic [1:0]       chol_we;
   logic [1:0][7:0]  chol_row;
   logic [1:0][127:0] chol_wdata;
+  logic             egress_ce;
+  logic [7:0]       egress_row;
   logic [1:0][127:0] store_rdata;
 
   logic             store_bist_ce;
@@ -476,6 +478,8 @@ module bas
     .chol_we     (chol_we),
     .chol_row    (chol_row),
     .chol_wdata  (chol_wdata),
+    .egress_ce   ({egress_ce, 1'b0}),
+    .egress_row  ({egress_row, 8'd0}),
     .rdata       (store_rdata),
     .bist_sel    (bist_sel),
     .bist_ce     (store_bist_ce),
@@ -514,21 +518,24 @@ module bas
   // ==========================================================================
 
   bas_egress u_egress (
-    .clk        (core_clk),
-    .rst        (rst),
-    .eg_start   (eg_start),
-    .cfg_nkf    (cfg_nkf),
-    .eg_done    (eg_done),
-    .dx         (dx),
-    .dep_valid  (dep_valid),
-    .dep_data   (dep_data),
-    .dep_last   (dep_last),
-    .dep_ready  (dep_ready),
-    .dep_space  (dep_space),
-    .inc_tdata  (inc_tdata),
-    .inc_tvalid (inc_tvalid),
-    .inc_tlast  (inc_tlast),
-    .inc_tready (inc_tready)
+    .clk         (core_clk),
+    .rst         (rst),
+    .eg_start    (eg_start),
+    .cfg_nkf     (cfg_nkf),
+    .eg_done     (eg_done),
+    .nonfinite   (nonfinite),
+    .store_ce    (egress_ce),
+    .store_row   (egress_row),
+    .store_rdata (store_rdata[1]),
+    .dep_valid   (dep_valid),
+    .dep_data    (dep_data),
+    .dep_last    (dep_last),
+    .dep_ready   (dep_ready),
+    .dep_space   (dep_space),
+    .inc_tdata   (inc_tdata),
+    .inc_tvalid  (inc_tvalid),
+    .inc_tlast   (inc_tlast),
+    .inc_tready  (inc_tready)
   );
 
   // ==========================================================================

@@ -102,8 +102,6 @@ module bas_cholesky
   logic                 free_j;
 
   logic [31:0]          column       [MAX_UNKNOWNS];
-  logic [31:0]          inverse      [MAX_UNKNOWNS];
-  logic [MAX_UNKNOWNS-1:0] pivot_ok;
   logic [31:0]          solution     [MAX_UNKNOWNS];
   logic [31:0]          inverse_j;
   logic                 ok_j;
@@ -157,6 +155,16 @@ module bas_cholesky
     logic [2:0] u;
     u = 3'(r % 6);
     return {9'(GRADIENT_BASE) + 9'(2 * (int'(r) / 6)) + 9'(u >> 2), u[1:0]};
+  endfunction
+
+  // Inverse of row r, with its pivot flag in bit 32
+  function automatic logic [8:0] inverse_word(input logic [5:0] r);
+    return 9'(INVERSE_BASE) + {2'b00, r, 1'b0};
+  endfunction
+
+  // Pose increments 4w to 4w + 3
+  function automatic logic [8:0] solution_word(input logic [3:0] w);
+    return 9'(SOLUTION_BASE) + {4'b0000, w, 1'b0};
   endfunction
 
   // Only the exponent decides
@@ -230,6 +238,9 @@ module bas_cholesky
 
   // store write-back and load reads
   logic                 writeback_pending;
+  logic                 inverse_write;
+  logic                 inverse_read;
+  logic [2:0]           inverse_pipe;
   logic [8:0]           writeback_word;
   logic [7:0][31:0]     window;
   logic [2:0]           window_shift;
@@ -242,9 +253,10 @@ module bas_cholesky
   logic                 read_valid;
   logic [8:0]           read_word;
   logic                 write_valid;
+  logic [8:0]           write_word;
 
   assign rows_held   = 2'(row_buffer_full[0]) + 2'(row_buffer_full[1]);
-  assign fetch_issue = fetch_active && fetch_fresh && !fetch_done && !writeback_pending && !load_read
+  assign fetch_issue = fetch_active && fetch_fresh && !fetch_done && !write_valid && !load_read
                        && ((rows_held + fetch_in_flight) < 2'd2 || (row_pop && (rows_held + fetch_in_flight) == 2'd2));
 
   // The address of the next row is registered. It is stale for one cycle
@@ -356,24 +368,35 @@ module bas_cholesky
   // Store ports
   // ==========================================================================
 
-  // Both words of a row are read together, one from each macro. The
-  // write-back of a scaled row has priority over a fetch.
+  // Both words of a row are read together, one from each macro. A load
+  // or an inverse takes one word. Writes have priority over a fetch.
+  assign inverse_read = state == BACK_NEXT;
+
   always_comb begin
-    read_valid = fetch_issue || load_read;
-    read_word  = load_read ? load_address[10:2] : fetch_request.word;
+    read_valid = fetch_issue || load_read || inverse_read;
+    read_word  = fetch_request.word;
+    if (load_read) begin
+      read_word = load_address[10:2];
+    end
+    if (inverse_read) begin
+      read_word = inverse_word(back_i);
+    end
   end
 
-  assign write_valid = writeback_pending;
+  assign write_valid = writeback_pending || inverse_write;
+  assign write_word  = inverse_write ? inverse_word(j) : writeback_word;
 
+  // A scaled row takes both macros, an inverse macro 0 and a word of
+  // increments macro 1
   always_ff @(posedge clk) begin
     if (rst) begin
       store_ce <= '0;
       store_we <= '0;
     end else if (write_valid) begin
-      store_ce <= 2'b11;
-      store_we <= 2'b11;
+      store_ce <= {!inverse_write, !back_phase};
+      store_we <= {!inverse_write, !back_phase};
     end else if (read_valid) begin
-      store_ce <= load_read ? (2'b01 << load_address[2]) : 2'b11;
+      store_ce <= (load_read || inverse_read) ? (2'b01 << read_word[0]) : 2'b11;
       store_we <= 2'b00;
     end else begin
       store_ce <= '0;
@@ -381,9 +404,11 @@ module bas_cholesky
     end
   end
 
+  // An inverse word carries only bits 32:0, the rest is left as the window
+  // holds it
   always_ff @(posedge clk) begin
     logic [8:0] word;
-    word = write_valid ? writeback_word : read_word;
+    word = write_valid ? write_word : read_word;
     for (int m = 0; m < 2; m++) begin
       store_row[m] <= (word[0] && !m[0]) ? word[8:1] + 8'd1 : word[8:1];
     end
@@ -393,6 +418,9 @@ module bas_cholesky
     end else begin
       store_wdata[0] <= window[3:0];
       store_wdata[1] <= window[7:4];
+    end
+    if (inverse_write) begin
+      store_wdata[0][32:0] <= {ok_j, inverse_j};
     end
   end
 
@@ -617,6 +645,33 @@ module bas_cholesky
     return lanes;
   endfunction
 
+  // One registered read serves y[k] in the last pass, x[k] in the back
+  // substitution and y[i] for its subtraction. The index is registered
+  // too, so a read takes two cycles. Each index is steady for two cycles
+  // before the issue that uses it.
+  logic [5:0]  solution_next;
+  logic [5:0]  solution_index;
+  logic [31:0] solution_read;
+
+  always_comb begin
+    solution_next = k;
+    if (state == BACK) begin
+      solution_next = back_k;
+    end else if (back_phase) begin
+      solution_next = back_i;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    solution_index <= solution_next;
+    solution_read  <= POSITIVE_ZERO;
+    for (int i = 0; i < MAX_UNKNOWNS; i++) begin
+      if (solution_index == 6'(i)) begin
+        solution_read <= solution[i];
+      end
+    end
+  end
+
   always_comb begin
     issue_token        = '0;
     issue_addend       = '0;
@@ -652,7 +707,7 @@ module bas_cholesky
               end
               // the first pass reads column j from the fetched rows
               issue_a[p] = first_pass ? row_values[j % 6] : column[k];
-              issue_b[p] = (slot == 2'd3) ? solution[k] : row_values[2 * int'(slot) + p];
+              issue_b[p] = (slot == 2'd3) ? solution_read : row_values[2 * int'(slot) + p];
             end
             if (slot == 2'd3) begin
               issue_addend[0] = gradient_j;
@@ -668,7 +723,7 @@ module bas_cholesky
             issue_token.lanes = 2'b01;
             issue_token.first = back_first;
             issue_a[0]        = row_values[back_k % 6];
-            issue_b[0]        = solution[back_k];
+            issue_b[0]        = solution_read;
             row_pop           = (back_k % 6 == 5) || (back_k == unknowns - 6'd1);
           end
         end
@@ -679,7 +734,7 @@ module bas_cholesky
             issue_token.pair  = 2'd0;
             issue_token.lanes = 2'b01;
             issue_token.first = back_i == unknowns - 6'd1;
-            issue_addend[0]   = solution[back_i];
+            issue_addend[0]   = solution_read;
           end
         end
         BACK_SCALE: begin
@@ -687,7 +742,7 @@ module bas_cholesky
           issue_token.kind  = TK_BSCALE;
           issue_token.pair  = 2'd0;
           issue_token.lanes = 2'b01;
-          issue_token.first = pivot_ok[back_i];
+          issue_token.first = ok_j;
           issue_a[0]        = value[0][0];
           issue_b[0]        = inverse_j;
         end
@@ -701,18 +756,6 @@ module bas_cholesky
   // Sequencer
   // ==========================================================================
 
-  // Inverse of row back_i, decoded over the 48 entries only
-  logic [31:0] inverse_back;
-
-  always_comb begin
-    inverse_back = POSITIVE_ZERO;
-    for (int i = 0; i < MAX_UNKNOWNS; i++) begin
-      if (back_i == 6'(i)) begin
-        inverse_back = inverse[i];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= IDLE;
@@ -725,7 +768,8 @@ module bas_cholesky
       damp_issue      <= 1'b0;
       damp_pipe       <= '0;
       rsqrt_in_valid  <= 1'b0;
-      pivot_ok        <= '0;
+      inverse_write   <= 1'b0;
+      inverse_pipe    <= '0;
       load_step       <= '0;
       load_gradient   <= 1'b0;
       diag_ready      <= 1'b0;
@@ -745,6 +789,8 @@ module bas_cholesky
 
       // load data returns two cycles after the read is presented
       load_pipe_valid <= {load_pipe_valid[1:0], load_read};
+      inverse_pipe    <= {inverse_pipe[1:0], inverse_read};
+      inverse_write   <= 1'b0;
 
       unique case (state)
         IDLE: begin
@@ -755,7 +801,6 @@ module bas_cholesky
             lm_damping      <= cfg_lm_damping;
             pivot_threshold <= cfg_pivot_threshold;
             pivot_count     <= '0;
-            pivot_ok        <= '0;
             finite          <= 1'b1;
             back_phase      <= 1'b0;
             j               <= '0;
@@ -826,7 +871,6 @@ module bas_cholesky
           back_k     <= back_i + 6'd1;
           back_first <= 1'b1;
           slot       <= 2'd1;
-          inverse_j  <= inverse_back;
           state      <= (back_i == unknowns - 6'd1) ? BACK_SUB : BACK;
         end
 
@@ -896,6 +940,11 @@ module bas_cholesky
           finite <= 1'b0;
         end
       end
+      // inverse and pivot flag of row back_i
+      if (inverse_pipe[2]) begin
+        inverse_j <= store_rdata[0][31:0];
+        ok_j      <= store_rdata[0][32];
+      end
       if (damp_pipe[2]) begin
         pivot_damped <= sum[0];
         diag_ready   <= 1'b1;
@@ -932,28 +981,29 @@ module bas_cholesky
         end
       end
 
-      // pivot of the first pass, while the next pass runs
+      // pivot of the first pass, while the next pass runs. The inverse and
+      // its flag are cleared at LOAD and a rejected pivot leaves them so,
+      // which keeps the pivot test off their load path.
       if (state == LOAD) begin
         inverse_ready <= 1'b0;
+        inverse_j     <= POSITIVE_ZERO;
+        ok_j          <= 1'b0;
       end
       if (hold_ready && !inverse_ready && !pivot_busy) begin
         if (pivot_accept) begin
           rsqrt_in_valid <= 1'b1;
           pivot_busy     <= 1'b1;
         end else begin
-          inverse_j     <= POSITIVE_ZERO;
-          inverse[j]    <= POSITIVE_ZERO;
-          ok_j          <= 1'b0;
           pivot_count   <= pivot_count + 6'(free_j);
           inverse_ready <= 1'b1;
+          inverse_write <= 1'b1;
         end
       end
       if (rsqrt_out_valid) begin
         inverse_j     <= rsqrt_y;
-        inverse[j]    <= rsqrt_y;
         ok_j          <= 1'b1;
-        pivot_ok[j]   <= 1'b1;
         inverse_ready <= 1'b1;
+        inverse_write <= 1'b1;
         pivot_busy    <= 1'b0;
       end
 
@@ -1042,6 +1092,9 @@ module bas_cholesky
       if (mul_token.valid && mul_token.kind == TK_SCALE && mul_token.pair == 2'd2) begin
         writeback_pending <= 1'b1;
       end
+      if (mul_token.valid && mul_token.kind == TK_BSCALE && back_i[1:0] == 2'd0) begin
+        writeback_pending <= 1'b1;
+      end
     end
   end
 
@@ -1058,6 +1111,13 @@ module bas_cholesky
           window[3'(2 * int'(mul_token.pair) + p) + window_shift] <= mul_token.first ? product[p] : POSITIVE_ZERO;
         end
       end
+    end
+    // x[i] into the low word, which is written with its entry 0. The unused
+    // entries of a partial first word keep window data, and the egress
+    // sends them as +0.
+    if (mul_token.valid && mul_token.kind == TK_BSCALE) begin
+      window[{1'b0, back_i[1:0]}] <= mul_token.first ? product[0] : POSITIVE_ZERO;
+      writeback_word              <= solution_word(back_i[5:2]);
     end
   end
 
@@ -1092,6 +1152,16 @@ module bas_cholesky
         else $error("cholesky: load read during a write-back");
       assert (!(|borrow_valid) || (state == IDLE && pipe_idle && !damp_issue))
         else $error("cholesky: adder lent while the solve runs");
+      assert (!(write_valid && inverse_read))
+        else $error("cholesky: inverse read during a write-back");
+      assert (!(writeback_pending && inverse_write))
+        else $error("cholesky: inverse write meets a write-back");
+      assert (!(state == BACK_SCALE && inverse_pipe != '0))
+        else $error("cholesky: back scale issued before its inverse is read");
+      assert (!(issue_token.valid && ((issue_token.kind == TK_PROD && slot == 2'd3) || issue_token.kind == TK_BPROD
+                                      || issue_token.kind == TK_BSUB))
+              || solution_next == $past(solution_index))
+        else $error("cholesky: solution read issued before its index settled");
     end
   end
 

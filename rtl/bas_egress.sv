@@ -13,8 +13,11 @@ module bas_egress
   input  logic [3:0]                  cfg_nkf,
   output logic                        eg_done,
 
-  // Pose increments
-  input  logic [MAX_UNKNOWNS*32-1:0]  dx,
+  // Pose increments, read from macro 1 of the pose store
+  input  logic                        nonfinite,
+  output logic                        store_ce,
+  output logic [7:0]                  store_row,
+  input  logic [127:0]                store_rdata,
 
   // Depth increments (only the defined fields are used)
   input  logic                        dep_valid,
@@ -32,7 +35,8 @@ module bas_egress
   input  logic                        inc_tready
 );
 
-  localparam int DEPTH       = 32;
+  localparam int         DEPTH        = 32;
+  localparam logic [7:0] SOLUTION_ROW = 8'(SOLUTION_BASE / 2);
 
   // Only the defined fields of a depth beat are kept: [31:0] increment,
   // [41:32] pixel, [48] observed, [49] zeroed, and the last flag.
@@ -48,6 +52,13 @@ module bas_egress
   logic                    depth_phase;
   logic [3:0]              pose_beat;
   logic [3:0]              pose_last_beat;
+  logic                    request_open;
+  logic [3:0]              request_beat;
+  logic [1:0]              read_flight;
+  logic                    arrived;
+  logic                    losing;
+  logic                    lost;
+  logic [127:0]            pose_word;
 
   depth_beat_t             fifo [DEPTH];
   logic [4:0]              write_ptr;
@@ -69,11 +80,6 @@ module bas_egress
   // Phases
   // ==========================================================================
 
-  // Pose beats padded to sixteen, so that any pose_beat selects a word
-  logic [15:0][127:0]      pose_words;
-
-  assign pose_words = 2048'(dx);
-
   // ceil(6 * NKF / 4) - 1
   always_comb begin
     pose_last_beat = 4'((6 * int'(cfg_nkf) + 3) / 4 - 1);
@@ -82,8 +88,9 @@ module bas_egress
   assign taken    = out_valid && inc_tready;
   assign out_free = !out_valid || inc_tready;
 
-  // pose_tail marks the last pose beat in the output register. The depth
-  // phase opens when that beat is taken.
+  // pose_beat is the next beat for the output register. pose_tail marks the
+  // last pose beat in the output register, and the depth phase opens when
+  // that beat is taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       pose_phase  <= 1'b0;
@@ -96,20 +103,69 @@ module bas_egress
       if (eg_start) begin
         pose_phase <= 1'b1;
         pose_beat  <= '0;
-      end else if (pose_phase && out_free) begin
+      end else if (arrived && out_free) begin
         pose_beat <= pose_beat + 4'd1;
         if (pose_beat == pose_last_beat) begin
           pose_phase <= 1'b0;
         end
       end
       if (out_free) begin
-        pose_tail <= pose_phase && (pose_beat == pose_last_beat);
+        pose_tail <= arrived && (pose_beat == pose_last_beat);
       end
       if (taken && pose_tail) begin
         depth_phase <= 1'b1;
       end else if (taken && out_last) begin
         depth_phase <= 1'b0;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Pose reads
+  // ==========================================================================
+
+  // Beat b is row SOLUTION_ROW + b of macro 1. Its word is in store_rdata
+  // two cycles after the request register, for that cycle only. A word
+  // that finds the output register full is lost, and so are the reads
+  // behind it. The requests start again from its beat, so an arriving word
+  // is always that of pose_beat. The loss is registered before it reaches
+  // the requests, which keeps inc_tready away from the request registers.
+  assign request_open = pose_phase && (request_beat <= pose_last_beat);
+  assign arrived      = read_flight[1];
+  assign losing       = arrived && !out_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost        <= 1'b0;
+      store_ce    <= 1'b0;
+      read_flight <= '0;
+    end else begin
+      lost           <= losing;
+      store_ce       <= request_open || lost;
+      read_flight[0] <= store_ce && !lost;
+      read_flight[1] <= read_flight[0] && !lost && !losing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eg_start) begin
+      request_beat <= '0;
+    end else if (lost) begin
+      request_beat <= pose_beat + 4'd1;
+    end else if (request_open) begin
+      request_beat <= request_beat + 4'd1;
+    end
+    store_row <= SOLUTION_ROW + 8'(lost ? pose_beat : request_beat);
+  end
+
+  // Non-finite guard, and the entries above 6 NKF in the last beat
+  always_comb begin
+    pose_word = store_rdata;
+    if (nonfinite || (cfg_nkf[0] && pose_beat == pose_last_beat)) begin
+      pose_word[127:64] = '0;
+    end
+    if (nonfinite) begin
+      pose_word[63:0] = '0;
     end
   end
 
@@ -199,7 +255,7 @@ module bas_egress
       out_valid <= 1'b0;
       out_last  <= 1'b0;
     end else if (out_free) begin
-      if (pose_phase) begin
+      if (arrived) begin
         out_valid <= 1'b1;
         out_last  <= 1'b0;
       end else if (draining) begin
@@ -217,8 +273,8 @@ module bas_egress
 
   always_ff @(posedge clk) begin
     if (out_free) begin
-      if (pose_phase) begin
-        out_data <= pose_words[pose_beat];
+      if (arrived) begin
+        out_data <= pose_word;
       end else if (draining) begin
         out_data <= {78'd0, head.flags, 6'd0, head.pixel, head.increment};
       end else begin

@@ -55,6 +55,12 @@ package bas_pkg;
 
   localparam int GRADIENT_BASE  = 300;
 
+  // Words of the solve: the inverse of row j alone in word INVERSE_BASE + 2j
+  // (macro 0), and pose increments 4w to 4w + 3 in word SOLUTION_BASE + 2w
+  // (macro 1)
+  localparam int INVERSE_BASE   = 316;
+  localparam int SOLUTION_BASE  = 317;
+
   // Read-modify-write request: add term j into entry j where enable j is set
   typedef struct packed {
     logic [8:0]        addr;

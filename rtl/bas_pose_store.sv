@@ -23,6 +23,10 @@ module bas_pose_store (
   input  logic [1:0][7:0]       chol_row,
   input  logic [1:0][127:0]     chol_wdata,
 
+  // Egress reads
+  input  logic [1:0]            egress_ce,
+  input  logic [1:0][7:0]       egress_row,
+
   // Read data of both macros
   output logic [1:0][127:0]     rdata,
 
@@ -69,8 +73,9 @@ module bas_pose_store (
   // Port select
   // ==========================================================================
 
-  // The clear owns both macros while it runs. The accumulator and the
-  // Cholesky unit work in different phases, so the unit that drives ce wins.
+  // The clear owns both macros while it runs. The accumulator, the Cholesky
+  // unit and the egress work in different phases, so the unit that drives
+  // ce wins. The egress only reads.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       if (clearing) begin
@@ -84,9 +89,9 @@ module bas_pose_store (
         macro_row[m]   = chol_row[m];
         macro_wdata[m] = chol_wdata[m];
       end else begin
-        macro_ce[m]    = acc_ce[m];
+        macro_ce[m]    = acc_ce[m] || egress_ce[m];
         macro_we[m]    = acc_we[m];
-        macro_row[m]   = acc_row[m];
+        macro_row[m]   = egress_ce[m] ? egress_row[m] : acc_row[m];
         macro_wdata[m] = acc_wdata[m];
       end
     end
@@ -127,5 +132,18 @@ module bas_pose_store (
   );
 
   assign bist_rdata = rdata;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int m = 0; m < 2; m++) begin
+        assert (!(egress_ce[m] && (clearing || chol_ce[m] || acc_ce[m])))
+          else $error("pose_store: egress read meets another port");
+      end
+    end
+  end
 
 endmodule

@@ -173,7 +173,7 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
    * - 29
      - The plan moved the non-finite guard to the egress, so only the pose beats were zeroed, while the depth pass read the raw solution. With NKF = 2, keyframe 0 fixed and one pixel with weight 1 and J[0] = 2^64, entry (0,0) of the store is infinite in a fixed row and NONFINITE is set, but x[6..11] stay finite. Release 1.1 computes every depth increment with dx = 0, the plan with those x, so every pixel that sees keyframe 1 gets different bits and no flag.
      - Serious
-     - The guard also zeroes the solution operands of the depth pass at the solution's read port (specification, section 14.2).
+     - The solution flip-flops are still zeroed when the solve is not finite, so the depth pass reads what it read in release 1.1, and the egress zeroes the pose beats read from the store (specification, section 14.3).
      - overflow run (a gradient overflow, the plan's case A). Case B is not among the locked cases, so it is not run.
    * - 30
      - The cell goal of 106,000 rested on a flat count 2.6% below the count with boundaries kept, a factor the plan did not derive, with no margin, and the cells that each change adds were not netted. With the ratio of release 1.0's counts the plan came to about 109,800.
@@ -188,17 +188,17 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
    * - 32
      - The inverses are produced one at a time into words that hold four, and the store writes whole words. A plain write of inv[1] destroys inv[0]. A word written only when full leaves inv[4m] reading the +0 of the clear when the scaled row needs it, so U[4m][*] is silently zero. A read-modify-write adds about 200 to 250 cycles on the chain of reciprocal square roots. The forward substitution's use of the inverse was not counted.
      - Serious
-     - The scaled row and the forward substitution take each inverse from the reciprocal square root's output register. Only the back substitution reads the store, after a merge register has written each full word and the partial last word (specification, section 14.3).
+     - The scaled row and the forward substitution take each inverse from the register that the reciprocal square root loads. Each inverse takes a word of its own, written in the cycle after its pivot is decided, and only the back substitution reads it from the store (specification, section 14.3).
      - workload, limits (one keyframe, odd NKF) and pivot runs, bit for bit
    * - 33
      - The increments are produced in descending order, and for an odd NKF the first word is half full. After a run with NKF = 8 and then NKF = 1, the staging register would still hold x2 and x3 of the first run, and the egress would send them in the lanes of unknowns 6 and 7 where release 1.1 sends +0. The increments had no words in the map, and nothing ordered the egress's first read after the macro captured the last write.
      - Serious
-     - The staging register is loaded with +0 at the start of each word, the increments take words 328 to 339, and the egress reads only after the last write is captured (specification, section 14.3).
+     - The increments take their own words (317 + 2w), the egress reads only after the last write, and it sends +0 for the entries at and above 6 NKF of the last beat, so an entry of an earlier iteration is never sent (specification, section 14.3).
      - iterations run (two iterations back to back) and the limits run's one-keyframe case, bit for bit
    * - 34
      - Six adds of a pixel on two adders over three cycles fill them exactly. With each add three cycles after the previous one, every add of every pixel falls on the same cycle of three, and the pixels in flight collide. If the new operand selection needs its own register, five hops add five cycles and the increment path reaches edge 39 against 36.
      - Minor
-     - A fixed schedule at offsets 0, 3, 7, 10, 14 and 17 cycles, alternating between the adders, with the operand selection inside the adders' first stage (specification, section 14.4).
+     - The review's offsets of 0, 3, 7, 10, 14 and 17 cycles collide on an adder for every arrival pattern of the lane sums, which come in frames of three pixels one cycle apart. The schedule of section 8 of the specification is fixed by frame, and ends at edge 36 with one register between the lanes and adder 0 (specification, section 14.4). The margin on this path is zero.
      - latency assertion and check (pixel-buffer read to increment), backpressure run
    * - 35
      - The new term table changes the order in which terms reach the pose accumulator, so the stall count of release 1.1 need not hold, and 1,282 cycles of margin is about a quarter of it. The first group's weights now take about 88 cycles, not in the budget. The flush line of 200 cycles could not hold two flush slots of 128.

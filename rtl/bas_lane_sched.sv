@@ -170,29 +170,6 @@ module bas_lane_sched
   end
 
   // ==========================================================================
-  // Table register
-  // ==========================================================================
-
-  term_row_t row;
-  logic      row_group;
-  logic      row_fold;
-  logic      row_fold_read;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row           <= '0;
-      row_group     <= 1'b0;
-      row_fold      <= 1'b0;
-      row_fold_read <= 1'b0;
-    end else if (lane_enable) begin
-      row           <= running ? term_row(cycle) : '0;
-      row_group     <= slot_group;
-      row_fold      <= slot_fold;
-      row_fold_read <= slot_read;
-    end
-  end
-
-  // ==========================================================================
   // Schur unit and pixel buffer requests
   // ==========================================================================
 
@@ -243,12 +220,68 @@ module bas_lane_sched
   assign pix_wr_data  = {group_tag, grad, hess, depth_cross};
 
   // ==========================================================================
+  // Table register
+  // ==========================================================================
+
+  // Orientation of each pose pair: swapped when the second slot has the
+  // lower keyframe
+  logic [7:0] swap_code;
+
+  assign swap_code[0]              = 1'b0;
+  assign swap_code[SWAP_BLOCK_ST1] = grp.kf_t1 < grp.kf_s;
+  assign swap_code[SWAP_BLOCK_ST2] = grp.kf_t2 < grp.kf_s;
+  assign swap_code[SWAP_FOLD_ST1]  = fold_tag.kf_t1 < fold_tag.kf_s;
+  assign swap_code[SWAP_FOLD_ST2]  = fold_tag.kf_t2 < fold_tag.kf_s;
+  assign swap_code[SWAP_FOLD_T1T2] = fold_tag.kf_t2 < fold_tag.kf_t1;
+  assign swap_code[7:6]            = '0;
+
+  // A swapped product flips the low bits of its selects by the mask of its
+  // code, which the table generator matches with the order of each lane's
+  // source list. The flip is applied ahead of the register, so that the
+  // operand multiplexers decode registered selects alone. The keyframes of
+  // the group and of the folded word do not change between a row's load and
+  // its use.
+  term_row_t next_row;
+
+  always_comb begin
+    next_row = term_row(cycle);
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] mask;
+      mask                   = swap_code[next_row.lane[l].swap] ? SWAP_MASK[next_row.lane[l].swap] : 2'd0;
+      next_row.lane[l].a_sel = next_row.lane[l].a_sel ^ A_SELECT_BITS'(mask);
+      next_row.lane[l].b_sel = next_row.lane[l].b_sel ^ B_SELECT_BITS'(mask);
+    end
+  end
+
+  // The orientation codes are not read after the register
+  /* verilator lint_off UNUSEDSIGNAL */
+  term_row_t row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic      row_group;
+  logic      row_fold;
+  logic      row_fold_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row           <= '0;
+      row_group     <= 1'b0;
+      row_fold      <= 1'b0;
+      row_fold_read <= 1'b0;
+    end else if (lane_enable) begin
+      row           <= running ? next_row : '0;
+      row_group     <= slot_group;
+      row_fold      <= slot_fold;
+      row_fold_read <= slot_read;
+    end
+  end
+
+  // ==========================================================================
   // Operand sources
   // ==========================================================================
 
   logic [51:0][15:0] arow;
   logic [17:0][15:0] scaled;
-  logic [15:0]       source [TERM_SOURCES];
+  logic [15:0]       source [TERM_SOURCES + 1];
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -263,20 +296,10 @@ module bas_lane_sched
       source[SRC_NF + q] = scaled[q];
       source[SRC_E + q]  = fold_cross[q];
     end
-    source[SRC_NRB] = neg_rb;
-    source[SRC_WB]  = wb;
+    source[SRC_NRB]   = neg_rb;
+    source[SRC_WB]    = wb;
+    source[NO_SOURCE] = '0;
   end
-
-  // Orientation of each pose pair: swapped when the second slot has the
-  // lower keyframe
-  logic [5:0] swap_code;
-
-  assign swap_code[0]              = 1'b0;
-  assign swap_code[SWAP_BLOCK_ST1] = grp.kf_t1 < grp.kf_s;
-  assign swap_code[SWAP_BLOCK_ST2] = grp.kf_t2 < grp.kf_s;
-  assign swap_code[SWAP_FOLD_ST1]  = fold_tag.kf_t1 < fold_tag.kf_s;
-  assign swap_code[SWAP_FOLD_ST2]  = fold_tag.kf_t2 < fold_tag.kf_s;
-  assign swap_code[SWAP_FOLD_T1T2] = fold_tag.kf_t2 < fold_tag.kf_t1;
 
   // ==========================================================================
   // Lane operands
@@ -292,20 +315,19 @@ module bas_lane_sched
   logic [LANES-1:0][31:0]           out_sum;
   logic [LANES-1:0][TAG_WIDTH-1:0]  out_tag;
 
+  // Each lane reads a fixed list of sources per side
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic swap;
-      swap = swap_code[row.lane[l].swap];
       op_a[l] = '0;
       op_b[l] = '0;
-      for (int i = 0; i < A_MAP_SIZE; i++) begin
-        if (row.lane[l].a_sel == SELECT_BITS'(i)) begin
-          op_a[l] = swap ? source[A_SWAPPED[l][i]] : source[A_NORMAL[l][i]];
+      for (int i = 0; i < A_LIST_SIZE; i++) begin
+        if (row.lane[l].a_sel == A_SELECT_BITS'(i)) begin
+          op_a[l] = source[A_SOURCE[l][i]];
         end
       end
-      for (int i = 0; i < B_MAP_SIZE; i++) begin
-        if (row.lane[l].b_sel == SELECT_BITS'(i)) begin
-          op_b[l] = swap ? source[B_SWAPPED[l][i]] : source[B_NORMAL[l][i]];
+      for (int i = 0; i < B_LIST_SIZE; i++) begin
+        if (row.lane[l].b_sel == B_SELECT_BITS'(i)) begin
+          op_b[l] = source[B_SOURCE[l][i]];
         end
       end
       in_valid[l] = row.lane[l].issue;

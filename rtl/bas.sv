@@ -293,7 +293,8 @@ module bas
   // Lane cluster and pixel buffer
   // ==========================================================================
 
-  logic [MAX_UNKNOWNS*32-1:0]    dx;
+  logic [2:0]                    depth_keyframe;
+  logic [5:0][15:0]              depth_increments;
   logic                          dep_valid;
   logic [127:0]                  dep_data;
   logic                          dep_last;
@@ -312,6 +313,7 @@ module bas
   logic [9:0]                    acc_rd_pixel;
   logic                          out_rd_en;
   logic [9:0]                    out_rd_pixel;
+  logic [2:0]                    pix_rd_source;
   logic [PIXWORD_BITS-1:0]       pix_rd_data;
 
   logic [LANES-1:0]              bs_issue;
@@ -379,9 +381,11 @@ module bas
     .cfg_npix         (cfg_npix),
     .iteration        (iteration),
     .bs_done          (bs_done),
-    .dx               (dx),
+    .depth_keyframe   (depth_keyframe),
+    .depth_increments (depth_increments),
     .pix_rd_en        (out_rd_en),
     .pix_rd_pixel     (out_rd_pixel),
+    .pix_rd_source    (pix_rd_source),
     .pix_rd_data      (pix_rd_data),
     .bs_issue         (bs_issue),
     .bs_op_a          (bs_op_a),
@@ -419,6 +423,7 @@ module bas
     .acc_rd_pixel (acc_rd_pixel),
     .out_rd_en    (out_rd_en),
     .out_rd_pixel (out_rd_pixel),
+    .rd_source    (pix_rd_source),
     .rd_data      (pix_rd_data),
     .bist_sel     (bist_sel),
     .bist_ce      (bank_bist_ce),
@@ -500,7 +505,8 @@ module bas
     .solve_done          (solve_done),
     .pivot_count         (pivot_count),
     .nonfinite           (nonfinite),
-    .dx                  (dx),
+    .depth_keyframe      (depth_keyframe),
+    .depth_increments    (depth_increments),
     .store_ce            (chol_ce),
     .store_we            (chol_we),
     .store_row           (chol_row),

@@ -14,12 +14,14 @@ module bas_backsub
   input  logic [7:0]                    iteration,
   output logic                          bs_done,
 
-  // Pose increments
-  input  logic [48*32-1:0]              dx,
+  // Pose increments of one keyframe, read from the Cholesky unit
+  output logic [2:0]                    depth_keyframe,
+  input  logic [5:0][15:0]              depth_increments,
 
   // Pixel buffer
   output logic                          pix_rd_en,
   output logic [9:0]                    pix_rd_pixel,
+  input  logic [2:0]                    pix_rd_source,
   input  logic [PIXWORD_BITS-1:0]       pix_rd_data,
 
   // Lanes
@@ -71,37 +73,23 @@ module bas_backsub
   localparam int PIPE        = AT_RESULT + 1;
   localparam int FRAME       = 3 * LANE_SPACING;
 
-  function automatic logic [15:0] round_bf16(input logic [31:0] x);
-    logic [31:0] flushed;
-    logic        up;
-    flushed = (x[30:23] == 8'd0) ? {x[31], 31'd0} : x;
-    if (flushed[30:23] == 8'hFF) begin
-      return (flushed[22:0] != 23'd0) ? 16'h7FC0 : flushed[31:16];
-    end
-    up = flushed[15] && (flushed[14:0] != 15'd0 || flushed[16]);
-    return flushed[31:16] + {15'd0, up};
-  endfunction
-
   // ==========================================================================
   // Sequencer
   // ==========================================================================
 
   typedef enum logic [1:0] {
     BS_IDLE,
-    BS_ROUND,
+    BS_CLEAR,
     BS_READ,
     BS_DRAIN
   } bs_state_t;
 
   bs_state_t  state;
-  logic [2:0] round_kf;
   logic [9:0] pixel;
   logic [3:0] frame;
   logic [5:0] in_flight;
   logic       beat_taken;
   logic       issue;
-
-  logic [47:0][15:0] dxb;
 
   // Reads go out in bursts of three, one per accumulator slot, so that the
   // three products of a lane for each pixel are exactly LANE_SPACING apart.
@@ -111,7 +99,6 @@ module bas_backsub
   always_ff @(posedge clk) begin
     if (rst) begin
       state     <= BS_IDLE;
-      round_kf  <= '0;
       pixel     <= '0;
       frame     <= '0;
       in_flight <= '0;
@@ -123,19 +110,20 @@ module bas_backsub
       case (state)
         BS_IDLE: begin
           if (bs_start) begin
-            state    <= BS_ROUND;
-            round_kf <= '0;
+            state <= BS_CLEAR;
           end
         end
-        BS_ROUND: begin
-          round_kf <= round_kf + 3'd1;
-          if (round_kf == 3'd7) begin
-            state <= BS_READ;
-            pixel <= '0;
+        BS_CLEAR: begin
+          state <= BS_READ;
+          pixel <= '0;
+          frame <= '0;
+        end
+        // The frame starts with the first read, which waits until the
+        // egress takes depth beats
+        BS_READ: begin
+          if (pixel == 10'd0 && !issue) begin
             frame <= '0;
           end
-        end
-        BS_READ: begin
           if (issue) begin
             pixel <= pixel + 10'd1;
             if (pixel == cfg_npix - 10'd1) begin
@@ -150,15 +138,6 @@ module bas_backsub
           end
         end
       endcase
-    end
-  end
-
-  // Pose increments rounded once, one keyframe a cycle
-  always_ff @(posedge clk) begin
-    if (state == BS_ROUND) begin
-      for (int u = 0; u < 6; u++) begin
-        dxb[6 * round_kf + u] <= round_bf16(dx[32 * (6 * int'(round_kf) + u) +: 32]);
-      end
     end
   end
 
@@ -191,9 +170,9 @@ module bas_backsub
   // Lane products
   // ==========================================================================
 
-  // Lane u sums E[S_u] dxb[s,u], E[T1_u] dxb[t1,u] and E[T2_u] dxb[t2,u];
-  // a one-observation pixel adds -0 instead of the third product, which
-  // leaves every sum unchanged.
+  // Lane u sums E[S_u] bf16(dx[s,u]), E[T1_u] bf16(dx[t1,u]) and
+  // E[T2_u] bf16(dx[t2,u]); a one-observation pixel adds -0 instead of the
+  // third product, which leaves every sum unchanged.
   pixword_t          word;
   logic [2:0][95:0]  held_target1;
   logic [2:0][95:0]  held_target2;
@@ -225,6 +204,32 @@ module bas_backsub
     end
   end
 
+  // ==========================================================================
+  // Keyframe reads
+  // ==========================================================================
+
+  // Edges at which the Cholesky unit's read register takes the increments
+  // of depth_keyframe, one before each lane operand register. The source
+  // keyframe comes from the pixel buffer's read-data registers, a cycle
+  // ahead of the word, and the targets from the held tags through one
+  // register. At three reads a pixel and three pixels a frame the port is
+  // busy in every cycle, and the reads of the pixels in flight never meet.
+  localparam int READ_SOURCE  = AT_SOURCE - 1;
+  localparam int READ_TARGET1 = AT_TARGET1 - 1;
+  localparam int READ_TARGET2 = AT_TARGET2 - 1;
+
+  logic [2:0] target_keyframe;
+
+  always_ff @(posedge clk) begin
+    if (pipe_valid[READ_TARGET1-2]) begin
+      target_keyframe <= held_t1[pipe_slot[READ_TARGET1-2]];
+    end else begin
+      target_keyframe <= held_t2[pipe_slot[READ_TARGET2-2]];
+    end
+  end
+
+  assign depth_keyframe = pipe_valid[READ_SOURCE-1] ? pix_rd_source : target_keyframe;
+
   always_comb begin
     for (int u = 0; u < LANES; u++) begin
       bs_issue[u] = at_source | at_target1 | at_target2;
@@ -234,13 +239,13 @@ module bas_backsub
       bs_op_b[u]  = '0;
       if (at_source) begin
         bs_op_a[u] = word.cross_terms[u];
-        bs_op_b[u] = dxb[6 * word.tag.kf_s + 6'(u)];
+        bs_op_b[u] = depth_increments[u];
       end else if (at_target1) begin
         bs_op_a[u] = held_target1[slot_target1][16 * u +: 16];
-        bs_op_b[u] = dxb[6 * held_t1[slot_target1] + 6'(u)];
+        bs_op_b[u] = depth_increments[u];
       end else if (at_target2) begin
         bs_op_a[u] = held_two[slot_target2] ? held_target2[slot_target2][16 * u +: 16] : 16'h8000;
-        bs_op_b[u] = held_two[slot_target2] ? dxb[6 * held_t2[slot_target2] + 6'(u)] : 16'h0000;
+        bs_op_b[u] = held_two[slot_target2] ? depth_increments[u] : 16'h0000;
       end
     end
   end
@@ -273,7 +278,7 @@ module bas_backsub
   assign observed_now   = word.tag.valid && word.tag.iteration == iteration;
 
   always_ff @(posedge clk) begin
-    if (state == BS_ROUND) begin
+    if (state == BS_CLEAR) begin
       gradient_write <= '0;
       gradient_read  <= '0;
       recip_write    <= '0;
@@ -441,7 +446,7 @@ module bas_backsub
 
   // Results leave in the order of the reads, so a count names their pixels
   always_ff @(posedge clk) begin
-    if (state == BS_ROUND) begin
+    if (state == BS_CLEAR) begin
       result_pixel <= '0;
     end else if (pipe_valid[AT_RESULT-1]) begin
       result_pixel <= result_pixel + 10'd1;
@@ -497,6 +502,10 @@ module bas_backsub
   // The frame keeps the steps of one adder apart
   a_borrow_steps : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       $onehot0({load_pair0, load_pair1, load_pair2}) && $onehot0({at_half, at_total, pipe_valid[AT_DIFF-1]}));
+
+  // The three keyframe reads of a pixel fall on distinct cycles of the frame
+  a_read_slots : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $onehot0({pipe_valid[READ_SOURCE-1], pipe_valid[READ_TARGET1-1], pipe_valid[READ_TARGET2-1]}));
 
   a_no_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(dep_valid && !dep_ready && pipe_valid[AT_RESULT-1]));

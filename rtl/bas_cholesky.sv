@@ -18,8 +18,9 @@ module bas_cholesky
   output logic [5:0]                  pivot_count,
   output logic                        nonfinite,
 
-  // Pose increments
-  output logic [MAX_UNKNOWNS*32-1:0]  dx,
+  // Pose increments of one keyframe for the depth pass, in BF16
+  input  logic [2:0]                  depth_keyframe,
+  output logic [5:0][15:0]            depth_increments,
 
   // Pose store
   output logic [1:0]                  store_ce,
@@ -166,6 +167,28 @@ module bas_cholesky
   function automatic logic [8:0] solution_word(input logic [3:0] w);
     return 9'(SOLUTION_BASE) + {4'b0000, w, 1'b0};
   endfunction
+
+  // FP32 to BF16 in two parts, the upper half plus the round-up bit. A
+  // subnormal gives zero of its sign and every NaN the one quiet NaN, and
+  // neither rounds, nor does an infinity.
+  function automatic logic [15:0] bf16_upper(input logic [31:0] x);
+    if (x[30:23] == 8'd0) begin
+      return {x[31], 15'd0};
+    end
+    if (x[30:23] == 8'hFF && x[22:0] != 23'd0) begin
+      return 16'h7FC0;
+    end
+    return x[31:16];
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic bf16_round_up(input logic [31:0] x);
+    if (x[30:23] == 8'd0 || x[30:23] == 8'hFF) begin
+      return 1'b0;
+    end
+    return x[15] && (x[14:0] != 15'd0 || x[16]);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Only the exponent decides
   /* verilator lint_off UNUSEDSIGNAL */
@@ -649,9 +672,20 @@ module bas_cholesky
   // substitution and y[i] for its subtraction. The index is registered
   // too, so a read takes two cycles. Each index is steady for two cycles
   // before the issue that uses it.
-  logic [5:0]  solution_next;
-  logic [5:0]  solution_index;
-  logic [31:0] solution_read;
+  //
+  // The read selects the six entries of a keyframe first and the entry
+  // second. While the solve is idle the keyframe comes from the depth pass,
+  // which takes all six entries of one keyframe a cycle, rounded to BF16.
+  logic [5:0]       solution_next;
+  logic [3:0]       solution_keyframe;
+  logic [2:0]       solution_entry;
+  logic             depth_reads;
+  logic [2:0]       keyframe_select;
+  logic [5:0][31:0] keyframe_entries;
+  logic [31:0]      solution_read;
+  logic [5:0][15:0] depth_upper;
+  logic [5:0]       depth_round;
+  logic [5:0]       depth_carry;
 
   always_comb begin
     solution_next = k;
@@ -663,12 +697,55 @@ module bas_cholesky
   end
 
   always_ff @(posedge clk) begin
-    solution_index <= solution_next;
-    solution_read  <= POSITIVE_ZERO;
-    for (int i = 0; i < MAX_UNKNOWNS; i++) begin
-      if (solution_index == 6'(i)) begin
-        solution_read <= solution[i];
-      end
+    solution_keyframe <= 4'(solution_next / 6'd6);
+    solution_entry    <= 3'(solution_next % 6'd6);
+  end
+
+  // The select follows the state one cycle late, which only delays the
+  // depth pass's use of the port after a solve, and keeps the state decode
+  // off the read path.
+  always_ff @(posedge clk) begin
+    depth_reads <= state == IDLE && !solve_start;
+  end
+
+  assign keyframe_select = depth_reads ? depth_keyframe : solution_keyframe[2:0];
+
+  always_comb begin
+    for (int u = 0; u < 6; u++) begin
+      keyframe_entries[u] = solution[6 * int'(keyframe_select) + u];
+    end
+  end
+
+  // Indices from 48 read +0
+  always_ff @(posedge clk) begin
+    if (solution_keyframe < 4'(MAX_KF)) begin
+      solution_read <= keyframe_entries[solution_entry];
+    end else begin
+      solution_read <= POSITIVE_ZERO;
+    end
+  end
+
+  // Depth read register, loaded in every cycle. The rounding is split
+  // across it: the register holds the upper half, the round-up bit and its
+  // carry into bit 8, so that the increment behind it is two short byte
+  // adds on the way to the lanes. A solve that is not finite leaves the
+  // solution at +0, which reaches the depth pass here.
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 6; u++) begin
+      logic [15:0] upper;
+      logic        round_up;
+      upper          = bf16_upper(keyframe_entries[u]);
+      round_up       = bf16_round_up(keyframe_entries[u]);
+      depth_upper[u] <= upper;
+      depth_round[u] <= round_up;
+      depth_carry[u] <= round_up && upper[7:0] == 8'hFF;
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 6; u++) begin
+      depth_increments[u][7:0]  = depth_upper[u][7:0] + {7'd0, depth_round[u]};
+      depth_increments[u][15:8] = depth_upper[u][15:8] + {7'd0, depth_carry[u]};
     end
   end
 
@@ -1121,12 +1198,6 @@ module bas_cholesky
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < MAX_UNKNOWNS; i++) begin
-      dx[32*i +: 32] = solution[i];
-    end
-  end
-
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -1160,7 +1231,7 @@ module bas_cholesky
         else $error("cholesky: back scale issued before its inverse is read");
       assert (!(issue_token.valid && ((issue_token.kind == TK_PROD && slot == 2'd3) || issue_token.kind == TK_BPROD
                                       || issue_token.kind == TK_BSUB))
-              || solution_next == $past(solution_index))
+              || solution_next == $past(solution_next))
         else $error("cholesky: solution read issued before its index settled");
     end
   end

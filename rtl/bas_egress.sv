@@ -35,7 +35,14 @@ module bas_egress
   input  logic                        inc_tready
 );
 
-  localparam int         DEPTH        = 32;
+  // The back-substitution issues a read only while fewer of its reads than
+  // dep_space are in flight, and each stays in flight for 36 cycles. At
+  // three reads in a frame of nine cycles at most 12 are in flight when a
+  // read issues, so 16 entries never hold back a read while inc_tready is
+  // high. Under back-pressure the smaller FIFO stops the reads sooner.
+  localparam int         DEPTH        = 16;
+  localparam int         POINTER_BITS = $clog2(DEPTH);
+  localparam int         COUNT_BITS   = POINTER_BITS + 1;
   localparam logic [7:0] SOLUTION_ROW = 8'(SOLUTION_BASE / 2);
 
   // Only the defined fields of a depth beat are kept: [31:0] increment,
@@ -61,9 +68,9 @@ module bas_egress
   logic [127:0]            pose_word;
 
   depth_beat_t             fifo [DEPTH];
-  logic [4:0]              write_ptr;
-  logic [4:0]              read_ptr;
-  logic [5:0]              count;
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [COUNT_BITS-1:0]   count;
   depth_beat_t             incoming;
   depth_beat_t             head;
   logic                    push;
@@ -181,7 +188,7 @@ module bas_egress
 
   // A beat that finds the FIFO empty goes straight to the output register,
   // which keeps the depth path one register long through this unit.
-  assign dep_ready = (count != 6'(DEPTH));
+  assign dep_ready = (count != COUNT_BITS'(DEPTH));
   assign bypass    = depth_phase && (count == '0) && out_free;
   assign pop       = depth_phase && (count != '0) && out_free;
   assign push      = dep_valid && dep_ready && !bypass;
@@ -189,18 +196,18 @@ module bas_egress
   // inc_tready arrives late, so every register it reaches picks one of two
   // values built from registered state: the pointers, the count and the free
   // entries with the output register taking a beat (out_free) or holding.
-  logic       draining;
-  logic       filling;
-  logic [5:0] count_held;
-  logic [5:0] count_moved;
-  logic       push_moved;
-  logic [5:0] count_next;
+  logic                  draining;
+  logic                  filling;
+  logic [COUNT_BITS-1:0] count_held;
+  logic [COUNT_BITS-1:0] count_moved;
+  logic                  push_moved;
+  logic [COUNT_BITS-1:0] count_next;
 
   assign draining    = depth_phase && (count != '0);
   assign filling     = dep_valid && dep_ready;
   assign push_moved  = filling && !(depth_phase && (count == '0));
-  assign count_held  = count + 6'(filling);
-  assign count_moved = count + 6'(push_moved) - 6'(draining);
+  assign count_held  = count + COUNT_BITS'(filling);
+  assign count_moved = count + COUNT_BITS'(push_moved) - COUNT_BITS'(draining);
   assign count_next  = out_free ? count_moved : count_held;
 
   always_ff @(posedge clk) begin
@@ -210,10 +217,10 @@ module bas_egress
       count     <= '0;
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= read_ptr + 5'd1;
+        read_ptr <= read_ptr + 1'b1;
       end
       count <= count_next;
     end
@@ -231,8 +238,8 @@ module bas_egress
   logic [5:0] space_held;
   logic [5:0] space_moved;
 
-  assign space_held  = 6'(DEPTH) - count_held;
-  assign space_moved = 6'(DEPTH) - count_moved;
+  assign space_held  = 6'(DEPTH) - 6'(count_held);
+  assign space_moved = 6'(DEPTH) - 6'(count_moved);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -23,6 +23,7 @@ module bas_pixbuf
   input  logic [9:0]                    acc_rd_pixel,
   input  logic                          out_rd_en,
   input  logic [9:0]                    out_rd_pixel,
+  output logic [2:0]                    rd_source,
   output logic [PIXWORD_BITS-1:0]       rd_data,
 
   // BIST
@@ -420,9 +421,21 @@ module bas_pixbuf
   // Transport register (edge 3)
   // ==========================================================================
 
+  logic [PIXWORD_BITS-1:0] bank_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  pixword_t                bank_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign bank_word   = bank_rdata[read_bank[2]];
+  assign bank_fields = pixword_t'(bank_word);
+
   always_ff @(posedge clk) begin
-    rd_data <= bank_rdata[read_bank[2]];
+    rd_data <= bank_word;
   end
+
+  // Source keyframe of the word a cycle ahead of rd_data, for the solution
+  // read of the back-substitution
+  assign rd_source = bank_fields.tag.kf_s;
 
   a_one_port : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(acc_rd_en && out_rd_en) && !(wr_en && rd_en && wr_bank == rd_bank));

@@ -215,7 +215,7 @@ the testbench.
 
 The 36-cycle bound holds while ``inc_tready`` stays high. A low
 ``inc_tready`` holds the beat, and the pixel-word reads stop once the
-32-entry increment buffer is full. ``obs_tready`` rises after START once the
+16-entry increment buffer is full. ``obs_tready`` rises after START once the
 pose store has been cleared (256 cycles, outside the iteration time). Each
 accepted pixel group takes one slot of 128 cycles on the lanes, so a source
 that keeps the lanes busy delivers one group every 128 cycles on average,

@@ -357,7 +357,7 @@ Where no run checks it, the outcome follows from the RTL alone.
    BIST_MODE or ``bist_mode`` set during an         Not allowed. The macros' inputs switch to BIST at       none
    iteration                                        once, so the iteration's results are undefined.
    ``inc_tready`` low                               The beat is held, and back-substitution reads no pixel  backpressure
-                                                    word for which the 32-entry increment buffer has no
+                                                    word for which the 16-entry increment buffer has no
                                                     free entry.
    ``obs_tvalid`` gaps                              Allowed between any two beats. The slot schedule        backpressure
                                                     waits.

@@ -104,6 +104,8 @@ Weight unit, back-substitution, Cholesky and egress         57,728            5,
                                                                                                    98.6       17 of 20
 The six planned changes                                     56,648            5,130      4 / 36    99.4 /     26 of 30 /
                                                                                                    98.8       17 of 20
+The eight changes                                           56,648            5,130      4 / 36    99.3 /     26 of 30 /
+                                                                                                   98.9       18 of 20
 ==========================================================  ================  =========  ========  =========  ============
 
 The weight unit delays the first group of an iteration by about 43 cycles.

@@ -59,13 +59,14 @@ $(B)/stamp/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_SETTINGS) $(RTL_FILES))
 
 $(B)/stamp/floorplan: $(B)/done/synth FORCE
-	$(call stamp,$< flow/floorplan.py flow/floorplan_setup.tcl flow/scan_insert.tcl flow/config.mk tools/flow.mk,$(PNR_SETTINGS) $(FLOORPLAN_ARGS))
+	$(call stamp,$< flow/floorplan.py flow/floorplan_setup.tcl flow/scan_insert.tcl flow/memory_regions.tcl \
+	  flow/pin_map.txt flow/config.mk tools/flow.mk,$(PNR_SETTINGS) $(FLOORPLAN_ARGS))
 
 $(B)/stamp/place: $(B)/done/floorplan FORCE
-	$(call stamp,$< flow/scan_stitch.tcl flow/pin_placement.tcl flow/pin_map.tcl,)
+	$(call stamp,$< flow/scan_stitch.tcl flow/pin_placement.tcl,)
 
 $(B)/stamp/cts: $(B)/done/place FORCE
-	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl,)
+	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/store_clock.tcl,)
 
 $(B)/stamp/grt: $(B)/done/cts FORCE
 	$(call stamp,$< flow/pre_grt.tcl,)
@@ -95,11 +96,13 @@ $(B)/done/synth: $(B)/stamp/synth
 # Floorplan, scan flops
 # ============================================================================
 
-# The outline was frozen with the RTL (53% utilisation of the frozen netlist
-# at 2.5:1), and the chip is planned around the block's abstract, so the die
-# no longer follows the netlist. The netlist only gives the utilisation.
-DIE_OUTLINE     = 406.62 165.24
-FLOORPLAN_ARGS ?= --die $(DIE_OUTLINE) --netlist $(B)/synth/$(DESIGN).v
+# The outline is sized from the netlist (53% utilisation of cells, taps and
+# memories at 2.5:1) until the RTL is frozen. The chip is then planned around
+# the block's abstract, so DIE_OUTLINE freezes the die, width and height in
+# um, and the netlist only gives the utilisation.
+DIE_OUTLINE    ?=
+FLOORPLAN_SIZE  = $(if $(strip $(DIE_OUTLINE)),--die $(DIE_OUTLINE),--utilisation 0.53 --aspect 2.5)
+FLOORPLAN_ARGS ?= $(FLOORPLAN_SIZE) --netlist $(B)/synth/$(DESIGN).v --pin-map flow/pin_map.txt
 
 $(B)/done/floorplan: $(B)/stamp/floorplan
 	python3 flow/floorplan.py $(FLOORPLAN_ARGS) --lef $(LEFS) --out $(B)/floorplan
@@ -114,12 +117,12 @@ $(B)/done/place: $(B)/stamp/place
 	$(ORFS) do-place
 	$(call WRITE_DEF,$(RESULTS)/3_place.odb,$(B)/place.def)
 	python3 scripts/check_floorplan.py --def $(B)/place.def --lef $(LEFS) \
-	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
+	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk --pin-map flow/pin_map.txt
 	cp $< $@
 
 check:
 	python3 scripts/check_floorplan.py --def $(B)/place.def --lef $(LEFS) \
-	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
+	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk --pin-map flow/pin_map.txt
 
 # Worst slack of a stage's DEF in the flow's constraints and in each
 # sign-off mode's: TIMING_STAGE is place or cts.
@@ -144,6 +147,14 @@ picture: $(B)/done/final
 unit-picture: $(B)/done/final
 	$${PYTHON_EXE:-python3} scripts/unit_picture.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(LEFS) \
 	  --out $(B)/units.png
+
+# Global-route demand over track capacity with the overflow left at the end
+# of global routing marked. The script needs the klayout module.
+.PHONY: congestion-picture
+congestion-picture: $(B)/done/grt
+	$${PYTHON_EXE:-python3} scripts/congestion_picture.py --def $(B)/place.def --lef $(LEFS) \
+	  --guide $(RESULTS)/route.guide --report $(B)/reports/asap7/$(DESIGN)/base/congestion_post_recover_power.rpt \
+	  --out $(B)/congestion.png
 
 # ============================================================================
 # Clock tree, routing, final
@@ -278,7 +289,7 @@ signoff: $(B)/done/final
 	step clock python3 scripts/check_clock.py --def $(FINAL_DEF) --spef $(RESULTS)/6_final.spef \
 	  --log $(B)/reports/clock.log; \
 	step floorplan python3 scripts/check_floorplan.py --def $(FINAL_DEF) --lef $(LEFS) \
-	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk; \
+	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk --pin-map flow/pin_map.txt; \
 	step paths $(MAKE) --no-print-directory worst-paths; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
@@ -338,7 +349,7 @@ ci-checks: $(B)/done/place
 	@mkdir -p $(B)/reports
 	$(call CHECK_STAGE,$(RESULTS)/3_place.odb,$(FLOW_SDC),$(B)/reports/check_place.log)
 	python3 scripts/check_floorplan.py --def $(B)/place.def --lef $(LEFS) \
-	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk
+	  --floorplan $(B)/floorplan/floorplan.txt --config flow/config.mk --pin-map flow/pin_map.txt
 	python3 scripts/check_vt.py $(B)/place.def
 	$(call EARLY_SIGNOFF,$(B)/place.def,$(B)/early)
 

@@ -33,9 +33,11 @@ export BAS_SDC         = $(FLOW_ROOT)/constraints/bas_flow.sdc
 # Floorplan
 # ============================================================================
 
-# Die, memory slots, pins, taps and grid come from flow/floorplan.py.
+# Die, memory slots, placement regions, pins, taps and grid come from
+# flow/floorplan.py.
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/memory_regions.tcl
 export TAPCELL_TCL          = $(FLOORPLAN_DIR)/taps.tcl
 export PDN_TCL              = $(FLOORPLAN_DIR)/pdn.tcl
 export PRE_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/floorplan_setup.tcl
@@ -51,7 +53,6 @@ export MAX_ROUTING_LAYER     = M7
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_ROOT)/flow/pin_placement.tcl
-export BAS_PIN_MAP                   = $(FLOW_ROOT)/flow/pin_map.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 

@@ -1,10 +1,8 @@
 # ============================================================================
-# pin_placement.tcl   Pins of the released abstract
+# pin_placement.tcl   Pins of the abstract
 # ============================================================================
 
-# The edge constraints of the floorplan stay, so the floorplan check reads
-# the same regions. Every signal pin is then fixed where release 1.0 put it,
-# so the IO placer has nothing left to move and the abstract keeps its pin
-# map whatever the placement of a later netlist.
+# The floorplan's pin script holds the edge constraints, which the floorplan
+# check reads, and a fixed place for every signal pin in the order of the
+# released pin map, so the IO placer has nothing left to move.
 source $::env(FLOORPLAN_DIR)/pins.tcl
-source $::env(BAS_PIN_MAP)

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl        Scan order, port budgets and repair after the tree
+# post_cts.tcl        Scan order, store clock, port budgets and repair
 # ============================================================================
 
 # The constraints measure the mean clock arrival once the tree exists.
@@ -9,6 +9,9 @@ read_sdc $::env(BAS_SDC)
 # The chains follow the tree before repair, so that shift paths between
 # flops on one leaf need no hold buffers.
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# pose store clocked one tree level earlier
+source [file join [file dirname [info script]] store_clock.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -20,6 +20,8 @@ ASPECT           = 2.5
 ASPECT_TOL       = 0.1
 HALO             = 1.5
 CHANNEL          = (9.0, 11.0)
+EDGE_REACH       = 5.0
+ENCLOSED_GAP     = 1.0
 CHAINS           = 16
 CHAIN_SPREAD     = 0.05
 SCAN_EN_FANOUT   = 64
@@ -175,11 +177,13 @@ def check_area(die, rows, components, masters, figures):
     else:
         passed(f"core {width:.1f} x {height:.1f} um, aspect {aspect:.2f}")
 
-    sized = (figures["cell_area_um2"] + macro_area) / core_area
+    tap_area = sum(masters[c[0]]["size"][0] * masters[c[0]]["size"][1]
+                   for c in components.values() if c[0] and c[0].startswith("TAPCELL"))
+    sized = (figures["cell_area_um2"] + tap_area + macro_area) / core_area
     if abs(sized - UTILISATION) > UTILISATION_TOL:
         fail(f"core sized for {100 * sized:.1f}% utilisation, target {100 * UTILISATION:.0f}%")
     else:
-        passed(f"core sized for {100 * sized:.1f}% utilisation of the synthesised cells and memories")
+        passed(f"core sized for {100 * sized:.1f}% utilisation of the synthesised cells, taps and memories")
 
     placed = placed_area / core_area
     if placed > PLACED_MAX:
@@ -252,10 +256,10 @@ def check_macros(components, masters, core):
         x0, y0, x1, y1 = boxes[name]
         return (x0 + x1) / 2, (y0 + y1) / 2
 
-    bank0_east = max(boxes[n][2] for (k, i, c), n in by_slot.items() if k == "bank" and i == 0)
+    store_west = min(boxes[n][0] for (k, i, c), n in by_slot.items() if k == "store")
     rules = [
-        ("bank", 0, lambda x, y: y > middle_y and x < middle_x, "north, west half"),
-        ("bank", 1, lambda x, y: y > middle_y and x > bank0_east, "north, east of bank 0"),
+        ("bank", 0, lambda x, y: y > middle_y and x < store_west, "north, west of the pose store"),
+        ("bank", 1, lambda x, y: y > middle_y and x < store_west, "north, west of the pose store"),
         ("store", 0, lambda x, y: y > middle_y - 20 and x > core[2] - 60, "north-east corner"),
         ("bank", 2, lambda x, y: y < middle_y and abs(x - middle_x) < 80, "south, centre"),
     ]
@@ -266,6 +270,25 @@ def check_macros(components, masters, core):
             fail(f"{kind} {index} not {where}: {wrong[0]}")
         else:
             passed(f"{kind} {index}: {len(names)} memories {where}")
+
+    # Along each edge the memories stand in one group: a gap wider than
+    # their halos, other than a pair's own channel, would shut rows of logic
+    # in between them.
+    pair_of = {name: (kind, index, column // 2) for (kind, index, column), name in by_slot.items()}
+    edges = {
+        "north": (lambda b: core[3] - b[3] < EDGE_REACH, 0),
+        "south": (lambda b: b[1] - core[1] < EDGE_REACH, 0),
+        "west":  (lambda b: b[0] - core[0] < EDGE_REACH, 1),
+        "east":  (lambda b: core[2] - b[2] < EDGE_REACH, 1),
+    }
+    for edge, (touches, axis) in edges.items():
+        row = sorted((b[axis], b[axis + 2], n) for n, b in boxes.items() if touches(b))
+        gaps = [(low[1], high[0], low[2], high[2]) for low, high in zip(row, row[1:])
+                if high[0] - low[1] > 2 * HALO + ENCLOSED_GAP and pair_of[low[2]] != pair_of[high[2]]]
+        for end, start, low, high in gaps:
+            fail(f"{edge} edge: {start - end:.1f} um of rows enclosed between {low} and {high}")
+        if row and not gaps:
+            passed(f"{edge} edge: {len(row)} {'memory' if len(row) == 1 else 'memories'} in one group")
 
 
 def check_pins(die, pins):
@@ -287,6 +310,29 @@ def check_pins(die, pins):
                 fail(f"pin {name} not on the {wanted} edge")
     if wrong == 0:
         passed(f"{len(pins) - 2} pins on their edges (obs west, inc east, others south)")
+
+
+# The pins of each edge stand in the order of the pin map, whose lines run
+# along every edge from its low end.
+def check_pin_order(pins, path):
+    expected = defaultdict(list)
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            name = words[2]
+            expected[next(edge for pattern, edge in EDGES if re.search(pattern, name))].append(name)
+    for edge, names in sorted(expected.items()):
+        missing = [name for name in names if pins.get(name, (None, None))[1] is None]
+        if missing:
+            fail(f"pin {missing[0]} of the pin map is not placed")
+            continue
+        axis = 0 if edge == "south" else 1
+        placed = sorted(names, key=lambda name: pins[name][1][axis])
+        wrong = next((k for k, (a, b) in enumerate(zip(placed, names)) if a != b), None)
+        if wrong is not None:
+            fail(f"{edge} edge: pin {placed[wrong]} stands where the pin map has {names[wrong]}")
+        else:
+            passed(f"{edge} edge: {len(names)} pins in the order of the pin map")
 
 
 def check_scan(components, nets):
@@ -391,9 +437,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pin-map", help="signal pin order (flow/pin_map.txt)")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.floorplan, args.config, *args.lef]:
+    for path in [args.def_file, args.floorplan, args.config, *args.lef] + ([args.pin_map] if args.pin_map else []):
         if not Path(path).is_file():
             print(f"FAIL  missing input {path}")
             return 1
@@ -412,6 +459,8 @@ def main():
     core = check_area(die, rows, components, masters, figures)
     check_macros(components, masters, core)
     check_pins(die, pins)
+    if args.pin_map:
+        check_pin_order(pins, args.pin_map)
     check_scan(components, nets)
     check_layers(settings, pins, special)
 

@@ -39,6 +39,7 @@ module bas_cholesky
 
   localparam logic [31:0] POSITIVE_ZERO = 32'h0000_0000;
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
+  localparam logic [31:0] THREE_HALVES  = 32'h3FC0_0000;
   localparam int          MUL_LATENCY   = FP32_MUL_LATENCY;
   localparam int          ADD_LATENCY   = FP32_ADD_LATENCY;
   localparam int          TOKEN_STAGES  = 1 + MUL_LATENCY + ADD_LATENCY;
@@ -61,7 +62,9 @@ module bas_cholesky
     TK_SCALE,
     TK_BPROD,
     TK_BSUB,
-    TK_BSCALE
+    TK_BSCALE,
+    TK_RMUL,
+    TK_RSUB
   } token_kind_t;
 
   // Issued operation, carried alongside the arithmetic
@@ -517,11 +520,16 @@ module bas_cholesky
   end
 
   // Running sum of slot (lane, pair), taken from the adder output when the
-  // previous add of the slot leaves it in this cycle
+  // previous add of the slot leaves it in this cycle. A step of the
+  // reciprocal square root is no slot's add.
+  logic slot_sum;
+
+  assign slot_sum = sum_token.kind != TK_RSUB;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int c = 0; c < 4; c++) begin
-        chain[p][c] = (add_out_valid[p] && (sum_token.pair == 2'(c))) ? sum[p] : value[p][c];
+        chain[p][c] = (add_out_valid[p] && slot_sum && (sum_token.pair == 2'(c))) ? sum[p] : value[p][c];
       end
     end
   end
@@ -554,9 +562,13 @@ module bas_cholesky
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       add_in_valid[p] = add_token.valid && add_token.lanes[p]
-                        && (add_token.kind inside {TK_PROD, TK_AROW, TK_BPROD, TK_BSUB});
+                        && (add_token.kind inside {TK_PROD, TK_AROW, TK_BPROD, TK_BSUB, TK_RSUB});
       add_a[p]        = add_token.first ? NEGATIVE_ZERO : chain[p][add_token.pair];
       add_b[p]        = product[p];
+      if (add_token.kind == TK_RSUB) begin
+        add_a[p] = THREE_HALVES;
+        add_b[p] = {~product[p][31], product[p][30:0]};
+      end
       if (add_token.kind == TK_AROW || add_token.kind == TK_BSUB) begin
         add_a[p] = addend[MUL_LATENCY][p];
         add_b[p] = add_token.first ? NEGATIVE_ZERO : {~chain[p][add_token.pair][31], chain[p][add_token.pair][30:0]};
@@ -585,7 +597,7 @@ module bas_cholesky
   // slot registers
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (add_out_valid[p] && sum_token.valid) begin
+      if (add_out_valid[p] && sum_token.valid && slot_sum) begin
         value[p][sum_token.pair] <= sum[p];
       end
     end
@@ -599,6 +611,12 @@ module bas_cholesky
   logic        rsqrt_ready;
   logic        rsqrt_out_valid;
   logic [31:0] rsqrt_y;
+  logic        rsqrt_step;
+  logic        rsqrt_subtract;
+  logic [31:0] rsqrt_a;
+  logic [31:0] rsqrt_b;
+  logic        rsqrt_done;
+  logic [31:0] rsqrt_result;
   logic [31:0] pivot_value;
   logic        pivot_accept;
   logic [1:0]  load_step;
@@ -757,7 +775,14 @@ module bas_cholesky
     issue_a            = '0;
     issue_b            = '0;
     row_pop            = 1'b0;
-    if (scale_go) begin
+    if (rsqrt_step) begin
+      issue_token.valid = 1'b1;
+      issue_token.kind  = rsqrt_subtract ? TK_RSUB : TK_RMUL;
+      issue_token.pair  = 2'd0;
+      issue_token.lanes = 2'b01;
+      issue_a[0]        = rsqrt_a;
+      issue_b[0]        = rsqrt_b;
+    end else if (scale_go) begin
       issue_token.valid = 1'b1;
       issue_token.kind  = TK_SCALE;
       issue_token.pair  = scale_slot;
@@ -912,7 +937,7 @@ module bas_cholesky
         end
 
         PASS: begin
-          if (issue_token.valid && !scale_go) begin
+          if (issue_token.valid && !scale_go && !rsqrt_step) begin
             slot <= slot + 2'd1;
             if (slot == op_last_slot) begin
               slot <= '0;
@@ -1147,15 +1172,27 @@ module bas_cholesky
   // Scale results and write-back
   // ==========================================================================
 
+  // The steps take lane 0 ahead of every other issue. A product comes back
+  // from the multiplier, a subtraction from the adder.
+  assign rsqrt_done   = (mul_token.valid && mul_token.kind == TK_RMUL)
+                        || (sum_token.valid && sum_token.kind == TK_RSUB);
+  assign rsqrt_result = (mul_token.valid && mul_token.kind == TK_RMUL) ? product[0] : sum[0];
+
   bas_fp32_rsqrt u_rsqrt (
-    .clk       (clk),
-    .rst       (rst),
-    .en        (1'b1),
-    .in_valid  (rsqrt_in_valid),
-    .ready     (rsqrt_ready),
-    .a         (pivot_value),
-    .out_valid (rsqrt_out_valid),
-    .y         (rsqrt_y)
+    .clk           (clk),
+    .rst           (rst),
+    .en            (1'b1),
+    .in_valid      (rsqrt_in_valid),
+    .ready         (rsqrt_ready),
+    .a             (pivot_value),
+    .out_valid     (rsqrt_out_valid),
+    .y             (rsqrt_y),
+    .step_valid    (rsqrt_step),
+    .step_subtract (rsqrt_subtract),
+    .step_a        (rsqrt_a),
+    .step_b        (rsqrt_b),
+    .step_done     (rsqrt_done),
+    .step_result   (rsqrt_result)
   );
 
   always_ff @(posedge clk) begin
@@ -1219,6 +1256,8 @@ module bas_cholesky
         else $error("cholesky: fetch issued during a write-back");
       assert (!(damp_issue && add_token.valid))
         else $error("cholesky: damping add collides with an issued operation");
+      assert (!(rsqrt_step && (scale_go || back_phase)))
+        else $error("cholesky: reciprocal square root step meets a scale or the back substitution");
       assert (!(write_valid && load_read))
         else $error("cholesky: load read during a write-back");
       assert (!(|borrow_valid) || (state == IDLE && pipe_idle && !damp_issue))

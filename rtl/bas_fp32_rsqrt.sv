@@ -1,9 +1,10 @@
 // ============================================================================
-// bas_fp32_rsqrt.sv   Sequential FP32 reciprocal square root
+// bas_fp32_rsqrt.sv   FP32 reciprocal square root on lent arithmetic
 // ============================================================================
 
-// One operation at a time on a shared multiplier and adder; ready is low
-// from acceptance until the result is out (RSQRT_LATENCY cycles).
+// One operation at a time; ready is low from acceptance until the result is
+// out (RSQRT_LATENCY cycles). The steps run on a multiplier and an adder of
+// the host, which must take a step in the cycle it is requested.
 module bas_fp32_rsqrt (
   input  logic        clk,
   input  logic        rst,
@@ -12,7 +13,15 @@ module bas_fp32_rsqrt (
   output logic        ready,
   input  logic [31:0] a,
   output logic        out_valid,
-  output logic [31:0] y
+  output logic [31:0] y,
+
+  // Steps on the host: step_a * step_b, or 3/2 - step_a * step_b
+  output logic        step_valid,
+  output logic        step_subtract,
+  output logic [31:0] step_a,
+  output logic [31:0] step_b,
+  input  logic        step_done,
+  input  logic [31:0] step_result
 );
 
   // ==========================================================================
@@ -54,72 +63,29 @@ module bas_fp32_rsqrt (
   logic        special_inf;
   logic        special_zero;
   logic        in_sign;
+  logic        done;
 
   assign ready = ~busy;
 
   // ==========================================================================
-  // Shared multiplier and adder
+  // Steps
   // ==========================================================================
 
-  // Operation sequence, counted by step on each completion:
-  //   0 e*e   1 h*s   2 3/2-u   3 e*c   4 e*e   5 h*s   6 3/2-u   7 e*c
-  logic        mul_issue;
-  logic [31:0] mul_a;
-  logic [31:0] mul_b;
-  logic        mul_valid;
-  logic [31:0] mul_y;
-  logic        add_issue;
-  logic        add_valid;
-  logic [31:0] add_y;
-  logic        done;
-
-  assign mul_issue = start
-                   | (mul_valid & (step == 3'd0 || step == 3'd3 || step == 3'd4))
-                   | (add_valid & (step == 3'd2 || step == 3'd6));
-  assign add_issue = mul_valid & (step == 3'd1 || step == 3'd5);
-  assign done      = mul_valid & (step == 3'd7);
-
+  // Step sequence, counted on each result:
+  //   0 e*e   1 3/2-h*s   2 e*c   3 e*e   4 3/2-h*s   5 e*c
   always_comb begin
-    if (!start && (step == 3'd0 || step == 3'd4)) begin
-      mul_a = half;
-    end else if (!start && step == 3'd3) begin
-      mul_a = mul_y;
-    end else begin
-      mul_a = estimate;
+    step_a = estimate;
+    if (!start && (step == 3'd0 || step == 3'd3)) begin
+      step_a = half;
+    end else if (!start && step == 3'd2) begin
+      step_a = step_result;
     end
   end
 
-  always_comb begin
-    if (start) begin
-      mul_b = estimate;
-    end else if (step == 3'd2 || step == 3'd6) begin
-      mul_b = add_y;
-    end else begin
-      mul_b = mul_y;
-    end
-  end
-
-  bas_fp32_mul u_mul (
-    .clk       (clk),
-    .rst       (rst),
-    .en        (en),
-    .in_valid  (mul_issue),
-    .a         (mul_a),
-    .b         (mul_b),
-    .out_valid (mul_valid),
-    .y         (mul_y)
-  );
-
-  bas_fp32_add u_add (
-    .clk       (clk),
-    .rst       (rst),
-    .en        (en),
-    .in_valid  (add_issue),
-    .a         (32'h3FC0_0000),
-    .b         ({~mul_y[31], mul_y[30:0]}),
-    .out_valid (add_valid),
-    .y         (add_y)
-  );
+  assign step_b        = start ? estimate : step_result;
+  assign step_subtract = !start && (step == 3'd0 || step == 3'd3);
+  assign step_valid    = en & (start | (step_done & (step != 3'd5)));
+  assign done          = step_done & (step == 3'd5);
 
   // ==========================================================================
   // Sequence control
@@ -138,13 +104,13 @@ module bas_fp32_rsqrt (
       end else if (done) begin
         busy <= 1'b0;
       end
-      if (mul_valid || add_valid) begin
+      if (step_done) begin
         step <= step + 3'd1;
       end
     end
   end
 
-  // Estimate holds the seed, then the first Newton result from step 3
+  // Estimate holds the seed, then the first Newton result from step 2
   always_ff @(posedge clk) begin
     if (en) begin
       if (accept) begin
@@ -156,8 +122,8 @@ module bas_fp32_rsqrt (
         special_inf  <= (a[30:23] == 8'd0);
         special_zero <= (a[30:23] == 8'hFF);
         in_sign      <= a[31];
-      end else if (mul_valid && step == 3'd3) begin
-        estimate <= mul_y;
+      end else if (step_done && step == 3'd2) begin
+        estimate <= step_result;
       end
     end
   end
@@ -176,7 +142,7 @@ module bas_fp32_rsqrt (
     end else if (special_zero) begin
       result = 32'd0;
     end else begin
-      result = {1'b0, mul_y[30:23] + exp_offset, mul_y[22:0]};
+      result = {1'b0, step_result[30:23] + exp_offset, step_result[22:0]};
     end
   end
 

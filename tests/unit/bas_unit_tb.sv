@@ -49,7 +49,52 @@ module bas_unit_tb;
     assign ready = 1'b1;
     bas_fp32_rcp u_dut (.clk, .rst, .en, .in_valid, .a, .out_valid, .y);
   end else if (UNIT == "rsqrt") begin : g_rsqrt
-    bas_fp32_rsqrt u_dut (.clk, .rst, .en, .in_valid, .ready, .a, .out_valid, .y);
+    // Host of the steps, as lane 0 of the Cholesky unit: an operand
+    // register, the multiplier, and the adder for a subtraction
+    logic                        step_valid;
+    logic                        step_subtract;
+    logic [31:0]                 step_a;
+    logic [31:0]                 step_b;
+    logic                        operand_valid;
+    logic                        operand_subtract;
+    logic [31:0]                 operand_a;
+    logic [31:0]                 operand_b;
+    logic [FP32_MUL_LATENCY-1:0] subtract_line;
+    logic                        product_valid;
+    logic [31:0]                 product;
+    logic                        product_subtract;
+    logic                        sum_valid;
+    logic [31:0]                 sum;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+      end else if (en) begin
+        operand_valid <= step_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (en) begin
+        operand_a        <= step_a;
+        operand_b        <= step_b;
+        operand_subtract <= step_subtract;
+        subtract_line    <= {subtract_line[FP32_MUL_LATENCY-2:0], operand_subtract};
+      end
+    end
+
+    assign product_subtract = subtract_line[FP32_MUL_LATENCY-1];
+
+    bas_fp32_mul u_mul (.clk, .rst, .en, .in_valid(operand_valid), .a(operand_a), .b(operand_b),
+                        .out_valid(product_valid), .y(product));
+
+    bas_fp32_add u_add (.clk, .rst, .en, .in_valid(product_valid & product_subtract), .a(32'h3FC0_0000),
+                        .b({~product[31], product[30:0]}), .out_valid(sum_valid), .y(sum));
+
+    bas_fp32_rsqrt u_dut (.clk, .rst, .en, .in_valid, .ready, .a, .out_valid, .y,
+                          .step_valid, .step_subtract, .step_a, .step_b,
+                          .step_done((product_valid & ~product_subtract) | sum_valid),
+                          .step_result(sum_valid ? sum : product));
   end else begin : g_exp
     logic [15:0] weight;
     assign y = {16'd0, weight};

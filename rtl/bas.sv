@@ -327,9 +327,9 @@ module bas
   logic [31:0]                   bs_recip_hess;
   logic                          bs_recip_valid;
   logic [31:0]                   bs_recip;
-  logic [1:0]                    borrow_valid;
-  logic [1:0][31:0]              borrow_a;
-  logic [1:0][31:0]              borrow_b;
+  logic [1:0]                    bs_borrow_valid;
+  logic [1:0][31:0]              bs_borrow_a;
+  logic [1:0][31:0]              bs_borrow_b;
   logic [1:0]                    borrow_sum_valid;
   logic [1:0][31:0]              borrow_sum;
 
@@ -340,7 +340,7 @@ module bas
   // The lane schedule (with the lanes and the Schur unit) and the
   // back-substitution run on the gated lane clock, which is open from START
   // to the end of the output phase. The back-substitution borrows the
-  // Cholesky unit's two adders, whose clock is open through that phase too.
+  // Cholesky unit's two adders, which run on the ungated clock.
   bas_lane_sched u_lane_sched (
     .clk               (lanes_clk),
     .rst               (rst),
@@ -398,9 +398,9 @@ module bas
     .bs_recip_hess    (bs_recip_hess),
     .bs_recip_valid   (bs_recip_valid),
     .bs_recip         (bs_recip),
-    .borrow_valid     (borrow_valid),
-    .borrow_a         (borrow_a),
-    .borrow_b         (borrow_b),
+    .borrow_valid     (bs_borrow_valid),
+    .borrow_a         (bs_borrow_a),
+    .borrow_b         (bs_borrow_b),
     .borrow_sum_valid (borrow_sum_valid),
     .borrow_sum       (borrow_sum),
     .dep_valid        (dep_valid),
@@ -455,18 +455,41 @@ module bas
   logic [127:0]     store_bist_wdata;
   logic [1:0][127:0] store_bist_rdata;
 
+  // The pose accumulator borrows the Cholesky unit's adders for entries 2
+  // and 3 of its words. It and the back-substitution run in different
+  // phases, and the Cholesky unit itself is idle in both.
+  logic [1:0]        acc_borrow_valid;
+  logic [1:0][31:0]  acc_borrow_a;
+  logic [1:0][31:0]  acc_borrow_b;
+  logic [1:0]        borrow_valid;
+  logic [1:0][31:0]  borrow_a;
+  logic [1:0][31:0]  borrow_b;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      borrow_valid[p] = bs_borrow_valid[p] | acc_borrow_valid[p];
+      borrow_a[p]     = bs_borrow_valid[p] ? bs_borrow_a[p] : acc_borrow_a[p];
+      borrow_b[p]     = bs_borrow_valid[p] ? bs_borrow_b[p] : acc_borrow_b[p];
+    end
+  end
+
   bas_pose_acc u_pose_acc (
-    .clk         (core_clk),
-    .rst         (rst),
-    .rmw_valid   (rmw_valid),
-    .rmw         (rmw),
-    .rmw_ready   (rmw_ready),
-    .rmw_idle    (rmw_idle),
-    .store_ce    (acc_ce),
-    .store_we    (acc_we),
-    .store_row   (acc_row),
-    .store_wdata (acc_wdata),
-    .store_rdata (store_rdata)
+    .clk              (core_clk),
+    .rst              (rst),
+    .rmw_valid        (rmw_valid),
+    .rmw              (rmw),
+    .rmw_ready        (rmw_ready),
+    .rmw_idle         (rmw_idle),
+    .store_ce         (acc_ce),
+    .store_we         (acc_we),
+    .store_row        (acc_row),
+    .store_wdata      (acc_wdata),
+    .store_rdata      (store_rdata),
+    .borrow_valid     (acc_borrow_valid),
+    .borrow_a         (acc_borrow_a),
+    .borrow_b         (acc_borrow_b),
+    .borrow_sum_valid (borrow_sum_valid),
+    .borrow_sum       (borrow_sum)
   );
 
   bas_pose_store u_pose_store (
@@ -496,6 +519,7 @@ module bas
 
   bas_cholesky u_cholesky (
     .clk                 (cholesky_clk),
+    .adder_clk           (core_clk),
     .rst                 (rst),
     .solve_start         (solve_start),
     .cfg_nkf             (cfg_nkf),
@@ -664,5 +688,8 @@ module bas
     end
   end
   /* verilator lint_on TICKCOUNT */
+
+  a_borrow_apart : assert property (@(posedge core_clk) disable iff (rst !== 1'b0)
+      (bs_borrow_valid & acc_borrow_valid) == 2'b00);
 
 endmodule

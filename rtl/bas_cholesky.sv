@@ -6,6 +6,7 @@ module bas_cholesky
   import bas_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        adder_clk,
   input  logic                        rst,
 
   // Control
@@ -29,7 +30,7 @@ module bas_cholesky
   output logic [1:0][127:0]           store_wdata,
   input  logic [1:0][127:0]           store_rdata,
 
-  // Adders lent to the back-substitution
+  // Adders lent to the pose accumulator and the back-substitution
   input  logic [1:0]                  borrow_valid,
   input  logic [1:0][31:0]            borrow_a,
   input  logic [1:0][31:0]            borrow_b,
@@ -546,8 +547,10 @@ module bas_cholesky
       .y         (product[p])
     );
 
+    // The adders run on the ungated clock, since the pose accumulator
+    // borrows them while the rest of the unit is stopped.
     bas_fp32_add u_add (
-      .clk       (clk),
+      .clk       (adder_clk),
       .rst       (rst),
       .en        (1'b1),
       .in_valid  (add_in_valid[p]),

@@ -19,7 +19,14 @@ module bas_pose_acc
   output logic [1:0]            store_we,
   output logic [1:0][7:0]       store_row,
   output logic [1:0][127:0]     store_wdata,
-  input  logic [1:0][127:0]     store_rdata
+  input  logic [1:0][127:0]     store_rdata,
+
+  // Adders of the Cholesky unit, for entries 2 and 3
+  output logic [1:0]            borrow_valid,
+  output logic [1:0][31:0]      borrow_a,
+  output logic [1:0][31:0]      borrow_b,
+  input  logic [1:0]            borrow_sum_valid,
+  input  logic [1:0][31:0]      borrow_sum
 );
 
   // A read presented in cycle 0 returns in cycle 2. The word of the macro
@@ -117,7 +124,9 @@ module bas_pose_acc
   // Adders
   // ==========================================================================
 
-  for (genvar j = 0; j < 4; j++) begin : g_adder
+  // Entries 0 and 1 have adders here. Entries 2 and 3 borrow the two of the
+  // Cholesky unit, which is idle until the accumulator has drained.
+  for (genvar j = 0; j < 2; j++) begin : g_adder
     bas_fp32_add u_add (
       .clk       (clk),
       .rst       (rst),
@@ -128,6 +137,14 @@ module bas_pose_acc
       .out_valid (sum_valid[j]),
       .y         (sum[j])
     );
+  end
+
+  for (genvar j = 2; j < 4; j++) begin : g_borrow
+    assign borrow_valid[j-2] = stage_valid[3];
+    assign borrow_a[j-2]     = stored[j];
+    assign borrow_b[j-2]     = stage_term[3][j];
+    assign sum_valid[j]      = borrow_sum_valid[j-2];
+    assign sum[j]            = borrow_sum[j-2];
   end
 
   if (WRITE_REG) begin : g_write_reg
@@ -157,7 +174,7 @@ module bas_pose_acc
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (sum_valid == {4{stage_valid[SUM_STAGE]}})
+      assert (sum_valid[1:0] == {2{stage_valid[SUM_STAGE]}} && (!stage_valid[SUM_STAGE] || &sum_valid[3:2]))
         else $error("pose_acc: adder latency differs from FP32_ADD_LATENCY");
       assert (!(stage_valid[0] && stage_valid[WRITE_STAGE] && (stage_addr[0][0] == stage_addr[WRITE_STAGE][0])))
         else $error("pose_acc: read and write meet on one macro");

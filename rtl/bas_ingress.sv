@@ -44,16 +44,18 @@ module bas_ingress
   typedef struct packed {
     logic valid;
     logic live;
-    logic buffer;
     logic obs;
   } pair_t;
 
-  group_t                  buffer      [2];
-  buffer_state_t           state       [2];
-  logic [3:0]              weight_done [2];
-  logic [3:0]              arrived     [2];
-  logic                    fill_ptr;
-  logic                    read_ptr;
+  // A group is assembled and weighted in the fill buffer, then moves to
+  // the hand-off buffer, which the lane schedule reads
+  group_t                  fill;
+  buffer_state_t           fill_state;
+  logic [3:0]              weight_done;
+  logic [3:0]              arrived;
+  group_t                  handed;
+  logic                    handed_full;
+  logic                    move;
 
   logic [2:0]              beat;
   logic                    take;
@@ -80,12 +82,10 @@ module bas_ingress
   logic                    last_pending;
   logic                    beat_seen;
 
-  logic [1:0]              pending      [2];
-  logic [1:0]              pending_next [2];
-  logic                    dropped      [2];
-  logic [3:0]              waiting;
+  logic [1:0]              pending;
+  logic [1:0]              pending_next;
+  logic                    dropped;
   logic                    next_valid;
-  logic                    next_buffer;
   logic                    next_obs;
   logic                    issue;
   logic                    issue_second;
@@ -103,7 +103,7 @@ module bas_ingress
   // Stream handshake
   // ==========================================================================
 
-  assign obs_tready  = ~rst & acc_open & ~closed & (state[fill_ptr] != BUF_DONE);
+  assign obs_tready  = ~rst & acc_open & ~closed & (fill_state != BUF_DONE);
   assign take        = obs_tvalid & obs_tready;
 
   // A group ends at the beat with tlast or at its eighth beat
@@ -204,7 +204,7 @@ module bas_ingress
       if (group_end && (beat == 3'd0 ? obs_tdata[16] : head_last)) begin
         closed       <= 1'b1;
         last_pending <= 1'b1;
-      end else if (last_pending && state[0] == BUF_FREE && state[1] == BUF_FREE) begin
+      end else if (last_pending && fill_state == BUF_FREE && !handed_full) begin
         last_pending <= 1'b0;
       end
     end
@@ -212,59 +212,61 @@ module bas_ingress
 
   // Reported once every accepted group has been handed over, so that the
   // flush slot cannot overtake the last group
-  assign last_seen = last_pending & (state[0] == BUF_FREE) & (state[1] == BUF_FREE);
+  assign last_seen = last_pending & (fill_state == BUF_FREE) & ~handed_full;
 
   // ==========================================================================
   // Buffer states
   // ==========================================================================
 
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      arrived[b] = '0;
-      if (result_live && flight[0].buffer == 1'(b)) begin
-        arrived[b][{flight[0].obs, result_row}] = 1'b1;
-      end
+    arrived = '0;
+    if (result_live) begin
+      arrived[{flight[0].obs, result_row}] = 1'b1;
     end
   end
+
+  // A group moves once all four weights are in, when the hand-off buffer is
+  // free or is given up in the same cycle
+  assign move = (fill_state == BUF_DONE) & (&weight_done) & (~handed_full | grp_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state[0]       <= BUF_FREE;
-      state[1]       <= BUF_FREE;
-      weight_done[0] <= '0;
-      weight_done[1] <= '0;
-      fill_ptr       <= 1'b0;
-      read_ptr       <= 1'b0;
+      fill_state  <= BUF_FREE;
+      weight_done <= '0;
+      handed_full <= 1'b0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (take && beat == 3'd0 && fill_ptr == 1'(b)) begin
-          weight_done[b] <= '0;
-        end else if (group_end && group_good && fill_ptr == 1'(b) && beat == 3'd3) begin
-          weight_done[b] <= weight_done[b] | arrived[b] | 4'b1100;
-        end else begin
-          weight_done[b] <= weight_done[b] | arrived[b];
-        end
-
-        if (grp_take && read_ptr == 1'(b)) begin
-          state[b] <= BUF_FREE;
-        end else if (group_end && fill_ptr == 1'(b)) begin
-          state[b] <= group_good ? BUF_DONE : BUF_FREE;
-        end else if (take && fill_ptr == 1'(b)) begin
-          state[b] <= BUF_FILL;
-        end
+      if (take && beat == 3'd0) begin
+        weight_done <= '0;
+      end else if (group_end && group_good && beat == 3'd3) begin
+        weight_done <= weight_done | arrived | 4'b1100;
+      end else begin
+        weight_done <= weight_done | arrived;
       end
 
-      if (group_end && group_good) begin
-        fill_ptr <= ~fill_ptr;
+      if (move) begin
+        fill_state <= BUF_FREE;
+      end else if (group_end) begin
+        fill_state <= group_good ? BUF_DONE : BUF_FREE;
+      end else if (take) begin
+        fill_state <= BUF_FILL;
       end
-      if (grp_take) begin
-        read_ptr <= ~read_ptr;
+
+      if (move) begin
+        handed_full <= 1'b1;
+      end else if (grp_take) begin
+        handed_full <= 1'b0;
       end
     end
   end
 
-  assign grp_valid = (state[read_ptr] == BUF_DONE) & (&weight_done[read_ptr]);
-  assign grp       = buffer[read_ptr];
+  assign grp_valid = handed_full;
+  assign grp       = handed;
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      handed <= fill;
+    end
+  end
 
   // ==========================================================================
   // Group assembly
@@ -277,44 +279,42 @@ module bas_ingress
   // group hands over +0 for all of it. The weight fields hold the log
   // confidences until the weight unit writes its results over them.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (obs_tready && fill_ptr == 1'(b)) begin
-        if (beat == 3'd0) begin
-          buffer[b].pixel      <= obs_tdata[9:0];
-          buffer[b].kf_s       <= obs_tdata[12:10];
-          buffer[b].kf_t1      <= obs_tdata[15:13];
-          buffer[b].kf_t2      <= '0;
-          buffer[b].two_obs    <= 1'b0;
-          buffer[b].last_group <= obs_tdata[16];
-          buffer[b].resid[1]     <= '0;
-          buffer[b].weight[1]    <= '0;
-          buffer[b].jac_depth[1] <= '0;
-          buffer[b].jac_pose[1]  <= '0;
-        end
-        if (beat == 3'd4) begin
-          buffer[b].kf_t2   <= obs_tdata[15:13];
-          buffer[b].two_obs <= 1'b1;
-        end
-        if (beat[1:0] == 2'd0) begin
-          buffer[b].resid[beat[2]][0]     <= obs_tdata[47:32];
-          buffer[b].resid[beat[2]][1]     <= obs_tdata[63:48];
-          buffer[b].weight[beat[2]][0]    <= obs_tdata[79:64];
-          buffer[b].weight[beat[2]][1]    <= obs_tdata[95:80];
-          buffer[b].jac_depth[beat[2]][0] <= obs_tdata[111:96];
-          buffer[b].jac_depth[beat[2]][1] <= obs_tdata[127:112];
-        end
-
-        // Value n of beats 1 to 3: source row 0, source row 1, target row 0, target row 1
-        for (int n = 0; n < 24; n++) begin
-          if (beat[1:0] == 2'(n / 8 + 1)) begin
-            buffer[b].jac_pose[beat[2]][(n / 6) % 2][(n / 12) * 6 + n % 6] <= obs_tdata[16 * (n % 8) +: 16];
-          end
-        end
+    if (obs_tready) begin
+      if (beat == 3'd0) begin
+        fill.pixel        <= obs_tdata[9:0];
+        fill.kf_s         <= obs_tdata[12:10];
+        fill.kf_t1        <= obs_tdata[15:13];
+        fill.kf_t2        <= '0;
+        fill.two_obs      <= 1'b0;
+        fill.last_group   <= obs_tdata[16];
+        fill.resid[1]     <= '0;
+        fill.weight[1]    <= '0;
+        fill.jac_depth[1] <= '0;
+        fill.jac_pose[1]  <= '0;
+      end
+      if (beat == 3'd4) begin
+        fill.kf_t2   <= obs_tdata[15:13];
+        fill.two_obs <= 1'b1;
+      end
+      if (beat[1:0] == 2'd0) begin
+        fill.resid[beat[2]][0]     <= obs_tdata[47:32];
+        fill.resid[beat[2]][1]     <= obs_tdata[63:48];
+        fill.weight[beat[2]][0]    <= obs_tdata[79:64];
+        fill.weight[beat[2]][1]    <= obs_tdata[95:80];
+        fill.jac_depth[beat[2]][0] <= obs_tdata[111:96];
+        fill.jac_depth[beat[2]][1] <= obs_tdata[127:112];
       end
 
-      if (result_live && flight[0].buffer == 1'(b)) begin
-        buffer[b].weight[flight[0].obs][result_row] <= exp_out;
+      // Value n of beats 1 to 3: source row 0, source row 1, target row 0, target row 1
+      for (int n = 0; n < 24; n++) begin
+        if (beat[1:0] == 2'(n / 8 + 1)) begin
+          fill.jac_pose[beat[2]][(n / 6) % 2][(n / 12) * 6 + n % 6] <= obs_tdata[16 * (n % 8) +: 16];
+        end
       end
+    end
+
+    if (result_live) begin
+      fill.weight[flight[0].obs][result_row] <= exp_out;
     end
   end
 
@@ -324,59 +324,49 @@ module bas_ingress
 
   // A pair waits in its weight fields from its header beat until the unit
   // takes it. A malformed group drops its pairs, including those already in
-  // the unit, whose results then come back unused.
+  // the unit, whose results then come back unused. Every pair belongs to
+  // the group in the fill buffer, which moves only when all are back.
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      dropped[b]      = group_end & ~group_good & (fill_ptr == 1'(b));
-      pending_next[b] = pending[b];
-      if (issue && next_buffer == 1'(b)) begin
-        pending_next[b][next_obs] = 1'b0;
-      end
-      if (take && fill_ptr == 1'(b) && beat[1:0] == 2'd0) begin
-        pending_next[b][beat[2]] = 1'b1;
-      end
-      if (dropped[b]) begin
-        pending_next[b] = '0;
-      end
+    dropped      = group_end & ~group_good;
+    pending_next = pending;
+    if (issue) begin
+      pending_next[next_obs] = 1'b0;
+    end
+    if (take && beat[1:0] == 2'd0) begin
+      pending_next[beat[2]] = 1'b1;
+    end
+    if (dropped) begin
+      pending_next = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending[0] <= '0;
-      pending[1] <= '0;
+      pending <= '0;
     end else begin
       pending <= pending_next;
     end
   end
 
-  // The next pair is chosen one cycle ahead, in hand-over order, and held
+  // The next pair is chosen one cycle ahead, observation 0 first, and held
   // while it is issued
-  assign waiting = {pending_next[~read_ptr], pending_next[read_ptr]};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid <= 1'b0;
     end else if (!issue) begin
-      next_valid <= |waiting;
+      next_valid <= |pending_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!issue) begin
-      if (waiting[1:0] != 2'd0) begin
-        next_buffer <= read_ptr;
-        next_obs    <= ~waiting[0];
-      end else begin
-        next_buffer <= ~read_ptr;
-        next_obs    <= ~waiting[2];
-      end
+      next_obs <= ~pending_next[0];
     end
   end
 
   // Row 0 goes in with the issue, row 1 in the cycle after
   assign issue  = next_valid & exp_ready & ~issue_second;
-  assign exp_in = buffer[next_buffer].weight[next_obs][issue_second];
+  assign exp_in = fill.weight[next_obs][issue_second];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -398,15 +388,14 @@ module bas_ingress
 
   // Pairs in the unit, oldest first. Results come back in issue order, row 0
   // first.
-  assign issued      = '{valid: 1'b1, live: ~dropped[next_buffer], buffer: next_buffer, obs: next_obs};
+  assign issued      = '{valid: 1'b1, live: ~dropped, obs: next_obs};
   assign result_live = exp_valid & flight[0].live;
 
   always_comb begin
     flight_next = flight;
-    for (int e = 0; e < 2; e++) begin
-      if (dropped[flight[e].buffer]) begin
-        flight_next[e].live = 1'b0;
-      end
+    if (dropped) begin
+      flight_next[0].live = 1'b0;
+      flight_next[1].live = 1'b0;
     end
     if (exp_valid && result_row) begin
       flight_next[0] = flight_next[1];

@@ -172,8 +172,8 @@ module bas
   logic        bist_start_sync;
   logic        bist_sel;
   logic        bist_go;
-  logic [3:0]  bist_unit_busy;
-  logic [3:0]  bist_unit_done;
+  logic        bist_unit_busy;
+  logic        bist_unit_done;
   logic        lanes_clock_enable;
   logic        cholesky_clock_enable;
   logic        bist_clock_enable;
@@ -569,60 +569,52 @@ module bas
   );
 
   // ==========================================================================
-  // BIST controllers
+  // BIST controller
   // ==========================================================================
 
-  logic [2:0][5:0]       bank_pass;
-  logic [2:0][5:0]       bank_fail;
-  logic [2:0][5:0][7:0]  bank_fail_addr;
-  logic [1:0]            store_pass;
-  logic [1:0]            store_fail;
-  logic [1:0][7:0]       store_fail_addr;
+  // One March sequence runs on all 20 macros. Macro m = 6 * bank + column,
+  // then the two pose store macros.
+  logic                  bist_ce;
+  logic                  bist_we;
+  logic [7:0]            bist_addr;
+  logic [127:0]          bist_wdata;
+  logic [19:0][127:0]    bist_rdata;
 
-  for (genvar b = 0; b < 3; b++) begin : g_bank_bist
-    bas_bist_ctrl #(
-      .MACROS (6),
-      .WIDTH  (64)
-    ) u_bist (
-      .clk        (bist_clk),
-      .rst        (rst),
-      .start      (bist_go),
-      .busy       (bist_unit_busy[b]),
-      .done       (bist_unit_done[b]),
-      .bist_ce    (bank_bist_ce[b]),
-      .bist_we    (bank_bist_we[b]),
-      .bist_addr  (bank_bist_addr[b]),
-      .bist_wdata (bank_bist_wdata[b]),
-      .bist_rdata (bank_bist_rdata[b]),
-      .pass       (bank_pass[b]),
-      .fail       (bank_fail[b]),
-      .fail_addr  (bank_fail_addr[b])
-    );
+  for (genvar b = 0; b < 3; b++) begin : g_bank_port
+    assign bank_bist_ce[b]    = bist_ce;
+    assign bank_bist_we[b]    = bist_we;
+    assign bank_bist_addr[b]  = bist_addr;
+    assign bank_bist_wdata[b] = bist_wdata[63:0];
+    for (genvar c = 0; c < 6; c++) begin : g_column
+      assign bist_rdata[6*b + c] = {64'd0, bank_bist_rdata[b][c]};
+    end
   end
 
+  assign store_bist_ce    = bist_ce;
+  assign store_bist_we    = bist_we;
+  assign store_bist_addr  = bist_addr;
+  assign store_bist_wdata = bist_wdata;
+  assign bist_rdata[19:18] = store_bist_rdata;
+
   bas_bist_ctrl #(
-    .MACROS (2),
-    .WIDTH  (128)
-  ) u_store_bist (
+    .MACROS (20),
+    .WIDTH  (128),
+    .NARROW (18)
+  ) u_bist (
     .clk        (bist_clk),
     .rst        (rst),
     .start      (bist_go),
-    .busy       (bist_unit_busy[3]),
-    .done       (bist_unit_done[3]),
-    .bist_ce    (store_bist_ce),
-    .bist_we    (store_bist_we),
-    .bist_addr  (store_bist_addr),
-    .bist_wdata (store_bist_wdata),
-    .bist_rdata (store_bist_rdata),
-    .pass       (store_pass),
-    .fail       (store_fail),
-    .fail_addr  (store_fail_addr)
+    .busy       (bist_unit_busy),
+    .done       (bist_unit_done),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata),
+    .bist_rdata (bist_rdata),
+    .pass       (bist_pass),
+    .fail       (bist_failed),
+    .fail_addr  (bist_fail_addr)
   );
-
-  // Macro m = 6 * bank + column, then the two pose store macros
-  assign bist_pass      = {store_pass, bank_pass};
-  assign bist_failed    = {store_fail, bank_fail};
-  assign bist_fail_addr = {store_fail_addr, bank_fail_addr};
 
   // ==========================================================================
   // Checks

@@ -1,10 +1,13 @@
 // ============================================================================
-// bas_bist_ctrl.sv    March C- controller for one macro group
+// bas_bist_ctrl.sv    March C- controller for all macros
 // ============================================================================
 
+// Macros 0 to NARROW-1 are WIDTH/2 bits wide. They take the low half of the
+// write data, and only the low half of their read data is compared.
 module bas_bist_ctrl #(
-  parameter int MACROS = 6,
-  parameter int WIDTH  = 64
+  parameter int MACROS = 20,
+  parameter int WIDTH  = 128,
+  parameter int NARROW = 18
 ) (
   input  logic                         clk,
   input  logic                         rst,
@@ -15,7 +18,9 @@ module bas_bist_ctrl #(
   output logic                         bist_we,
   output logic [7:0]                   bist_addr,
   output logic [WIDTH-1:0]             bist_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [MACROS-1:0][WIDTH-1:0] bist_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [MACROS-1:0]            pass,
   output logic [MACROS-1:0]            fail,
   output logic [MACROS-1:0][7:0]       fail_addr
@@ -153,11 +158,19 @@ module bas_bist_ctrl #(
   always_ff @(posedge clk) begin
     if (rst) begin
       check_valid <= 1'b0;
-      mismatch    <= '0;
     end else begin
       check_valid <= read_valid[1];
-      for (int m = 0; m < MACROS; m++) begin
-        mismatch[m] <= read_valid[1] && (bist_rdata[m] != expected);
+    end
+  end
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_compare
+    localparam int BITS = (m < NARROW) ? WIDTH / 2 : WIDTH;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mismatch[m] <= 1'b0;
+      end else begin
+        mismatch[m] <= read_valid[1] && (bist_rdata[m][BITS-1:0] != expected[BITS-1:0]);
       end
     end
   end

@@ -50,8 +50,8 @@ module bas_ctrl (
   input  logic        bist_start_sync,
   output logic        bist_sel,
   output logic        bist_go,
-  input  logic [3:0]  bist_unit_busy,
-  input  logic [3:0]  bist_unit_done,
+  input  logic        bist_unit_busy,
+  input  logic        bist_unit_done,
   input  logic        bist_unit_fail,
   output logic        bist_done,
   output logic        bist_fail,
@@ -242,7 +242,7 @@ module bas_ctrl (
   // in the cycle of the decision.
   assign pin_go            = pin_pending & ~start_pulse & ~core_busy & ~bist_running;
   assign bist_go           = bist_start_pulse | pin_go;
-  assign bist_running_next = bist_go | (bist_running & (|bist_unit_busy));
+  assign bist_running_next = bist_go | (bist_running & bist_unit_busy);
   assign bist_sel          = bist_mode_pin | bist_mode_reg;
 
   always_ff @(posedge clk) begin
@@ -259,8 +259,8 @@ module bas_ctrl (
       bist_running    <= bist_running_next;
       bist_busy       <= bist_running_next | pin_rise;
       bist_refused    <= pin_pending & (start_pulse | core_busy | bist_running);
-      bist_done_pulse <= bist_running & ~(|bist_unit_busy);
-      bist_done       <= &bist_unit_done;
+      bist_done_pulse <= bist_running & ~bist_unit_busy;
+      bist_done       <= bist_unit_done;
       bist_fail       <= bist_unit_fail;
     end
   end

@@ -27,7 +27,7 @@ UNITS = [
     ("back-substitution",     "#98df8a", r"u_backsub\."),
     ("egress",                "#17becf", r"u_egress\."),
     ("APB/control",           "#e377c2", r"(u_apb|u_ctrl|u_core_reset_sync|u_apb_reset_sync)\."),
-    ("BIST",                  "#bcbd22", r"(g_bank_bist\[|u_store_bist\.|u_bist_start_sync\.)"),
+    ("BIST",                  "#bcbd22", r"(u_bist\.|u_bist_start_sync\.)"),
     ("clock tree",            "#000000", None),
     ("other",                 "#c7c7c7", None),
 ]

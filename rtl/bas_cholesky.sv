@@ -78,8 +78,9 @@ module bas_cholesky
     logic               last;
   } token_t;
 
-  // Fetched row: eight entries of words W and W+1 and the rotation that
-  // puts column v of the row at entry (v + shift) mod 8
+  // Fetched row: words W and W+1 as the macros hold them (macro 0 in
+  // entries 3:0) and the rotation that puts column v of the row at entry
+  // (v + shift) mod 8
   typedef struct packed {
     logic [7:0][31:0]   entries;
     logic [2:0]         shift;
@@ -135,7 +136,7 @@ module bas_cholesky
     first_index = (a == b) ? start + 6'(u) : start;
     result.entries = '0;
     result.word    = base + 9'(first_index >> 2);
-    result.shift   = 3'(start - {first_index[5:2], 2'b00});
+    result.shift   = 3'(start - {first_index[5:2], 2'b00}) + {result.word[0], 2'b00};
     return result;
   endfunction
 
@@ -375,11 +376,7 @@ module bas_cholesky
     if (fetch_pipe_valid[2]) begin
       row_buffer[row_write_ptr].word    <= fetch_pipe[2].word;
       row_buffer[row_write_ptr].shift   <= fetch_pipe[2].shift;
-      if (fetch_pipe[2].word[0]) begin
-        row_buffer[row_write_ptr].entries <= {store_rdata[0], store_rdata[1]};
-      end else begin
-        row_buffer[row_write_ptr].entries <= {store_rdata[1], store_rdata[0]};
-      end
+      row_buffer[row_write_ptr].entries <= store_rdata;
     end
   end
 
@@ -431,23 +428,23 @@ module bas_cholesky
     end
   end
 
-  // An inverse word carries only bits 32:0, the rest is left as the window
-  // holds it
   always_ff @(posedge clk) begin
     logic [8:0] word;
     word = write_valid ? write_word : read_word;
     for (int m = 0; m < 2; m++) begin
       store_row[m] <= (word[0] && !m[0]) ? word[8:1] + 8'd1 : word[8:1];
     end
-    if (writeback_word[0]) begin
-      store_wdata[1] <= window[3:0];
-      store_wdata[0] <= window[7:4];
-    end else begin
-      store_wdata[0] <= window[3:0];
-      store_wdata[1] <= window[7:4];
-    end
-    if (inverse_write) begin
-      store_wdata[0][32:0] <= {ok_j, inverse_j};
+  end
+
+  // The write data is taken from the window in the cycle the write is
+  // presented, which neither the window nor the inverse changes. An inverse
+  // (macro 0 alone) carries only bits 32:0, the rest is left as the window
+  // holds it.
+  always_comb begin
+    store_wdata[0] = window[3:0];
+    store_wdata[1] = window[7:4];
+    if (store_we == 2'b01) begin
+      store_wdata[0][32:0] = {ok_j, inverse_j};
     end
   end
 
@@ -1229,11 +1226,11 @@ module bas_cholesky
         end
       end
     end
-    // x[i] into the low word, which is written with its entry 0. The unused
-    // entries of a partial first word keep window data, and the egress
-    // sends them as +0.
+    // x[i] into the word of macro 1, where the increments are, which is
+    // written with its entry 0. The unused entries of a partial first word
+    // keep window data, and the egress sends them as +0.
     if (mul_token.valid && mul_token.kind == TK_BSCALE) begin
-      window[{1'b0, back_i[1:0]}] <= mul_token.first ? product[0] : POSITIVE_ZERO;
+      window[{1'b1, back_i[1:0]}] <= mul_token.first ? product[0] : POSITIVE_ZERO;
       writeback_word              <= solution_word(back_i[5:2]);
     end
   end
@@ -1269,6 +1266,8 @@ module bas_cholesky
         else $error("cholesky: inverse read during a write-back");
       assert (!(writeback_pending && inverse_write))
         else $error("cholesky: inverse write meets a write-back");
+      assert (store_we == 2'b00 || (window == $past(window) && inverse_j == $past(inverse_j) && ok_j == $past(ok_j)))
+        else $error("cholesky: write data changed as the write was presented");
       assert (!(state == BACK_SCALE && inverse_pipe != '0))
         else $error("cholesky: back scale issued before its inverse is read");
       assert (!(issue_token.valid && ((issue_token.kind == TK_PROD && slot == 2'd3) || issue_token.kind == TK_BPROD

@@ -41,6 +41,7 @@ module bas_cholesky
   localparam logic [31:0] POSITIVE_ZERO = 32'h0000_0000;
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
   localparam logic [31:0] THREE_HALVES  = 32'h3FC0_0000;
+  localparam logic [31:0] ONE           = 32'h3F80_0000;
   localparam int          MUL_LATENCY   = FP32_MUL_LATENCY;
   localparam int          ADD_LATENCY   = FP32_ADD_LATENCY;
   localparam int          TOKEN_STAGES  = 1 + MUL_LATENCY + ADD_LATENCY;
@@ -253,12 +254,14 @@ module bas_cholesky
   logic [2:0]           fetch_pipe_valid;
   row_t                 fetch_pipe      [3];
   row_t                 row_buffer      [2];
+  logic [31:0]          row_column      [2];
   logic [1:0]           row_buffer_full;
   logic                 row_write_ptr;
   logic                 row_read_ptr;
   logic                 row_pop;
   row_t                 row_current;
   logic [5:0][31:0]     row_values;
+  logic [7:0][31:0]     fetch_entries;
   logic [1:0]           rows_held;
 
   logic                 back_phase;
@@ -372,11 +375,16 @@ module bas_cholesky
     end
   end
 
+  // Column j of a row is taken as the row arrives, for the first pass,
+  // which keeps the rotation off the operand path of the multipliers
+  assign fetch_entries = store_rdata;
+
   always_ff @(posedge clk) begin
     if (fetch_pipe_valid[2]) begin
       row_buffer[row_write_ptr].word    <= fetch_pipe[2].word;
       row_buffer[row_write_ptr].shift   <= fetch_pipe[2].shift;
-      row_buffer[row_write_ptr].entries <= store_rdata;
+      row_buffer[row_write_ptr].entries <= fetch_entries;
+      row_column[row_write_ptr]         <= fetch_entries[3'(j % 6) + fetch_pipe[2].shift];
     end
   end
 
@@ -454,8 +462,6 @@ module bas_cholesky
 
   token_t               token       [TOKEN_STAGES];
   token_t               issue_token;
-  logic [1:0][31:0]     issue_addend;
-  logic [1:0][31:0]     addend          [MUL_LATENCY+1];
   logic [1:0][31:0]     issue_a;
   logic [1:0][31:0]     issue_b;
   logic [1:0]           mul_in_valid;
@@ -488,8 +494,7 @@ module bas_cholesky
 
   // One process carries the whole token; only its valid bit is reset.
   always_ff @(posedge clk) begin
-    token[0]  <= issue_token;
-    addend[0] <= issue_addend;
+    token[0] <= issue_token;
     for (int s = 1; s < TOKEN_STAGES; s++) begin
       token[s] <= token[s-1];
     end
@@ -497,9 +502,6 @@ module bas_cholesky
       for (int s = 0; s < TOKEN_STAGES; s++) begin
         token[s].valid <= 1'b0;
       end
-    end
-    for (int s = 1; s <= MUL_LATENCY; s++) begin
-      addend[s] <= addend[s-1];
     end
   end
 
@@ -558,7 +560,9 @@ module bas_cholesky
     );
   end
 
-  // adder operands
+  // Adder operands. The addend of an A row or a subtraction from y[i] passes
+  // the multiplier as 1.0 times itself, which returns it unchanged, or as
+  // the signed zero or the NaN that the adder would read it as.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       add_in_valid[p] = add_token.valid && add_token.lanes[p]
@@ -570,7 +574,7 @@ module bas_cholesky
         add_b[p] = {~product[p][31], product[p][30:0]};
       end
       if (add_token.kind == TK_AROW || add_token.kind == TK_BSUB) begin
-        add_a[p] = addend[MUL_LATENCY][p];
+        add_a[p] = product[p];
         add_b[p] = add_token.first ? NEGATIVE_ZERO : {~chain[p][add_token.pair][31], chain[p][add_token.pair][30:0]};
         if (!add_token.first && (chain[p][add_token.pair][30:23] == 8'hFF) && (chain[p][add_token.pair][22:0] != '0)) begin
           add_b[p] = 32'h7FC0_0000;
@@ -769,7 +773,6 @@ module bas_cholesky
 
   always_comb begin
     issue_token        = '0;
-    issue_addend       = '0;
     issue_token.kind   = TK_PROD;
     issue_token.pair   = slot;
     issue_a            = '0;
@@ -803,16 +806,18 @@ module bas_cholesky
             issue_token.first = (k == j) ? (j == 6'd0) : (k == 6'd0);
             issue_token.last  = slot == op_last_slot;
             for (int p = 0; p < 2; p++) begin
-              issue_addend[p] = row_values[2 * int'(slot) + p];
-              if (6 * int'(pass_block) + 2 * int'(slot) + p == int'(j)) begin
-                issue_addend[p] = pivot_damped;
-              end
               // the first pass reads column j from the fetched rows
-              issue_a[p] = first_pass ? row_values[j % 6] : column[k];
+              issue_a[p] = first_pass ? row_column[row_read_ptr] : column[k];
               issue_b[p] = (slot == 2'd3) ? solution_read : row_values[2 * int'(slot) + p];
+              if (k == j) begin
+                issue_a[p] = ONE;
+                if (6 * int'(pass_block) + 2 * int'(slot) + p == int'(j)) begin
+                  issue_b[p] = pivot_damped;
+                end
+              end
             end
-            if (slot == 2'd3) begin
-              issue_addend[0] = gradient_j;
+            if (k == j && slot == 2'd3) begin
+              issue_b[0] = gradient_j;
             end
             row_pop = slot == op_last_slot;
           end
@@ -836,7 +841,8 @@ module bas_cholesky
             issue_token.pair  = 2'd0;
             issue_token.lanes = 2'b01;
             issue_token.first = back_i == unknowns - 6'd1;
-            issue_addend[0]   = solution_read;
+            issue_a[0]        = ONE;
+            issue_b[0]        = solution_read;
           end
         end
         BACK_SCALE: begin
@@ -1057,7 +1063,7 @@ module bas_cholesky
 
       // column j above the diagonal, from the rows of the first pass
       if (state == PASS && issue_token.valid && issue_token.kind == TK_PROD && first_pass) begin
-        column[k] <= row_values[j % 6];
+        column[k] <= row_column[row_read_ptr];
       end
 
       // results of a pass

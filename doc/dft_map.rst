@@ -1,5 +1,5 @@
 .. ============================================================================
-.. dft_map.rst         Scan chains, BIST controllers and test time
+.. dft_map.rst         Scan chains, BIST controller and test time
 .. ============================================================================
 
 =======================
@@ -56,23 +56,23 @@ core_clk, and the clock gates are open while ``scan_en`` is high.
 2 Memory BIST
 =============
 
-Four March C- controllers run in parallel, one for each pixel-buffer bank
-and one for the pose store. The macros of one controller share its address
-and write data and are compared in parallel. The macros of each controller
-are listed in the following table.
+One March C- controller (``u_bist``) tests all 20 macros in parallel. They
+share its address and write pattern, of which the 256 x 64 macros take the
+low half, and each is compared on its own. The macros are listed in the
+following table.
 
-.. table:: Macros per BIST controller
+.. table:: Macros of the BIST controller
 
-   ======================  ====================  ======  =========  =========================================  ========
-   Controller              Memory                Macros  Type       Instances                                  Bits m
-   ======================  ====================  ======  =========  =========================================  ========
-   ``g_bank_bist[0]``      Pixel-buffer bank 0   6       256 x 64   ``u_pixbuf.u_bank0_col0`` to ``_col5``     0 to 5
-   ``g_bank_bist[1]``      Pixel-buffer bank 1   6       256 x 64   ``u_pixbuf.u_bank1_col0`` to ``_col5``     6 to 11
-   ``g_bank_bist[2]``      Pixel-buffer bank 2   6       256 x 64   ``u_pixbuf.u_bank2_col0`` to ``_col5``     12 to 17
-   ``u_store_bist``        Pose store            2       256 x 128  ``u_pose_store.u_store0``, ``u_store1``    18, 19
-   ======================  ====================  ======  =========  =========================================  ========
+   ====================  ======  =========  =========================================  ========
+   Memory                Macros  Type       Instances                                  Bits m
+   ====================  ======  =========  =========================================  ========
+   Pixel-buffer bank 0   6       256 x 64   ``u_pixbuf.u_bank0_col0`` to ``_col5``     0 to 5
+   Pixel-buffer bank 1   6       256 x 64   ``u_pixbuf.u_bank1_col0`` to ``_col5``     6 to 11
+   Pixel-buffer bank 2   6       256 x 64   ``u_pixbuf.u_bank2_col0`` to ``_col5``     12 to 17
+   Pose store            2       256 x 128  ``u_pose_store.u_store0``, ``u_store1``    18, 19
+   ====================  ======  =========  =========================================  ========
 
-Each controller runs the six March C- elements (up w0, up r0 w1, up r1 w0,
+The controller runs the six March C- elements (up w0, up r0 w1, up r1 w0,
 down r0 w1, down r1 w0, up r0), ten operations per word, first on a solid
 background and then on a checkerboard (bit ``i`` of word ``a`` is
 ``i[0] xor a[0]``). One operation takes one core_clk cycle, so the 256 words

@@ -435,14 +435,14 @@ chains invert, because the kit's scan flip-flop has only an inverted output.
 ``bist_mode`` or CONTROL.BIST_MODE selects the BIST inputs on every macro,
 and must stay set until the run has finished. BIST_MODE may be set in the
 same write as BIST_START. A rising edge on ``bist_start`` (after its
-two-stage synchroniser) or a write of BIST_START starts the four BIST
-controllers together. A ``bist_start`` held high across the release of the
-core reset starts nothing. ``bist_done`` rises when all four controllers have
-finished and stays high until the next start. ``bist_fail`` rises as soon as
+two-stage synchroniser) or a write of BIST_START starts the BIST controller,
+which tests all 20 macros together. A ``bist_start`` held high across the
+release of the core reset starts nothing. ``bist_done`` rises when the
+controller has finished and stays high until the next start. ``bist_fail`` rises as soon as
 a macro fails and stays high until the next start, so it is final when
 ``bist_done`` is high.
 
-The four controllers and their macros, the March C- test and the run time
+The controller and its macros, the March C- test and the run time
 are given in the Malappuram-BAS DFT Map, section 2. BIST_ADDR_m holds the
 address of macro ``m``'s first failing read in test order. A refused
 ``bist_start`` edge sets STATUS.START_REFUSED and IRQ_STATUS bit 2 like a

@@ -14,7 +14,7 @@ and recomputing its budgets. Rows 1 to 8 below are the findings of the design
 review of the plan, rows 9 to 14 those of a second review of the plan,
 row 15 a fault found while the RTL was written, and rows 16 to 25 the
 findings of a reading of the first routed layout, its sign-off run and its
-documents. Row 25 is fixed in release 1.1. Rows 26 to 28 are the findings of a first reading of the area-recovery plan of release 2.0, and rows 29 to 36 those of a second reading of the changed plan by a reviewer given only the requirements and the plan. A finding is serious when it
+documents. Row 25 is fixed in release 1.1. Rows 26 to 28 are the findings of a first reading of the area-recovery plan of release 2.0, rows 29 to 36 those of a second reading of the changed plan by a reviewer given only the requirements and the plan, and rows 37 to 40 those of a reading of the later changes (sections 14.2, 14.5 and 14.8 of the specification) in the same way. A finding is serious when it
 gives wrong results, a hang or a missed target, and minor when it only
 narrows a margin or a check.
 
@@ -210,6 +210,26 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - Minor
      - None needed. Release 1.1 has 9.6% SLVT, so the share stays near 11.7% against 25% (specification, section 14.7).
      - SLVT check of make signoff on the release 2.0 layout
+   * - 37
+     - The plan said that the reciprocal square root runs its steps on lane 0. The lanes multiply BF16 only, so a product such as y1 t1 for a pivot of 2.0 could not reach the FP32 result of release 1.1 (13 units in the last place away), and every increment would change.
+     - Serious as written
+     - The text named the wrong unit. The steps run on the first of the Cholesky unit's own two FP32 multiply-add pipelines, which are idle between pivots, with the product rounded to FP32 before the subtraction from 3/2, as before. The specification and the RTL comments now say so (specification, section 14.8).
+     - All runs bit for bit, including pivot_gauge and pivot_unobserved, and the unit test of the reciprocal square root (33,081 vectors)
+   * - 38
+     - The depth buffer's sizing counted 12 reads in flight, where 13 are committed at the start of a frame, and left out pose beats waiting in the buffer. As an issue rule the count would let 17 beats into 16 entries when the sink stops after the eighth pose beat.
+     - Minor
+     - The issue rule is a credit count: a read issues only while the reads in flight are fewer than the free entries, and an assertion (a_no_overrun) checks that no beat meets a full buffer. The sizing sentence now says about 13 at full rate (specification, section 14.2).
+     - backpressure run with the assertion enabled (latency check build). A sink that stops after the eighth pose beat is not among the locked cases.
+   * - 39
+     - The iteration budget of section 14.6 did not carry the cycles that the changes of section 14.8 add: six a free pivot for the reciprocal square root, one for the hand-off, and up to 1,224 multiplier issues for the A rows. On paper the sum passes 60,000.
+     - Minor
+     - The workload run measures every change, 56,901 cycles with all of them, and that figure replaces the sum (specification, section 14.8). A workload with no fixed keyframe is not among the locked cases.
+     - workload run, FIGURE iteration_cycles
+   * - 40
+     - Clocking the pose store one tree level earlier shifts it by a delay that grows at the slow corner, so its input paths lose setup margin there, while its write data now come from the merge window without a register and entries 2 and 3 from the Cholesky unit's adders.
+     - Minor
+     - The store's input paths are read at SS in func and bist in the sign-off run of the 2.0 layout, and the clock change is kept only if they keep positive slack.
+     - sign-off slack check, store input paths in the worst-path report of the 2.0 layout
 
 2 Checked and found sound
 =========================

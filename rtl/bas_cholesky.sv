@@ -1178,7 +1178,7 @@ module bas_cholesky
   // Scale results and write-back
   // ==========================================================================
 
-  // The steps take lane 0 ahead of every other issue. A product comes back
+  // The steps take pipeline 0 ahead of every other issue. A product comes back
   // from the multiplier, a subtraction from the adder.
   assign rsqrt_done   = (mul_token.valid && mul_token.kind == TK_RMUL)
                         || (sum_token.valid && sum_token.kind == TK_RSUB);

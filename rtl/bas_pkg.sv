@@ -24,9 +24,9 @@ package bas_pkg;
   localparam int RCP_LATENCY      = 11;
   localparam int EXP_LATENCY      = 37;
 
-  // Reciprocal square root on the Cholesky unit's lane 0: from acceptance,
-  // four products and two products with a subtraction, each issued through
-  // the lane's operand register, then the result register
+  // Reciprocal square root on the Cholesky unit's first multiply-add pipeline:
+  // from acceptance, four products and two products with a subtraction, each
+  // issued through the pipeline's operand register, then the result register
   localparam int RSQRT_LATENCY    = 2 + 4 * (1 + FP32_MUL_LATENCY) + 2 * (1 + FP32_MUL_LATENCY + FP32_ADD_LATENCY);
 
   // Lane: operands at the lane inputs to a finished sum at out_*; the products

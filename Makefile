@@ -99,8 +99,9 @@ $(B)/done/synth: $(B)/stamp/synth
 # The outline is sized from the netlist (53% utilisation of cells, taps and
 # memories at 2.5:1) until the RTL is frozen. The chip is then planned around
 # the block's abstract, so DIE_OUTLINE freezes the die, width and height in
-# um, and the netlist only gives the utilisation.
-DIE_OUTLINE    ?=
+# um, and the netlist only gives the utilisation. Release 2.0 froze it from
+# the netlist of its RTL freeze; DIE_OUTLINE= sizes it from the netlist again.
+DIE_OUTLINE    ?= 377.19 153.63
 FLOORPLAN_SIZE  = $(if $(strip $(DIE_OUTLINE)),--die $(DIE_OUTLINE),--utilisation 0.53 --aspect 2.5)
 FLOORPLAN_ARGS ?= $(FLOORPLAN_SIZE) --netlist $(B)/synth/$(DESIGN).v --pin-map flow/pin_map.txt
 

@@ -26,10 +26,11 @@ Cells, flat                          128,693         95,089
 Flip-flops, flat                     27,211          21,281
 Cells, boundaries kept               136,522         102,546
 Standard-cell area (LEF sizes)       18,432 um2      13,846 um2
-Goal of the sign-off configuration   at most 106,000 cells
 ===================================  ==============  ==============
 
-The flat count is 10.3% below the goal. The units with boundaries kept
+The goal of the sign-off configuration is at most 106,000 cells.
+
+The flat count is 10.3% below it. The units with boundaries kept
 are listed in the next table.
 
 ======================================  ===========  ===========  ==========

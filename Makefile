@@ -63,7 +63,7 @@ $(B)/stamp/floorplan: $(B)/done/synth FORCE
 	  flow/pin_map.txt flow/config.mk tools/flow.mk,$(PNR_SETTINGS) $(FLOORPLAN_ARGS))
 
 $(B)/stamp/place: $(B)/done/floorplan FORCE
-	$(call stamp,$< flow/scan_stitch.tcl flow/pin_placement.tcl,)
+	$(call stamp,$< flow/scan_stitch.tcl flow/pin_placement.tcl flow/pre_detail_place.tcl,)
 
 $(B)/stamp/cts: $(B)/done/place FORCE
 	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/store_clock.tcl,)
@@ -166,7 +166,10 @@ $(B)/done/cts: $(B)/stamp/cts
 	$(call WRITE_DEF,$(RESULTS)/4_cts.odb,$(B)/cts.def)
 	cp $< $@
 
+# Global routing writes congestion reports only where edges overflow, so
+# those of the last run go first.
 $(B)/done/grt: $(B)/stamp/grt
+	rm -f $(B)/reports/asap7/$(DESIGN)/base/congestion*.rpt
 	$(ORFS) do-grt
 	cp $< $@
 

@@ -62,6 +62,7 @@ export IO_PLACER_V                   = M5
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_ROOT)/flow/pre_detail_place.tcl
 
 # ============================================================================
 # Clock tree and repair

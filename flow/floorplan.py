@@ -26,6 +26,7 @@ PIN_PITCH       = 0.096
 
 HALO            = 1.5
 CHANNEL         = 10.0
+SCREEN_DENSITY  = 80
 TAP_ROW_LIMIT   = 14.0
 UTILISATION     = 0.53
 ASPECT          = 2.5
@@ -39,9 +40,12 @@ CORE_PER_TAP    = 7.8
 # netlist: a read bit of a wrapper with its register and its test and
 # write-data multiplexers, the same in the pose store with the port select,
 # and a bit of the pixel word with its transport register and bank select.
+# The share of a pair's select box, its multiplexer and register alone, is
+# from the 2.0 netlist, and the middle box takes the rest.
 BANK_BIT_AREA   = 0.60
 STORE_BIT_AREA  = 0.72
 SELECT_BIT_AREA = 0.70
+PAIR_BIT_AREA   = 0.55
 REGION_DENSITY  = 0.5
 PIXEL_BITS      = 384
 
@@ -220,22 +224,45 @@ def region_boxes(slots, sizes):
             y0 = y1 - depth(area, x1 - x0)
         boxes[f"read,{kind},{index},{p}"] = (x0, round(y0, 4), x1, round(y1, 4))
 
-    # The select box is a pair wide, centred under the pairs of banks 0 and
-    # 1 and halfway down to bank 2's mouths, so that the read data of the
-    # north row come down into it over the height of the centre band.
-    west = min(slots[("bank", b, 0)][0] for b in (0, 1))
-    east = max(slots[("bank", b, 5)][0] for b in (0, 1)) + sizes[RAM64][0]
-    middle = (west + east) / 2
-    pitch = slots[("bank", 1, 0)][0] - slots[("bank", 0, 0)][0]
-    x0 = snap(middle - pitch / 2, SITE_WIDTH)
-    x1 = snap(middle + pitch / 2, SITE_WIDTH)
+    # Each pair of columns has a select box of its own, centred on the
+    # three memory pairs that it selects from and halfway down from the
+    # north row's mouths to bank 2's. Its read data come in from north and
+    # south, and its share of the transport register's word leaves westward
+    # for the lanes. One box a pair wide for the whole word drew every read
+    # bit of the north row along the band below it, and sent the word
+    # through the 12 um of rows west of the box, where global routing
+    # overflowed. The middle box also holds the control registers and the
+    # fan-out to several pairs, so it is wider.
     north = min(boxes[f"read,bank,{b},{p}"][1] for b in (0, 1) for p in range(3))
     south = max(boxes[f"read,bank,2,{p}"][3] for p in range(3))
-    tall = depth(PIXEL_BITS * SELECT_BIT_AREA, x1 - x0)
+    pitch = slots[("bank", 1, 0)][0] - slots[("bank", 0, 0)][0]
+    pair_bits = PIXEL_BITS // 3
+    side = snap(pitch / 4, SITE_WIDTH)
+    tall = depth(pair_bits * PAIR_BIT_AREA, side)
+    rest = PIXEL_BITS * SELECT_BIT_AREA - 2 * pair_bits * PAIR_BIT_AREA
+    middle_width = snap_up(rest / (REGION_DENSITY * tall), SITE_WIDTH)
     y0 = origin + snap((north + south - tall) / 2 - origin, ROW_HEIGHT)
-    y1 = y0 + tall
-    boxes["select"] = (x0, round(y0, 4), x1, round(y1, 4))
+    for p in range(3):
+        pairs = [boxes[f"read,bank,{b},{p}"] for b in range(BANKS)]
+        middle = sum(x0 + x1 for x0, _, x1, _ in pairs) / (2 * BANKS)
+        width = middle_width if p == 1 else side
+        x0 = snap(middle - width / 2, SITE_WIDTH)
+        boxes[f"select,{p}"] = (x0, round(y0, 4), round(x0 + width, 4), round(y0 + tall, 4))
     return boxes
+
+
+# The words of the middle and east select boxes run west through the
+# centre band past the middle box. Its west side held the last overflow of
+# global routing, on M2 among short nets of the APB registers, so the
+# middle three fifths of the band between the west and middle boxes keep
+# fewer cells. The placer fills a partial blockage to that share of its
+# own target density, so 80% held the cells there at 0.42 to 0.44, where
+# 45% left them at 0.23. The screen is removed before legalisation.
+def screen_box(boxes):
+    north = min(boxes[f"read,bank,{b},{p}"][1] for b in (0, 1) for p in range(3))
+    south = max(boxes[f"read,bank,2,{p}"][3] for p in range(3))
+    margin = snap((north - south) / 5, ROW_HEIGHT)
+    return (boxes["select,0"][2], round(south + margin, 4), boxes["select,1"][0], round(north - margin, 4))
 
 
 # ============================================================================
@@ -282,7 +309,7 @@ def edge_strips(slots, sizes, width, height):
             for x0, y0, x1, y1 in strips if y1 > y0]
 
 
-def macro_script(slots, sizes, width, height):
+def macro_script(slots, sizes, width, height, screen):
     lines = [
         "# memory slots by kind, bank and column: x y orientation",
         "set memory_slots [dict create \\",
@@ -324,7 +351,13 @@ def macro_script(slots, sizes, width, height):
     for x0, y0, x1, y1 in channel_boxes(slots, sizes, width, height):
         lines.append(f"[odb::dbBlockage_create $block [ord::microns_to_dbu {x0:.4f}] [ord::microns_to_dbu {y0:.4f}] "
                      f"[ord::microns_to_dbu {x1:.4f}] [ord::microns_to_dbu {y1:.4f}]] setSoft")
-    lines.append("")
+    lines += [
+        "",
+        "# cell density west of the middle select box",
+        f"create_blockage -region {{{screen[0]:.4f} {screen[1]:.4f} {screen[2]:.4f} {screen[3]:.4f}}} "
+        f"-max_density {SCREEN_DENSITY}",
+        "",
+    ]
     return "\n".join(lines)
 
 
@@ -602,7 +635,7 @@ def main():
         f"export CORE_AREA = {CORE_MARGIN} {CORE_MARGIN} {width + CORE_MARGIN:.3f} {height + CORE_MARGIN:.3f}\n"
         f"export MACRO_ROWS_HALO_X = {HALO}\n"
         f"export MACRO_ROWS_HALO_Y = {HALO}\n")
-    (out / "macros.tcl").write_text(macro_script(slots, sizes, width, height))
+    (out / "macros.tcl").write_text(macro_script(slots, sizes, width, height, screen_box(boxes)))
     (out / "regions.tcl").write_text(region_script(boxes))
     (out / "taps.tcl").write_text(tap_script(edge_strips(slots, sizes, width, height)))
     (out / "pdn.tcl").write_text(pdn_script())

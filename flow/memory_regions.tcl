@@ -9,7 +9,8 @@
 # the north row, so that no data route crosses a memory. Synthesis leaves
 # the multiplexers without names of their own, so they are found from the
 # named registers and memories: a cell joins a region when every load of
-# its output lies in the region or on its memories.
+# its output lies in the region or on its memories. The centre band holds
+# one select box for each pair of columns.
 source $::env(FLOORPLAN_DIR)/regions.tcl
 set block [ord::get_db_block]
 
@@ -32,6 +33,22 @@ proc data_nets {inst} {
   return $nets
 }
 
+# Cells on the outputs of a cell
+proc load_cells {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend cells [$load getInst]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -39,6 +56,27 @@ proc driver {net} {
     }
   }
   return NULL
+}
+
+# Pair of the wrapper that drives a net. The read data leave a wrapper
+# through inverters that also feed its self-test and lie in no region, so
+# cells of one input are passed through.
+proc net_pair {pair_of net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set cell [driver $net]
+    if {$cell eq "NULL"} {
+      return {}
+    }
+    if {[dict exists $pair_of $cell]} {
+      return [list [dict get $pair_of $cell]]
+    }
+    set inputs [data_nets $cell]
+    if {[llength [lsort -unique $inputs]] != 1} {
+      return {}
+    }
+    set net [lindex $inputs 0]
+  }
+  return {}
 }
 
 # Fan-in of the members (a dict of instances) that feeds nothing else. The
@@ -110,6 +148,7 @@ foreach inst [$block getInsts] {
 
 set wrapper_cells {}
 set memories {}
+set pair_of {}
 dict for {name box} $region_boxes {
   if {![string match read,* $name]} continue
   lassign [split $name ,] - kind index pair
@@ -140,6 +179,11 @@ dict for {name box} $region_boxes {
   make_region $block [string map {, _} $name] $box $members
   set wrapper_cells [dict merge $wrapper_cells $members]
   lappend memories {*}$loads
+  if {$kind eq "bank"} {
+    foreach inst [concat [dict keys $members] $loads] {
+      dict set pair_of $inst $pair
+    }
+  }
 }
 
 # ============================================================================
@@ -160,4 +204,58 @@ set members [add_fan_in [dict merge $members $wrapper_cells] $memories]
 dict for {inst -} $wrapper_cells {
   dict unset members $inst
 }
-make_region $block select [dict get $region_boxes select] $members
+
+# Pair of each member: that of the wrappers whose read data reach it, else
+# that of all its loads. Cells of several pairs or of none, the control
+# registers among them, go to the middle pair's box.
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {inst -} $members {
+    if {[dict exists $pair_of $inst]} continue
+    set pairs {}
+    foreach net [data_nets $inst] {
+      lappend pairs {*}[net_pair $pair_of $net]
+    }
+    set pairs [lsort -unique $pairs]
+    if {[llength $pairs] == 1} {
+      dict set pair_of $inst [lindex $pairs 0]
+      set changed 1
+    } elseif {[llength $pairs] > 1} {
+      dict set pair_of $inst all
+      set changed 1
+    }
+  }
+}
+
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {inst -} $members {
+    if {[dict exists $pair_of $inst]} continue
+    set pairs {}
+    foreach load [load_cells $inst] {
+      if {![dict exists $pair_of $load]} {
+        set pairs unknown
+        break
+      }
+      lappend pairs [dict get $pair_of $load]
+    }
+    if {$pairs eq "unknown"} continue
+    set pairs [lsort -unique $pairs]
+    dict set pair_of $inst [expr {[llength $pairs] == 1 ? [lindex $pairs 0] : "all"}]
+    set changed 1
+  }
+}
+
+set boxes {0 {} 1 {} 2 {}}
+dict for {inst -} $members {
+  set pair [expr {[dict exists $pair_of $inst] ? [dict get $pair_of $inst] : "all"}]
+  if {$pair eq "all"} {
+    set pair 1
+  }
+  dict set boxes $pair $inst 1
+}
+dict for {pair cells} $boxes {
+  make_region $block select_$pair [dict get $region_boxes select,$pair] $cells
+}

@@ -23,9 +23,11 @@ of their own:
 * Each pair's read-data registers, test multiplexers and write
   multiplexers lie at the mouth of its channel (southward from the north
   row, northward from bank 2), and the pixel buffer's own registers with
-  the bank select in a box a pair wide in the centre band, halfway between
-  the north and south mouths. The members are found from the named
-  registers and memories (``flow/memory_regions.tcl``).
+  the bank select in the centre band, halfway between the north and south
+  mouths. Sections 1 to 3 used one box a pair wide for them. With the 2.0
+  netlist each pair of columns has a select box of its own (section 4).
+  The members are found from the named registers and memories
+  (``flow/memory_regions.tcl``).
 * The outline is sized from the netlist at 53% and 2.5:1 until the RTL is
   frozen, and ``DIE_OUTLINE`` then fixes it. The pins keep their edges and
   their order along each edge from release 1.1, spread over the ranges of
@@ -127,3 +129,188 @@ Planned                ``trial2_congestion.png``            ``trial2_layout.png`
   2.0 netlist keeps the pixel buffer and the wrappers, but the pose store's
   port select changes with the new Cholesky writes.
 * Section 11 of the specification still describes the released plan.
+
+4 Runs with the 2.0 netlist
+===========================
+
+These runs used the 2.0 netlist (103,806 cells of 14,893 um2 and 20 memories)
+in the outline that the floorplan script sizes from it at 53% and 2.5:1
+(die 383.616 x 156.330 um, core 379.296 x 152.010 um). Each ran from the
+floorplan to the end of global routing on six threads, in about three and
+a half minutes. The layer reserve stayed at 25% on M2 and M3 and 15% on M4
+to M7.
+
+4.1 Cause
+---------
+
+Global routing of the committed floorplan left 12 gcell edges over their
+capacity by one track each (6 on M2, 6 on M4, all horizontal), and 3 of
+them after the repairs, where detailed routing starts. Nine of the 12 lay
+in the centre band west of the select box and under its south-west
+corner, at x 131 to 181 um and y 63 to 76 um. Most of them lie in gcells
+that hold an M5 strap, where the supply via stacks down to M2 take part of
+the horizontal tracks. The others lay below the pose store at (331.7,
+50.7) um among Cholesky cells, and at the mouths of bank 2's pair 0 and
+bank 0's pair 0. A typical entry of the congestion report reads:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+      comment: capacity:22 usage:23 congestion:1
+      bbox = (142.5000, 68.4000) - (143.0700, 68.9700) on Layer -
+
+The routes were counted where they cross the line x = 160 um between the
+mouths of bank 2 and of the north row (y 52 to 105 um). Of the 1,530 nets
+that cross it, 323 are outputs of the transport register
+(``u_pixbuf.rd_data``, 371 bits after synthesis), and 313 are driven by
+the wrappers of banks 0, 1 and 2, most of them read data on the way to
+the select box. The transport register feeds 1,486 pins of the lanes, the
+Schur unit and the back-substitution, with their median at x = 72 um,
+about 120 um west of the box. In the rows at y 66 to 71 um its nets held
+up to 80 of the about 140 route segments that cross the line in each
+2.3 um of height. The rows above y 75 um carried about a quarter less.
+
+The single select box thus gathered all 1,152 read bits of the three
+banks in the middle of the band, drawing the north row's bits along the
+band from pairs up to 100 um away, and sent the 384-bit word west through
+its 12 um tall west face, where it met the lane schedule's traffic and the
+APB registers, which the placer puts beside the box. The reserve is not
+the cause, because each overflowing edge held one track more than its
+share where the band carried this demand, and the edges beside them had
+free tracks.
+
+The read path has slack to spare for moving this logic. In the flow's
+constraints at global routing the paths into the transport register have
+at least +392 ps and those out of it at least +144 ps (run 1).
+
+4.2 Fix
+-------
+
+Bit 64c to 64c+63 of the word selects among column c of banks 0, 1 and 2,
+and the columns 2p and 2p+1 of all three banks belong to pair p. Each pair
+of columns now has a select box of its own, centred on its three memory
+pairs and halfway down from the north row's mouths to bank 2's, so its
+read data come in from north and south alone, and only its share of the
+word runs west. The middle box also holds the control registers (bank
+address, bank select, clear) and the fan-out to several pairs. The
+regions script gives each member the pair of the wrappers whose read data
+reach it, passing through the inverters that also feed the self-test,
+and otherwise the pair of all its loads. The boxes are listed in the next
+table.
+
+========  ==================  ==============  =====  =============================
+Box       x (um)              y (um)          Cells  Cell area (um2), density
+========  ==================  ==============  =====  =============================
+Pair 0    111.888 - 123.444   72.09 - 84.51   277    68.1 in 143.5 (47%)
+Pair 1    184.302 - 204.930   72.09 - 84.51   651    121.2 in 256.2 (47%)
+Pair 2    265.950 - 277.506   72.09 - 84.51   249    60.2 in 143.5 (42%)
+========  ==================  ==============  =====  =============================
+
+With the three boxes alone, a second placement draw (placer seed 2) still
+left one M2 edge at (174.4, 71.8) um, 10 um west of the middle box, among
+short nets of the APB registers and the words of the middle and east boxes.
+The middle three fifths of the band between the west and middle boxes
+(x 123.4 to 184.3 um, y 62.4 to 94.2 um) are therefore screened by a
+placement blockage of 80% maximum density. The placer fills such an area
+to that share of its own target density, so at 45% the cells there stood
+at 0.23, and at 80% at 0.42 to 0.44, against 0.53 to 0.56 in the same
+area without the screen (run 2 on both seeds). The placement check counts
+the taps under such a blockage as faults, so
+``flow/pre_detail_place.tcl`` removes it before the cells are legalised.
+
+After the fix 1,148 nets cross the line x = 160 um, 170 of them from the
+transport register, and the paths into and out of it keep at least
++251 ps and +140 ps.
+
+Global routing writes no congestion report when no edge overflows, so the
+reports of the last run stayed behind, and the picture of run 2 first
+marked 14 edges of run 1. The global-route step now deletes them before it
+routes, and the picture script marks no edge when there is no report.
+
+4.3 Runs
+--------
+
+The next table gives each run. The overflow is the number of gcell edges
+over their capacity at the end of the first global route and at the end of
+the step, after the repairs, where detailed routing starts. The first
+routes column gives the overflow in tracks before the router's extra
+rounds. The slack is the setup worst slack and total negative slack of the
+global-route report in the flow's constraints, and the hold buffers are
+those that the repair inserted at global routing.
+
+=======  ==========================================  ==========  ========  ===========  =======
+Run      Floorplan                                   First       Overflow  WNS, TNS     Hold
+                                                     routes      (edges)   (ps)         buffers
+=======  ==========================================  ==========  ========  ===========  =======
+0        as committed, one select box a pair wide    30,017      12 / 3    +25.2, 0     388
+0, s2    run 0, placer seed 2                        40,193      37 / 27   +13.6, 0     398
+1        box half a pair wide and 23.5 um tall       32,032      25 / 14   +10.3, 0     347
+2        one select box for each pair of columns     23,858      0 / 0     +13.0, 0     350
+2, s2    run 2, placer seed 2                        27,858      1 / 1     +17.4, 0     354
+3        run 2 with the density screen (final)       29,561      0 / 0     +25.0, 0     372
+3, s2    run 3, placer seed 2                        23,434      0 / 0     +18.3, 0     450
+=======  ==========================================  ==========  ========  ===========  =======
+
+The remarks below go with the runs:
+
+* Run 0 reproduces the committed result exactly, on six threads as on
+  eight. The netlist that synthesis writes on six threads is the same file.
+* Run 1 kept one box for the whole word and gave its west face twice the
+  height. The placer moved Cholesky cells and the APB registers into the
+  band below the box, the route segments that cross x = 160 um in the band
+  rose from 2,400 to 2,680, and the placer's own slack estimate fell from
+  -14 to -372 ps. It was not kept.
+* Against run 0 on each seed, the final floorplan ends at zero overflow
+  and keeps the slack, with +25.0 against +25.2 ps on seed 1 and +18.3
+  against +13.6 ps on seed 2.
+* In run 3 the fullest area, at (350.0, 61.6) um, needs 101% of what
+  detailed routing can fill, and in run 3 with seed 2 the one at
+  (329.5, 50.2) um needs 103%. Both lie at the pose store's mouth and
+  below it, outside the band, and no edge there overflows.
+
+The seed was given to the placer as ``-random_seed 2`` through
+``PLACE_ROUTABILITY`` on the make command line, which the stage stamps do
+not see, so the done marks of placement, clock tree and global routing
+were removed before these runs.
+
+4.4 Pictures
+------------
+
+The pictures from ``make congestion-picture`` and of the placement by unit
+are listed in the next table.
+
+=======  ==================================  ==================================
+Run      Congestion                          Placement
+=======  ==================================  ==================================
+0        ``grt20_run0_congestion.png``       ``grt20_run0_place_units.png``
+0, s2    ``grt20_run0s2_congestion.png``
+1        ``grt20_run1_congestion.png``
+2        ``grt20_run2_congestion.png``
+2, s2    ``grt20_run2s2_congestion.png``
+3        ``grt20_run3_congestion.png``       ``grt20_run3_place_units.png``
+3, s2    ``grt20_run3s2_congestion.png``
+=======  ==================================  ==================================
+
+4.5 What failed or went unchecked
+---------------------------------
+
+* Run 1, the taller single box, doubled the overflow, and run 2 still
+  overflowed on one edge with the second seed. Only two placement draws
+  of the final floorplan were run.
+* Detailed routing, the ECO stage and sign-off were not run. The judgement
+  here is the entry condition of detailed routing, zero overflow at the
+  end of global routing, and the slack at global routing. The mode files
+  were not timed, only the flow's constraints, and hold was judged by the
+  repair's buffer count alone.
+* The screen's 80% rests on how this placer fills a partial blockage. The
+  figure must be measured again with another placer.
+* The share of a pair's select box (0.55 um2 a bit) comes from the 2.0
+  netlist, and the middle box takes the rest of the released 0.70 um2 a
+  bit. A netlist with more control logic in the pixel buffer would fill
+  the middle box more.
+* The area next to the pose store stays near full (101 to 103%) and is the
+  next place to watch.
+* Section 11 of the specification still describes the released plan.
+  Section 14.5 places the bank select and the transport register in the
+  centre band, which the three boxes keep, and does not say how many
+  boxes hold them.

@@ -168,7 +168,13 @@ def main():
             capacity = low_tracks[direction] if under_memory(*cell) else open_tracks[direction]
             ratio[cell] = max(ratio.get(cell, 0.0), count / capacity)
 
-    report = open(args.report).read()
+    # Global routing writes the report only where edges overflow, and the
+    # flow deletes the last run's reports before it routes.
+    try:
+        report = open(args.report).read()
+    except FileNotFoundError:
+        print(f"no congestion report {args.report}: no overflow marked")
+        report = ""
     overflows = [tuple(round(float(v) * units) for v in match[1:]) for match in OVERFLOW.findall(report)]
 
     layout = db.Layout()

@@ -314,3 +314,14 @@ Run      Congestion                          Placement
   Section 14.5 places the bank select and the transport register in the
   centre band, which the three boxes keep, and does not say how many
   boxes hold them.
+
+5 Frozen netlist
+================
+
+The frozen netlist of release 2.0 (95,069 cells at the floorplan) was laid
+out in the frozen outline (die 377.19 x 153.63 um) with the floorplan of
+section 4. Global routing ended with no overflowing edge, tightest at
+(120.8, 41.0) um with 103% of what detailed routing can fill, and a worst
+setup slack of +15.5 ps in the flow's constraints. Detailed routing then
+ended with no violation, and the final stage with +20.5 ps in the flow's
+constraints (``make THREADS=8 final`` on commit a4b387b).

@@ -1,0 +1,86 @@
+.. ============================================================================
+.. hold-2.0.rst        Hold buffers of the release 2.0 layout
+.. ============================================================================
+
+======================================
+Hold buffers of the release 2.0 layout
+======================================
+
+The first layout of the frozen 2.0 netlist (commit 59e49ed) ends with
+1,133 hold buffers, against 294 in release 1.1. The pose store's 109
+buffers of release 1.1 are gone (``runs/hold-pose-store.rst``), and the
+others grew. The counts by class come from ``scripts/count_hold_buffers.py``
+on the final DEF.
+
+==========  ============  ============  ==============================
+Class       Release 1.1   2.0, 59e49ed  2.0 trial (section 3)
+==========  ============  ============  ==============================
+Scan        39            82            12
+Memory      111           5             0
+Crossing    10            302           2
+Functional  134           744           34
+Total       294           1,133         48
+==========  ============  ============  ==============================
+
+1 Where they are
+================
+
+Most of the buffers lie on three groups of registers: the ingress's fill
+buffer (205 at the registers, about 380 on its paths with those on the port
+nets), the BIST report registers on both sides of the crossing (289 on the
+pclk-side copy ``bist_copy``, counted as crossing, and 175 on the core-side
+``bist_report``), and the pose accumulator's request and stage registers
+(123).
+
+The routed layout was timed again in OpenROAD with its SPEF at FF, in the
+flow's constraints, with every hold buffer set to zero delay. Of the 1,133
+buffers, 641 sit on paths that keep at least 10 ps of hold slack without
+them, 320 on paths between 0 and 10 ps, which serve only the flow's margin,
+and 172 on paths that fail, 142 of these on the fill buffer.
+
+2 Causes
+========
+
+The fill buffer loads straight from the observation port through one gate,
+where release 1.1 had at least +32.9 ps on every path from that port. The
+constraints set a minimum input delay of 0 on the stream ports, while the
+specification's port limits give 0.05 ns of external delay at least. With
+0 the port paths fail by up to 9.4 ps at FF, and with 0.05 ns none of the
+323 fill endpoints is under the margin. The buffers are an artefact of the
+constraint.
+
+The other groups come from the repair after global routing. Its wire
+estimate puts every register's clock 20 to 37 ps later than the routed tree
+at FF, and by different amounts on different branches (the gated BIST
+registers 16.5 ps, ``bist_copy`` 37.0 ps, the pose accumulator's stage
+registers 38.0 ps). In release 1.1 the same estimate stayed within 5 ps of
+its mean for every group. The repair then pads to the flow's 10 ps margin on
+top of the 8 ps uncertainty: 571 of its 899 buffers went in after the worst
+slack was already positive. The APB tree is now four levels deep
+(181.5 to 184.0 ps at the tree stage, against three levels and 101 to 104 ps
+in release 1.1), because the test clock multiplexer lies below the APB
+registers rather than among them, which makes the estimate of that branch
+the worst.
+
+3 Trial of the fix
+==================
+
+A trial layout of the same netlist, in a separate build, set the minimum
+input delay of ``obs_tdata``, ``obs_tvalid``, ``obs_tlast`` and
+``inc_tready`` to 50 ps, the specification's limit, set the hold margin of
+the repairs before routing to -1 ps, and kept the ECO stage's aim of 10 ps
+on the extracted layout. It ended with 48 hold buffers, a worst setup
+slack of +23.4 ps and a worst hold slack of +2.4 ps in the flow's view,
+and no end for the ECO stage to repair. This trial was not taken through
+the sign-off command, so its hold slack at FF in every mode is not known,
+and its change is not on main.
+
+4 Open
+======
+
+The trial's constraint and flow change is the next step, with a whole
+sign-off run. The own clock check fails on both layouts: the core_clk
+spread is 104.4 ps on 59e49ed (173.2 ps at the pose store's macro clock,
+which the store-clock change of the floorplan made the earliest pin, to
+277.6 ps at a lane-schedule register) and 110.0 ps on the trial, against
+100 ps. Its cause was not analysed beyond these two pins.

@@ -86,6 +86,11 @@ macro clock at 173.2 ps, which the store-clock change of the floorplan
 moved ahead of its writers, and the latest a lane-schedule register at
 277.6 ps. The row ``clock_spread`` in ``signoff/pending`` carries it.
 
+``runs/layout-2.0.png`` is the final layout of this run, drawn by ``make
+picture`` without wires, fill or taps: the north row runs unbroken from the
+pixel buffer's west end to the pose store, with banks 0 and 1 alternating
+by pair, and bank 2 stands in the middle of the south row.
+
 3 Hold buffers
 ==============
 

@@ -21,3 +21,6 @@ status-fix-first,2026-12-26,15fdd35 with the RTL of c61c149,final,0.0287,0.0000,
 status-fix-pinmap,2026-12-26,5167024 with the RTL of c61c149,final,0.0206,0.0000,0.0106,116,0,,128693,pins at the 1.0 map; layout tool timing; sign-off run failed crossings (chain 7 ended on a pclk flop); not kept
 record-1.1,2026-12-26,e870586,final,0.0441,0.0000,0.0093,61,0,21541,128673,signoff run --record SIGNOFF PASS 28 checks; 294 hold buffers (111 on pose-store write data)
 release-1.1,2026-12-26,19b4589,final (make signoff and release run from empty),0.0441,0.0000,0.0093,61,0,21541,128673,make signoff every step passed; release run SIGNOFF PASS 29 checks, record compared, 77 min; make handoff 13 views read back; LEF identical to release 1.0
+layout-2.0-grt,2026-12-26,a4b387b with the RTL of 73f4946,grt,0.0155,0.0000,,0,,,95089,frozen 2.0 netlist in the frozen outline (57948 um2); flow constraints at global route
+signoff-2.0-59e49ed,2026-12-26,59e49ed,final,0.0314,0.0000,0.0097,0,0,16522,95069,make signoff --record: 27 checks passed and goals failed on a stale pending row; own clock check spread 104.4 ps fails; 1133 hold buffers
+hold-trial-2.0,2026-12-26,59e49ed with stream minimum input delay 50 ps and repair hold margin -1 ps (not on main),final,0.0234,0.0000,0.0024,0,0,,95089,flow view only (not signed off); 48 hold buffers; clock spread 110.0 ps

@@ -83,4 +83,12 @@ sign-off run. The own clock check fails on both layouts: the core_clk
 spread is 104.4 ps on 59e49ed (173.2 ps at the pose store's macro clock,
 which the store-clock change of the floorplan made the earliest pin, to
 277.6 ps at a lane-schedule register) and 110.0 ps on the trial, against
-100 ps. Its cause was not analysed beyond these two pins.
+100 ps. The clock arrivals of all 21,301 pins that the check counts on
+59e49ed were read at SS in the functional constraints: the core's
+flip-flops lie between about 250 and 278 ps (17,182 of them between 260 and
+270 ps), the pixel buffer's macros between 231 and 243 ps, the pose
+store's two macros at 198 ps and the 579 APB flip-flops, which the check
+counts through the test clock multiplexer, at about 203 ps. The spread is
+therefore set by the macros and the APB branch, which arrive early, and
+not by a late branch of the core. Which of them to delay, and by how much
+against hold, was not decided.

@@ -102,4 +102,26 @@ none now. The others, their causes and a trial that ends with 48 are in
 4 Whole run at b632cdf
 ======================
 
-See the section added below once the run has ended.
+With the die goal's row removed and the record renewed, ``signoff run
+signoff/bas.toml -j 8 --out build/signoff-full`` was run at commit b632cdf
+on the same layout, in the working build. It took 53 minutes and ended:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bas: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals that of section 1. This is the first SIGNOFF PASS of
+the release 2.0 layout. It was not made from a clean checkout, the own
+clock check still fails, and ``--release``, ``make handoff`` and ``make
+patterns`` were not run, so release 2.0 is not made.
+
+5 Not run or unchecked
+======================
+
+The hand-off views, the comparison of the abstract with release 1.1, the
+scan patterns and the test time of the new netlist were not produced. The
+surviving mutants (three of 30 and three of 20 in control, listed in the
+report) got no better test, because the testbench is locked for this
+release.

@@ -73,7 +73,15 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_ROOT)/flow/pre_detail_place.tcl
 export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Before routing, hold is repaired only where the wire estimate misses it.
+# That estimate puts the registers' clocks 20 to 37 ps later than the routed
+# tree at FF, and by different amounts on different branches, so a margin
+# there padded hundreds of ends that the extracted layout meets. The ECO
+# stage repairs the ends under BAS_ECO_HOLD_FLOOR on extracted wires and
+# aims them at BAS_ECO_HOLD_AIM, which leaves room for timing at the top.
+export HOLD_SLACK_MARGIN      = -1
+export BAS_ECO_HOLD_FLOOR     = 5
+export BAS_ECO_HOLD_AIM       = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ============================================================================

@@ -12,11 +12,12 @@ set spef $::env(OBJECTS_DIR)/5_4_eco.spef
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set eco_report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 
-# Hold is repaired only where it fails, and those ends are then aimed at the
-# flow's margin. Repairing to the margin everywhere would pad every end that
-# meets hold narrowly, and reroute each of them.
+# Hold is repaired only at the ends under the floor, and those ends are
+# then aimed at the aim. Repairing to the aim everywhere would pad every end
+# that meets hold narrowly, and reroute each of them.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_aim $::env(HOLD_SLACK_MARGIN)
+set hold_floor $::env(BAS_ECO_HOLD_FLOOR)
+set hold_aim $::env(BAS_ECO_HOLD_AIM)
 
 proc note {text} {
   puts $text
@@ -93,7 +94,7 @@ set before [figures]
 note_figures before $before
 
 set fix_setup [expr {[dict get $before setup_wns] < $setup_margin}]
-set fix_hold [expr {[dict get $before hold_wns] < 0}]
+set fix_hold [expr {[dict get $before hold_wns] < $hold_floor}]
 set fix_design [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 
 if {!$fix_setup && !$fix_hold && !$fix_design} {
@@ -123,7 +124,7 @@ if {$fix_design} {
 
 # Cells that no path asks to move stay where they are, so that routing
 # changes only around the repaired ones.
-set repair_args [list -setup_margin $setup_margin -hold_margin 0 -hold_beyond $hold_aim \
+set repair_args [list -setup_margin $setup_margin -hold_margin $hold_floor -hold_beyond [expr {$hold_aim - $hold_floor}] \
   -few_cells -skip_cell_moves -verbose]
 if {$fix_setup && !$fix_hold} {
   lappend repair_args -setup

@@ -325,3 +325,43 @@ section 4. Global routing ended with no overflowing edge, tightest at
 setup slack of +15.5 ps in the flow's constraints. Detailed routing then
 ended with no violation, and the final stage with +20.5 ps in the flow's
 constraints (``make THREADS=8 final`` on commit a4b387b).
+
+6 Second placement screen
+=========================
+
+With the stream ports' minimum input delay at 50 ps and the store-clock
+change (``runs/hold-2.0.rst``, section 5), the same netlist and floorplan
+ended global routing with 20 overflowing edges, all horizontal, all one
+track over on an edge with free tracks, and the tightest area at
+(106.0, 73.0) um with 106%. Of the 19 entries of the congestion report, 12
+lie on the line x = 99.2 to 99.8 um between y 68 and 80 um, and the others
+up to x 110 um: along the west side of the west select box (x 106.4 to
+117.9 um, y 69.9 to 82.4 um). The cells there are the lanes' operand
+multiplexers (``AO332x1``, ``OA222x2``) and their registers, with the
+three pixel words that leave the select boxes westward for the lanes. The
+hold trial of ``runs/hold-2.0.rst`` had 10 edges in the same place, and a
+layout with the margin of 10 ps back but the other changes kept had 13, so
+the overflow followed the placement that the new constraints gave, not the
+hold margin. This area had been at 103% on the released placement.
+
+The floorplan now screens a box of the west select box's width west of
+it, in the same band as the first screen and at the same 80%. The next
+table gives the runs to the end of global routing on eight threads.
+
+====================================  =========  ===============  ==========  ==========
+Layout                                Overflow   Tightest area    Setup WNS   Hold
+                                      (edges)                     at GRT      buffers
+====================================  =========  ===============  ==========  ==========
+new constraints, one screen           23 / 20    106%             not read    39
+hold margin 10, one screen            18 / 13    105%             not read    577
+second screen one box wide (final)    0 / 0      100%             +17.7 ps    28
+second screen two boxes wide          0 / 0      101%             +17.6 ps    370
+====================================  =========  ===============  ==========  ==========
+
+The overflow is given at the first route and at the end of the step. The
+hold buffers are those inserted before routing. The layout with the
+narrower screen was kept: it has the smaller tightest area and needs 28
+buffers before routing, against 370 with two boxes (six threads, whose
+synthesis gives the same netlist). The runs with two boxes and with the
+10 ps margin went no further than global routing. Only one placement draw
+of the final floorplan was run.

@@ -12,15 +12,15 @@ buffers of release 1.1 are gone (``runs/hold-pose-store.rst``), and the
 others grew. The counts by class come from ``scripts/count_hold_buffers.py``
 on the final DEF.
 
-==========  ============  ============  ==============================
-Class       Release 1.1   2.0, 59e49ed  2.0 trial (section 3)
-==========  ============  ============  ==============================
-Scan        39            82            12
-Memory      111           5             0
-Crossing    10            302           2
-Functional  134           744           34
-Total       294           1,133         48
-==========  ============  ============  ==============================
+==========  ============  ============  =====================  ======================
+Class       Release 1.1   2.0, 59e49ed  2.0 trial (section 3)  2.0, final (section 5)
+==========  ============  ============  =====================  ======================
+Scan        39            82            12                     7
+Memory      111           5             0                      2
+Crossing    10            302           2                      5
+Functional  134           744           34                     14
+Total       294           1,133         48                     28
+==========  ============  ============  =====================  ======================
 
 1 Where they are
 ================
@@ -72,23 +72,72 @@ the repairs before routing to -1 ps, and kept the ECO stage's aim of 10 ps
 on the extracted layout. It ended with 48 hold buffers, a worst setup
 slack of +23.4 ps and a worst hold slack of +2.4 ps in the flow's view,
 and no end for the ECO stage to repair. This trial was not taken through
-the sign-off command, so its hold slack at FF in every mode is not known,
-and its change is not on main.
+the sign-off command, so its hold slack at FF in every mode is not known.
+Its global routing ended with 10 overflowing edges, which an earlier
+version of this record and the run table gave as 0; the run table is
+corrected.
 
-4 Open
-======
+4 Clock spread
+==============
 
-The trial's constraint and flow change is the next step, with a whole
-sign-off run. The own clock check fails on both layouts: the core_clk
-spread is 104.4 ps on 59e49ed (173.2 ps at the pose store's macro clock,
-which the store-clock change of the floorplan made the earliest pin, to
-277.6 ps at a lane-schedule register) and 110.0 ps on the trial, against
-100 ps. The clock arrivals of all 21,301 pins that the check counts on
-59e49ed were read at SS in the functional constraints: the core's
-flip-flops lie between about 250 and 278 ps (17,182 of them between 260 and
-270 ps), the pixel buffer's macros between 231 and 243 ps, the pose
-store's two macros at 198 ps and the 579 APB flip-flops, which the check
-counts through the test clock multiplexer, at about 203 ps. The spread is
-therefore set by the macros and the APB branch, which arrive early, and
-not by a late branch of the core. Which of them to delay, and by how much
-against hold, was not decided.
+The own clock check fails on both layouts: the core_clk spread is
+104.4 ps on 59e49ed (173.2 ps at the pose store's macro clock, which the
+store-clock change of the floorplan made the earliest pin, to 277.6 ps at
+a lane-schedule register) and 110.0 ps on the trial, against 100 ps. The
+clock arrivals of all 21,301 pins that the check counts on 59e49ed were
+read at SS in the functional constraints: the core's flip-flops lie
+between about 250 and 278 ps (17,182 of them between 260 and 270 ps), the
+pixel buffer's macros between 231 and 243 ps, the pose store's two macros
+at 198 ps and the 579 APB flip-flops at about 203 ps. The check reads the
+early arrival at the earliest pin and the late arrival at the latest, with
+the derates: 173.2 ps at the pose store, and 201.3 ps at the next pin, a
+pixel-buffer macro. The spread was therefore set by the pose store alone.
+
+The store's leaf buffers skipped a buffer that drives a long branch, about
+80 ps at SS. With ``BUFx2_ASAP7_75t_R`` inserted ahead of the store's leaf
+buffer on the routed 59e49ed layout, the timer gave +18 ps early and
++21 ps late for one such buffer. ``flow/store_clock.tcl`` now puts two of
+them ahead of each store leaf buffer, so that the store is clocked with
+the pixel buffer's memories and still about 25 ps before its write-data
+registers.
+
+5 The change and its layout
+===========================
+
+Main now holds these changes:
+
+* The stream ports' minimum input delay is 50 ps, the lower port limit,
+  and the Interface Datasheet, section 2, states it.
+* The repairs before routing use a hold margin of -1 ps. The ECO stage
+  repairs the ends under 5 ps on extracted wires and aims them at 10 ps
+  (``BAS_ECO_HOLD_FLOOR`` and ``BAS_ECO_HOLD_AIM``), which leaves room for
+  timing at the top.
+* The store clock change of section 4.
+* A second placement screen west of the west select box
+  (``runs/floorplan-2.0.rst``, section 6), because the first layout with
+  the new constraints ended global routing with 20 overflowing edges.
+
+The first layout with the constraint, margin and store change (no second
+screen) ended with 250 hold buffers, 211 of them from the ECO stage, which
+raised hold from +2.9 to +7.7 ps in the flow's view, and with a spread of
+91.2 ps. The layout with the second screen gives the figures below, read
+in the working build of main on the commit that adds this section.
+
+=====================================  ==============  ==============
+Figure                                 59e49ed         Final
+=====================================  ==============  ==============
+Hold buffers                           1,133           28
+Flow's view at the ECO stage, setup    +20.5 ps        +22.1 ps
+Flow's view at the ECO stage, hold     +9.8 ps         +5.3 ps
+ECO stage                              nothing to do   nothing to do
+Own clock check, core_clk              104.4 ps FAIL   86.5 ps pass
+Own clock check, insertion             173.2 to 277.6  194.3 to 280.8
+Store inputs, setup at SS in func      not read        +335.7 ps
+Store outputs, setup at SS in func     not read        +749.0 ps
+=====================================  ==============  ==============
+
+The store's input and output paths were read with the routed SPEF at SS in
+the functional constraints, with ``report_checks`` to and from the two
+store macros. Review row 40 asks for them: the worst input is
+``wd_in[7]`` of ``u_store1``, from ``u_cholesky.store_ce[1]``. Hold and
+setup at sign-off, in every mode and corner, are in the sign-off records.

@@ -23,5 +23,7 @@ record-1.1,2026-12-26,e870586,final,0.0441,0.0000,0.0093,61,0,21541,128673,signo
 release-1.1,2026-12-26,19b4589,final (make signoff and release run from empty),0.0441,0.0000,0.0093,61,0,21541,128673,make signoff every step passed; release run SIGNOFF PASS 29 checks, record compared, 77 min; make handoff 13 views read back; LEF identical to release 1.0
 layout-2.0-grt,2026-12-26,a4b387b with the RTL of 73f4946,grt,0.0155,0.0000,,0,,,95089,frozen 2.0 netlist in the frozen outline (57948 um2); flow constraints at global route
 signoff-2.0-59e49ed,2026-12-26,59e49ed,final,0.0314,0.0000,0.0097,0,0,16522,95069,make signoff --record: 27 checks passed and goals failed on a stale pending row; own clock check spread 104.4 ps fails; 1133 hold buffers
-hold-trial-2.0,2026-12-26,59e49ed with stream minimum input delay 50 ps and repair hold margin -1 ps (not on main),final,0.0234,0.0000,0.0024,0,0,,95089,flow view only (not signed off); 48 hold buffers; clock spread 110.0 ps
+hold-trial-2.0,2026-12-26,59e49ed with stream minimum input delay 50 ps and repair hold margin -1 ps (not on main),final,0.0234,0.0000,0.0024,10,0,,95089,flow view only (not signed off); 48 hold buffers; clock spread 110.0 ps; overflow corrected from 0 to 10 (the end of its global-route step)
 signoff-2.0-b632cdf,2026-12-26,b632cdf,final (same layout as 59e49ed; working build),0.0314,0.0000,0.0097,0,0,16522,95069,signoff run SIGNOFF PASS 29 checks with record compared 17 of 17; 53 min; own clock check still fails (spread 104.4 ps)
+layout-2.0-hold,2026-12-26,c374637 (before the second screen),final,0.0228,0.0000,0.0077,20,0,,95089,flow view; stream minimum input delay 50 ps, repair margin -1 ps, ECO floor 5 ps and store clock delay; 250 hold buffers (211 from the ECO stage); own clock check spread 91.2 ps
+layout-2.0-screen,2026-12-26,cabe612,final,0.0221,0.0000,0.0053,0,0,,95089,flow view at the ECO stage; second placement screen; 28 hold buffers; own clock check spread 86.5 ps; signoff run --only slack and electrical: setup +29.7 ps and hold +3.6 ps (scan_in[13] to the first flop of chain 13)

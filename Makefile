@@ -235,6 +235,10 @@ handoff: $(B)/done/final
 # views; a pin or arc that differs fails.
 REFERENCE ?=
 INTERFACE_PORTS = 'p*' 'obs_*' 'inc_*' irq
+# COMPARE_ARGS=--new-outline compares each signal pin's edge, layer and
+# order along its edge in place of its rectangle, for a release with a new
+# outline.
+COMPARE_ARGS ?=
 
 .PHONY: compare-abstract
 compare-abstract:
@@ -242,7 +246,7 @@ compare-abstract:
 	python3 scripts/compare_abstract.py --old-lef $(REFERENCE)/bas.lef --new-lef $(H)/bas.lef \
 	  --old-lib $(REFERENCE)/bas_slow.lib --new-lib $(H)/bas_slow.lib \
 	  --old-lib $(REFERENCE)/bas_fast.lib --new-lib $(H)/bas_fast.lib --ports $(INTERFACE_PORTS) \
-	  --load 46.08
+	  --load 46.08 $(COMPARE_ARGS)
 
 .PHONY: handoff-check
 handoff-check:

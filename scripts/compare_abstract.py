@@ -10,7 +10,10 @@ timing arcs of the ports named by --ports, keyed by related pin, timing type
 and sense, and the largest change of each table. The script exits 1 when a
 signal or supply pin differs in name, direction, use, layer or rectangle, or
 when an arc exists in one view only. Changes of arc values are listed but
-are expected after a new layout.
+are expected after a new layout. With --new-outline, for a release whose
+outline changed, the macro size and each pin's rectangle may change, and
+the script instead fails when a signal pin changes its edge or layer, or
+when the order of the pins along an edge changes.
 """
 
 import argparse
@@ -69,11 +72,60 @@ def read_lef(path):
     return macro
 
 
-def compare_lef(old, new, lines):
+def pin_edge(pin, size):
+    """Edge of the outline that a signal pin's first shape touches."""
+    layer, (x0, y0, x1, y1) = pin["shapes"][0]
+    width, height = size
+    touches = {"west": x0 <= 0.0, "east": x1 >= width, "south": y0 <= 0.0, "north": y1 >= height}
+    edges = [edge for edge, hit in touches.items() if hit]
+    if len(edges) != 1:
+        raise ValueError(f"pin {pin['name']} touches {len(edges)} edges of the outline")
+    along = (x0 + x1) / 2 if edges[0] in ("south", "north") else (y0 + y1) / 2
+    return edges[0], along, layer
+
+
+def compare_edges(old, new, lines):
+    """Signal pins on the same edge, layer and order along it, for a new outline."""
+    failures = 0
+    order = {}
+    for label, macro in (("old", old), ("new", new)):
+        edges = {}
+        for name, pin in macro["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            edge, along, layer = pin_edge(pin, macro["size"])
+            edges.setdefault(edge, []).append((along, name, layer))
+        order[label] = {edge: sorted(pins) for edge, pins in edges.items()}
+    for edge in sorted(set(order["old"]) | set(order["new"])):
+        before = order["old"].get(edge, [])
+        after = order["new"].get(edge, [])
+        names_before = [name for _, name, _ in before]
+        names_after = [name for _, name, _ in after]
+        layers_before = {name: layer for _, name, layer in before}
+        layers_after = {name: layer for _, name, layer in after}
+        if names_before != names_after:
+            moved = [a for a, b in zip(names_before, names_after) if a != b]
+            lines.append(f"LEF {edge} edge: order differs, {len(names_before)} against {len(names_after)} pins, "
+                         f"first difference at {moved[:1]}")
+            failures += 1
+        changed = [n for n in names_after if n in layers_before and layers_before[n] != layers_after[n]]
+        if changed:
+            lines.append(f"LEF {edge} edge: {len(changed)} pins change layer, first {changed[0]}")
+            failures += 1
+        if after:
+            lines.append(f"LEF {edge} edge: {len(after)} pins, from {after[0][1]} at {after[0][0]:.3f} "
+                         f"to {after[-1][1]} at {after[-1][0]:.3f} um (old {before[0][0]:.3f} to "
+                         f"{before[-1][0]:.3f} um)" if before else f"LEF {edge} edge: {len(after)} new pins")
+    return failures
+
+
+def compare_lef(old, new, lines, new_outline=False):
     failures = 0
     if old["size"] != new["size"]:
         lines.append(f"LEF size differs: {old['size']} against {new['size']}")
-        failures += 1
+        failures += 0 if new_outline else 1
+    if new_outline:
+        failures += compare_edges(old, new, lines)
     names = sorted(set(old["pins"]) | set(new["pins"]))
     for name in names:
         before = old["pins"].get(name)
@@ -86,6 +138,12 @@ def compare_lef(old, new, lines):
             if before[field] != after[field]:
                 lines.append(f"LEF pin {name}: {field} {before[field]} against {after[field]}")
                 failures += 1
+        if new_outline:
+            if sorted({l for l, _ in before["shapes"]}) != sorted({l for l, _ in after["shapes"]}):
+                lines.append(f"LEF pin {name}: layers {sorted({l for l, _ in before['shapes']})} against "
+                             f"{sorted({l for l, _ in after['shapes']})}")
+                failures += 1
+            continue
         if before["shapes"] != after["shapes"]:
             gone = [s for s in before["shapes"] if s not in after["shapes"]]
             added = [s for s in after["shapes"] if s not in before["shapes"]]
@@ -351,6 +409,9 @@ def main():
     parser.add_argument("--old-lib", action="append", default=[], help="old Liberty, one per corner")
     parser.add_argument("--new-lib", action="append", default=[], help="new Liberty, same order")
     parser.add_argument("--ports", nargs="+", required=True, help="port name patterns")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="the outline changed: compare each signal pin's edge, layer and order along "
+                             "its edge in place of its rectangle")
     parser.add_argument("--load", type=float, help="also list each group's worst delay and constraint "
                         "at the smallest input slew and this output load (fF)")
     arguments = parser.parse_args()
@@ -360,7 +421,8 @@ def main():
 
     lines = []
     try:
-        failures = compare_lef(read_lef(arguments.old_lef), read_lef(arguments.new_lef), lines)
+        failures = compare_lef(read_lef(arguments.old_lef), read_lef(arguments.new_lef), lines,
+                               arguments.new_outline)
         for old_path, new_path in zip(arguments.old_lib, arguments.new_lib):
             label = f"Liberty {new_path.rsplit('/', 1)[-1]}"
             failures += compare_liberty(label, read_liberty(old_path), read_liberty(new_path),
@@ -374,7 +436,11 @@ def main():
     if failures:
         print(f"ABSTRACT COMPARE FAIL {failures} pin or arc differences")
         return 1
-    print("ABSTRACT COMPARE PASS pins, layers and rectangles equal, the same arcs; arc values as listed")
+    if arguments.new_outline:
+        print("ABSTRACT COMPARE PASS new outline: pins on the same edges, layers and order, the same arcs; "
+              "arc values as listed")
+    else:
+        print("ABSTRACT COMPARE PASS pins, layers and rectangles equal, the same arcs; arc values as listed")
     return 0
 
 

@@ -28,14 +28,9 @@ set inc_budget [expr {max(550.0, $core_share)}]
 # Observation stream
 # ============================================================================
 
-# The stream inputs change no earlier than 50 ps after the mean clock
-# arrival, the lower port limit of the Interface Datasheet, section 2. With
-# 0 the ingress's fill registers, one gate behind obs_tdata, took a few
-# hundred hold buffers that no sender needs.
-set stream_hold 50.0
 set obs_inputs [get_ports {obs_tdata[*] obs_tvalid obs_tlast}]
-set_input_delay  {*}$core_outside -max $obs_budget  $obs_inputs
-set_input_delay  {*}$core_outside -min $stream_hold $obs_inputs
+set_input_delay  {*}$core_outside -max $obs_budget $obs_inputs
+set_input_delay  {*}$core_outside -min 0           $obs_inputs
 set_output_delay {*}$core_outside -max $obs_budget [get_ports obs_tready]
 set_output_delay {*}$core_outside -min 0           [get_ports obs_tready]
 
@@ -45,7 +40,7 @@ set_output_delay {*}$core_outside -min 0           [get_ports obs_tready]
 
 set inc_outputs [get_ports {inc_tdata[*] inc_tvalid inc_tlast}]
 set_input_delay  {*}$core_outside -max $inc_budget [get_ports inc_tready]
-set_input_delay  {*}$core_outside -min $stream_hold [get_ports inc_tready]
+set_input_delay  {*}$core_outside -min 0           [get_ports inc_tready]
 set_output_delay {*}$core_outside -max $inc_budget $inc_outputs
 set_output_delay {*}$core_outside -min 0           $inc_outputs
 

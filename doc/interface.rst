@@ -68,10 +68,6 @@ The timing budgets at the ports are given in the next table. A budget is
 the external delay, counted from the mean clock arrival at the port
 registers, and the inputs and outputs of one interface share it. Inputs are
 timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs with a 10 fF load.
-For hold, the stream inputs (``obs_tdata``, ``obs_tvalid``, ``obs_tlast``
-and ``inc_tready``) change no earlier than 50 ps after the mean clock
-arrival, and every other input and every output is timed with a minimum
-external delay of 0.
 
 .. table:: Port budgets
 

@@ -257,21 +257,12 @@ def region_boxes(slots, sizes):
 # middle three fifths of the band between the west and middle boxes keep
 # fewer cells. The placer fills a partial blockage to that share of its
 # own target density, so 80% held the cells there at 0.42 to 0.44, where
-# 45% left them at 0.23. All three words then leave the west box westward
-# to the lanes, and the lanes' operand multiplexers packed against its
-# west side: with the stream ports' minimum input delay at its limit, a
-# placement ended global routing with 20 overflowing edges there, all
-# horizontal, between x 99 and 110 um. A second screen, one box wide, lies
-# west of the west box in the same band. The screens are removed before
-# legalisation.
-def screen_boxes(boxes):
+# 45% left them at 0.23. The screen is removed before legalisation.
+def screen_box(boxes):
     north = min(boxes[f"read,bank,{b},{p}"][1] for b in (0, 1) for p in range(3))
     south = max(boxes[f"read,bank,2,{p}"][3] for p in range(3))
     margin = snap((north - south) / 5, ROW_HEIGHT)
-    y0, y1 = round(south + margin, 4), round(north - margin, 4)
-    west = boxes["select,0"]
-    return [(west[2], y0, boxes["select,1"][0], y1),
-            (round(2 * west[0] - west[2], 4), y0, west[0], y1)]
+    return (boxes["select,0"][2], round(south + margin, 4), boxes["select,1"][0], round(north - margin, 4))
 
 
 # ============================================================================
@@ -362,11 +353,11 @@ def macro_script(slots, sizes, width, height, screen):
                      f"[ord::microns_to_dbu {x1:.4f}] [ord::microns_to_dbu {y1:.4f}]] setSoft")
     lines += [
         "",
-        "# cell density west of the middle and the west select boxes",
+        "# cell density west of the middle select box",
+        f"create_blockage -region {{{screen[0]:.4f} {screen[1]:.4f} {screen[2]:.4f} {screen[3]:.4f}}} "
+        f"-max_density {SCREEN_DENSITY}",
+        "",
     ]
-    for x0, y0, x1, y1 in screen:
-        lines.append(f"create_blockage -region {{{x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f}}} -max_density {SCREEN_DENSITY}")
-    lines.append("")
     return "\n".join(lines)
 
 
@@ -644,7 +635,7 @@ def main():
         f"export CORE_AREA = {CORE_MARGIN} {CORE_MARGIN} {width + CORE_MARGIN:.3f} {height + CORE_MARGIN:.3f}\n"
         f"export MACRO_ROWS_HALO_X = {HALO}\n"
         f"export MACRO_ROWS_HALO_Y = {HALO}\n")
-    (out / "macros.tcl").write_text(macro_script(slots, sizes, width, height, screen_boxes(boxes)))
+    (out / "macros.tcl").write_text(macro_script(slots, sizes, width, height, screen_box(boxes)))
     (out / "regions.tcl").write_text(region_script(boxes))
     (out / "taps.tcl").write_text(tap_script(edge_strips(slots, sizes, width, height)))
     (out / "pdn.tcl").write_text(pdn_script())

@@ -344,8 +344,8 @@ layout with the margin of 10 ps back but the other changes kept had 13, so
 the overflow followed the placement that the new constraints gave, not the
 hold margin. This area had been at 103% on the released placement.
 
-The floorplan now screens a box of the west select box's width west of
-it, in the same band as the first screen and at the same 80%. The next
+The floorplan then screened a box of the west select box's width west
+of it, in the same band as the first screen and at the same 80%. The next
 table gives the runs to the end of global routing on eight threads.
 
 ====================================  =========  ===============  ==========  ==========
@@ -365,3 +365,13 @@ buffers before routing, against 370 with two boxes (six threads, whose
 synthesis gives the same netlist). The runs with two boxes and with the
 10 ps margin went no further than global routing. Only one placement draw
 of the final floorplan was run.
+
+The stream minimum was taken back, because the limits give the stream
+ports a minimum of 0 in shift (``runs/hold-2.0.rst``, section 5). With the
+minimum at 0 and the second screen kept, global routing ended with two
+overflowing edges at (180.1, 58.1) and (180.1, 61.0) um, just outside the
+first screen's south-east corner, and with 1 when the 10 ps margin was
+put back as well. Without the second screen it ended with none (1 at the
+first route, none after the repairs), tightest at (122.0, 42.2) um with
+102%, at the mouth of bank 2's west pair, and a setup slack of +16.5 ps at
+global routing. The second screen was removed again (commit f3cec02).

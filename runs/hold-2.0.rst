@@ -13,13 +13,13 @@ others grew. The counts by class come from ``scripts/count_hold_buffers.py``
 on the final DEF.
 
 ==========  ============  ============  =====================  ======================
-Class       Release 1.1   2.0, 59e49ed  2.0 trial (section 3)  2.0, final (section 5)
+Class       Release 1.1   2.0, 59e49ed  2.0 trial (section 3)  2.0, f3cec02 (section 5)
 ==========  ============  ============  =====================  ======================
-Scan        39            82            12                     7
-Memory      111           5             0                      2
-Crossing    10            302           2                      5
-Functional  134           744           34                     14
-Total       294           1,133         48                     28
+Scan        39            82            12                     42
+Memory      111           5             0                      62
+Crossing    10            302           2                      86
+Functional  134           744           34                     402
+Total       294           1,133         48                     592
 ==========  ============  ============  =====================  ======================
 
 1 Where they are
@@ -44,10 +44,12 @@ and 172 on paths that fail, 142 of these on the fill buffer.
 The fill buffer loads straight from the observation port through one gate,
 where release 1.1 had at least +32.9 ps on every path from that port. The
 constraints set a minimum input delay of 0 on the stream ports, while the
-specification's port limits give 0.05 ns of external delay at least. With
-0 the port paths fail by up to 9.4 ps at FF, and with 0.05 ns none of the
-323 fill endpoints is under the margin. The buffers are an artefact of the
-constraint.
+specification's port limits give 0.05 ns of external delay at least in
+func, capture and bist. With 0 the port paths fail by up to 9.4 ps at FF,
+and with 0.05 ns none of the 323 fill endpoints is under the margin. This
+record first took the buffers for an artefact of the constraint, but the
+limits give the same ports a minimum of 0 in shift, where these paths are
+timed as well, so the buffers are needed (section 5).
 
 The other groups come from the repair after global routing. Its wire
 estimate puts every register's clock 20 to 37 ps later than the routed tree
@@ -101,43 +103,56 @@ them ahead of each store leaf buffer, so that the store is clocked with
 the pixel buffer's memories and still about 25 ps before its write-data
 registers.
 
-5 The change and its layout
-===========================
+5 The changes and their layouts
+===============================
 
-Main now holds these changes:
+Three changes were tried together on main, and one of them was taken back:
 
-* The stream ports' minimum input delay is 50 ps, the lower port limit,
-  and the Interface Datasheet, section 2, states it.
-* The repairs before routing use a hold margin of -1 ps. The ECO stage
-  repairs the ends under 5 ps on extracted wires and aims them at 10 ps
-  (``BAS_ECO_HOLD_FLOOR`` and ``BAS_ECO_HOLD_AIM``), which leaves room for
-  timing at the top.
+* The stream ports' minimum input delay was set to 50 ps, the lower limit
+  of the stream ports in func, capture and bist. The sign-off command's
+  sdc check then failed it in shift, where the limits give every input a
+  minimum of at most 0 (``input_delay/shift``: 131 ports, "min at most
+  0"). In shift the functional paths are timed too, with ``scan_en``
+  free, so the ingress's fill registers must meet hold with the stream
+  inputs changing at the clock, and the flow, which builds the paths of
+  all four modes together, must repair them. The change was reverted, and
+  section 2's reading of the fill-register buffers as an artefact was
+  wrong for shift mode.
+* The repairs before routing use a hold margin of -1 ps, and the ECO
+  stage repairs the ends under 5 ps on extracted wires and aims them at
+  10 ps (``BAS_ECO_HOLD_FLOOR`` and ``BAS_ECO_HOLD_AIM`` in
+  ``flow/config.mk``).
 * The store clock change of section 4.
-* A second placement screen west of the west select box
-  (``runs/floorplan-2.0.rst``, section 6), because the first layout with
-  the new constraints ended global routing with 20 overflowing edges.
 
-The first layout with the constraint, margin and store change (no second
-screen) ended with 250 hold buffers, 211 of them from the ECO stage, which
-raised hold from +2.9 to +7.7 ps in the flow's view, and with a spread of
-91.2 ps. The layout with the second screen gives the figures below, read
-in the working build of main on the commit that adds this section.
+The layouts are listed in the next table, with the flow's view at the ECO
+stage (before its repair, and after it where it repaired) and the own
+clock check. All were built with ``make THREADS=8 final`` in the working
+build of main.
 
-=====================================  ==============  ==============
-Figure                                 59e49ed         Final
-=====================================  ==============  ==============
-Hold buffers                           1,133           28
-Flow's view at the ECO stage, setup    +20.5 ps        +22.1 ps
-Flow's view at the ECO stage, hold     +9.8 ps         +5.3 ps
-ECO stage                              nothing to do   nothing to do
-Own clock check, core_clk              104.4 ps FAIL   86.5 ps pass
-Own clock check, insertion             173.2 to 277.6  194.3 to 280.8
-Store inputs, setup at SS in func      not read        +335.7 ps
-Store outputs, setup at SS in func     not read        +749.0 ps
-=====================================  ==============  ==============
+==========================================  ========  ===========  ================  ========  ==========
+Layout                                      Overflow  Setup        Hold              Hold      Spread
+                                            (edges)                                  buffers   (own check)
+==========================================  ========  ===========  ================  ========  ==========
+59e49ed, released flow settings             0         +20.5 ps     +9.8 ps           1,133     104.4 ps
+50 ps minimum, margin and store (c374637)   20        +22.8 ps     +2.9 to +7.7 ps   250       91.2 ps
+the same with a second screen (cabe612)     0         +22.1 ps     +5.3 ps           28        86.5 ps
+minimum 0 again, second screen kept         2         +40.4 ps     -3.5 to +7.1 ps   not kept  not read
+minimum 0, no second screen (f3cec02)       0         +18.3 ps     +3.7 to +6.6 ps   592       77.6 ps
+==========================================  ========  ===========  ================  ========  ==========
 
-The store's input and output paths were read with the routed SPEF at SS in
-the functional constraints, with ``report_checks`` to and from the two
-store macros. Review row 40 asks for them: the worst input is
-``wd_in[7]`` of ``u_store1``, from ``u_cholesky.store_ce[1]``. Hold and
-setup at sign-off, in every mode and corner, are in the sign-off records.
+The second screen (``runs/floorplan-2.0.rst``, section 6) served only the
+placement that the 50 ps minimum gave, and was removed with it. The sign-off
+command's slack and electrical checks on the layout of cabe612 gave setup
++29.7 ps and hold +3.6 ps, with the sdc check failing as above, and on the
+final layout (f3cec02) setup +28.4 ps and hold +4.3 ps, the worst hold end a
+scan link between two pixel-buffer read registers. The hold buffers of the
+final layout by class are scan 42, memory 62, crossing 86 and functional
+402.
+
+The store's input and output paths were read on the layout of cabe612
+with the routed SPEF at SS in the functional constraints, with
+``report_checks`` to and from the two store macros, as review row 40 asks:
+the worst input is ``wd_in[7]`` of ``u_store1`` from
+``u_cholesky.store_ce[1]`` at +335.7 ps, and the worst output path
++749.0 ps. They were not read again on the final layout, whose store clock
+is built the same way; the sign-off run times them in every mode.

@@ -27,3 +27,6 @@ hold-trial-2.0,2026-12-26,59e49ed with stream minimum input delay 50 ps and repa
 signoff-2.0-b632cdf,2026-12-26,b632cdf,final (same layout as 59e49ed; working build),0.0314,0.0000,0.0097,0,0,16522,95069,signoff run SIGNOFF PASS 29 checks with record compared 17 of 17; 53 min; own clock check still fails (spread 104.4 ps)
 layout-2.0-hold,2026-12-26,c374637 (before the second screen),final,0.0228,0.0000,0.0077,20,0,,95089,flow view; stream minimum input delay 50 ps, repair margin -1 ps, ECO floor 5 ps and store clock delay; 250 hold buffers (211 from the ECO stage); own clock check spread 91.2 ps
 layout-2.0-screen,2026-12-26,cabe612,final,0.0221,0.0000,0.0053,0,0,,95089,flow view at the ECO stage; second placement screen; 28 hold buffers; own clock check spread 86.5 ps; signoff run --only slack and electrical: setup +29.7 ps and hold +3.6 ps (scan_in[13] to the first flop of chain 13)
+signoff-2.0-75c1db8,2026-12-26,75c1db8 (layout of cabe612),final,0.0297,0.0000,0.0036,0,0,16425,95069,make signoff --record: SIGNOFF FAIL with 27 passed and sdc failed (input_delay/shift: stream minimum 50 ps where shift allows at most 0); stopped before the BIST and own checks; record not kept
+layout-2.0-min0,2026-12-26,7e7625e (second screen kept),grt,,,,2,,,95089,stream minimum input delay back to 0 (shift mode's limit); flow view at the ECO stage setup +40.4 ps and hold -3.5 ps before repair; not kept
+layout-2.0-f3cec02,2026-12-26,f3cec02,final,0.0183,0.0000,0.0066,0,0,,95089,flow view at the ECO stage; no second screen; 592 hold buffers (212 from the ECO stage); own clock check spread 77.6 ps; signoff run --only slack and electrical: setup +28.4 ps and hold +4.3 ps

@@ -10,7 +10,7 @@ Malappuram-BAS DFT Map
 =============
 
 Every flip-flop of ``bas`` is a scan flip-flop (SDFH) on one of 16 chains,
-27,211 in all. The chains are stitched by placement region. The
+21,281 in all. The chains are stitched by placement region. The
 scan flip-flops are split into four columns of equal count from west to
 east, and each column into four regions of equal count from south to north,
 so chain lengths differ by one flip-flop at most. After the clock tree is
@@ -19,30 +19,39 @@ keeping its flip-flops, so that neighbours in a chain share a branch of the
 tree and the shift paths need few hold buffers. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]`` and lies in column ``k / 4``, region
 ``k mod 4`` counted from the south. The chains are listed in the following
-table from the final layout of release 1.1, with the units that hold at
-least a tenth of their flip-flops. The lane schedule includes the lanes.
+table from the final layout of release 2.0 (scan view of ``make handoff``
+on the layout of commit f3cec02), with the units that hold at least a tenth of their
+flip-flops. The lane schedule includes the lanes, and the Schur unit is
+listed apart from it.
 
 .. table:: Chains by region
 
    =====  ========  ======  ==================================================  ==========
    Chain  Column    Region  Main contents                                       Flip-flops
    =====  ========  ======  ==================================================  ==========
-   0      West      0       Back-substitution, lane schedule                    1,700
-   1      West      1       Lane schedule, back-substitution                    1,701
-   2      West      2       Lane schedule, ingress                              1,700
-   3      West      3       Ingress, lane schedule                              1,701
-   4      Centre W  0       Back-substitution, lane schedule, pose accumulator  1,700
-   5      Centre W  1       Ingress, back-substitution, lane schedule           1,701
-   6      Centre W  2       Ingress, back-substitution, pixel-buffer wrappers   1,701
-   7      Centre W  3       Ingress, BIST, back-substitution, APB registers     1,701
-   8      Centre E  0       Cholesky unit, egress, pose accumulator             1,700
-   9      Centre E  1       Cholesky unit, egress                               1,701
-   10     Centre E  2       Egress, Cholesky unit, pixel-buffer wrappers        1,701
-   11     Centre E  3       APB registers, pixel-buffer wrappers, egress        1,701
-   12     East      0       Cholesky unit                                       1,700
-   13     East      1       Cholesky unit, pose accumulator                     1,701
-   14     East      2       Cholesky unit, pose accumulator                     1,701
-   15     East      3       Cholesky unit                                       1,701
+   0      West      0       Ingress                                             1,330
+   1      West      1       Lane schedule, ingress                              1,330
+   2      West      2       Lane schedule, Schur unit, back-substitution        1,330
+   3      West      3       Schur unit, ingress, lane schedule                  1,330
+   4      Centre W  0       Ingress, lane schedule                              1,330
+   5      Centre W  1       Back-substitution, lane schedule, Cholesky unit     1,330
+   6      Centre W  2       Lane schedule, Cholesky unit, back-substitution,    1,330
+                            pose accumulator                                  
+   7      Centre W  3       Lane schedule, APB registers, pixel-buffer          1,330
+                            wrappers                                          
+   8      Centre E  0       Cholesky unit, egress, pixel-buffer wrappers,       1,330
+                            back-substitution, pose accumulator               
+   9      Centre E  1       Cholesky unit                                       1,330
+   10     Centre E  2       Cholesky unit, pixel buffer, APB registers,         1,330
+                            back-substitution, pose accumulator, lane         
+                            schedule                                          
+   11     Centre E  3       APB registers, pixel-buffer wrappers,               1,330
+                            back-substitution                                 
+   12     East      0       Cholesky unit, egress                               1,330
+   13     East      1       Cholesky unit, pose accumulator                     1,330
+   14     East      2       Cholesky unit, pose accumulator, pose-store         1,330
+                            wrappers                                          
+   15     East      3       Cholesky unit                                       1,331
    =====  ========  ======  ==================================================  ==========
 
 The column and region boundaries follow the flip-flop counts rather than the
@@ -78,7 +87,7 @@ background and then on a checkerboard (bit ``i`` of word ``a`` is
 ``i[0] xor a[0]``). One operation takes one core_clk cycle, so the 256 words
 of a macro take 5,120 operation cycles. The ``bist`` run of the testbench
 measures 5,130 cycles from the ``bist_start`` edge to ``bist_done``
-(release run of commit 19b4589), which is 5.70 us at 900 MHz against the
+(``make signoff`` at commit f3cec02), which is 5.70 us at 900 MHz against the
 limit of 12,000 cycles. The extra ten cycles are the start synchroniser and
 the read and compare pipeline. Each macro has its own bit in BIST_PASS and
 BIST_FAILED and its own first failing address in BIST_ADDR_m. In test mode
@@ -89,8 +98,8 @@ of its output, so a BIST run in test mode reports every macro failed.
 ================
 
 Scan shifts at 100 MHz (10 ns) and captures at 900 MHz (1.111 ns). The
-longest chain holds ``L`` = 1,701 flip-flops, so one pattern is
-loaded in ``L x 10 ns`` = 17.01 us. With the unload of each pattern
+longest chain holds ``L`` = 1,331 flip-flops, so one pattern is
+loaded in ``L x 10 ns`` = 13.31 us. With the unload of each pattern
 overlapped with the load of the next, ``P`` patterns take
 
    ``T(P) = (P + 1) x L x 10 ns + P x t_c``
@@ -98,13 +107,14 @@ overlapped with the load of the next, ``P`` patterns take
 where ``t_c`` is the tester's capture window of one pattern, at least one
 core_clk period plus the turnarounds of ``scan_en``.
 
-The pattern count was measured on the routed netlist of release 1.1 by
+The pattern count was measured on the routed netlist of release 2.0 (layout
+of commit f3cec02) by
 the project's own stuck-at pattern generator (``make patterns``). It
 models one capture cycle of full scan, with ``test_mode`` at 1 and
 ``scan_en`` and ``bist_mode`` at 0. Every flip-flop state is a pseudo
 input and every next state a pseudo output, and the macro outputs are held
 at 0. Because the clock gates take their test enable from ``scan_en``, the
-17,976 flip-flops behind them capture only where the gate's functional
+13,413 flip-flops behind them capture only where the gate's functional
 enable is 1. Random patterns come first, then one SAT-generated test for
 each fault that is left, merged into shared patterns and compacted. Three
 loads simulated through the chains of the routed netlist captured exactly
@@ -116,22 +126,22 @@ following table.
    ===========================================  ==============
    Figure                                       Value
    ===========================================  ==============
-   Faults (cell outputs and fanout branches)    1,049,824
-   Detected                                     884,131
-   Untestable                                   165,583
-   Aborted at the solver's resource limit       110
-   Fault coverage                               84.22%
+   Faults (cell outputs and fanout branches)    769,128
+   Detected                                     646,506
+   Untestable                                   122,583
+   Aborted at the solver's resource limit       39
+   Fault coverage                               84.06%
    Test coverage (untestable faults excluded)   99.99%
-   Patterns ``P``                               4,232
+   Patterns ``P``                               3,006
    ===========================================  ==============
 
-Of the untestable faults, 54,264 lie on the scan-in pins, which the chain
-test covers instead, 34,293 lie behind the test-mode constants, 4,180 have
-no observable path, and 72,846 were proven redundant by the solver, 69,030
-of them on an input pin that synthesis joined to another input of the same
-cell. With ``P`` = 4,232 the scan test takes ``T(P)`` = 72.00 ms plus
-4,232 capture windows. Transition faults and the expected responses for
-the tester are not produced.
+Of the untestable faults, 42,474 lie on the scan-in pins, which the chain
+test covers instead, 27,911 lie behind the test-mode constants, 1,736 more
+have no observable path, and 50,462 were proven redundant by the solver.
+With ``P`` = 3,006 the scan test takes ``T(P)`` = 40.02 ms plus 3,006
+capture windows, against 4,232 patterns and 72.00 ms in release 1.1,
+whose chains held 1,701 flip-flops. Transition faults and the expected
+responses for the tester are not produced.
 
 4 Test-mode pin rules
 =====================

@@ -21,6 +21,10 @@ in the Malappuram-BAS DFT Map.
 
 Every figure below names the run that measured it. Figures that rest on the
 macros' typical-only timing view or on the stated macro power are estimates.
+These notes describe release 2.0, whose layout passed ``make signoff`` at
+commit f3cec02 in the working build; its release runs from a clean checkout
+and its hand-off are still to be made. The notes of release 1.1, the
+signed-off release, stand at commit 19b4589.
 
 
 2 Outline and pins
@@ -29,51 +33,54 @@ macros' typical-only timing view or on the stated macro power are estimates.
 2.1 Outline
 -----------
 
-The outline is fixed. Its figures are given in the next table, from the
-final layout of release 1.1, the same as those of release 1.0 (release
-run of commit 19b4589).
+The outline of release 2.0 is fixed. It is smaller than that of releases
+1.0 and 1.1 (406.62 x 165.24 um, 67,189.9 um2), which a chip that
+integrated them must change. Its figures are given in the next table,
+from the final layout of release 2.0.
 
 .. table:: Outline
 
    ==========================  ================================================
    Item                        Value
    ==========================  ================================================
-   Die                         406.62 x 165.24 um (67,189.9 um2), origin (0, 0)
-   Core                        402.3 x 160.92 um, from (2.16, 2.16)
+   Die                         377.19 x 153.63 um (57,947.7 um2), origin (0, 0)
+   Core                        372.87 x 149.31 um, from (2.16, 2.16)
    Signal routing              M1 to M7
    Supply mesh                 M8 and M9, with the supply pins
    ==========================  ================================================
 
-The pixel-buffer banks 0 and 1 and the pose store stand along the north edge
-and bank 2 in the middle of the south edge, each macro with a 1.5 um halo.
-The abstract obstructs every layer it uses over the whole outline.
+The pixel-buffer banks 0 and 1 stand along the north edge, their columns
+alternating by pair, with the pose store at the east end of that row, and
+bank 2 stands in the middle of the south edge, each macro with a 1.5 um
+halo. The abstract obstructs every layer it uses over the whole outline.
 
 2.2 Signal pins
 ---------------
 
 The 386 signal pins are placed by interface on three edges, as listed in the
-next table. Positions are counted from the die origin. The ranges are set
-by the floorplan. Each pin stands where the final layout of release 1.0
-put it, because the flow fixes every signal pin at that position from the
-pin map generated from that layout, so a later netlist keeps the abstract's
-pin map. The abstract of the hand-off gives the exact positions. Pins on
-M4 are 0.084 um deep and 0.024 um wide, and pins on M5 the reverse. The
-north edge has no pins.
+next table. Positions are counted from the die origin, and the ranges give
+the first and last pin centre of each group in the final layout of release
+2.0. Every pin keeps the edge, layer and order along its edge of releases
+1.0 and 1.1, spread over the ranges of the new outline from the pin map
+(``flow/pin_map.txt``), so the order of the chip's wiring to the block
+stays, while the positions change. The abstract of the hand-off gives the
+exact positions. Pins on M4 are 0.084 um deep and 0.024 um wide, and pins
+on M5 the reverse. The north edge has no pins.
 
 .. table:: Signal pins by edge and layer
 
    ======  =====  ================================================  ====  ======================
    Edge    Layer  Ports                                             Pins  Range
    ======  =====  ================================================  ====  ======================
-   West    M4     ``obs_tdata[127:0]``, ``obs_tvalid``,             131   y 4.160 to 116.080 um
+   West    M4     ``obs_tdata[127:0]``, ``obs_tvalid``,             131   y 12.828 to 99.900 um
                   ``obs_tlast``, ``obs_tready``
-   East    M4     ``inc_tdata[127:0]``, ``inc_tvalid``,             131   y 4.160 to 74.080 um
+   East    M4     ``inc_tdata[127:0]``, ``inc_tvalid``,             131   y 4.236 to 62.460 um
                   ``inc_tlast``, ``inc_tready``
-   South   M5     ``paddr``, ``psel``, ``penable``, ``pwrite``,     82    x 4.160 to 131.216 um
+   South   M5     ``paddr``, ``psel``, ``penable``, ``pwrite``,     82    x 108.732 to 116.508 um
                   ``pwdata``, ``prdata``, ``pready``, ``pslverr``,
                   ``irq``
-   South   M5     ``core_clk``, ``rst_n``, ``pclk``, ``presetn``    4     x 199.592 to 207.224 um
-   South   M5     ``test_mode``, ``scan_en``, ``scan_in[15:0]``,    38    x 275.168 to 402.460 um
+   South   M5     ``core_clk``, ``rst_n``, ``pclk``, ``presetn``    4     x 184.908 to 192.492 um
+   South   M5     ``test_mode``, ``scan_en``, ``scan_in[15:0]``,    38    x 260.556 to 373.020 um
                   ``scan_out[15:0]``, ``bist_mode``,
                   ``bist_start``, ``bist_done``, ``bist_fail``
    ======  =====  ================================================  ====  ======================
@@ -85,10 +92,11 @@ of bank 2, and the test pins lie east of bank 2.
 ---------------
 
 The supply pins are the straps of the mesh on M9 and M8, listed in the next
-table from the final layout of release 1.1, whose supply pins equal those
-of release 1.0. The M9 straps run north to south from y 2.151 to 163.089 um. The M8
-straps run west to east, from x 4.976 to 398.960 um for VDD and from x 3.888
-to 395.760 um for VSS. The abstract carries both layers as pins, so that the
+table from the final layout of release 2.0. The pitch, width and first
+centres are those of release 1.1, and the new outline holds fewer straps.
+The M9 straps run north to south from y 2.151 to 151.479 um. The M8 straps
+run west to east, from x 4.976 to 372.720 um for VDD and from x 3.888 to
+374.160 um for VSS. The abstract carries both layers as pins, so that the
 chip grid can join the block on either.
 
 .. table:: Supply pins
@@ -96,10 +104,10 @@ chip grid can join the block on either.
    ====  =====  ======  ======  =======  ============================================
    Net   Layer  Straps  Width   Pitch    Strap centres
    ====  =====  ======  ======  =======  ============================================
-   VDD   M9     19      1.6 um  21.6 um  x = 9.36 + 21.6 n um, n = 0 to 18
-   VSS   M9     19      1.6 um  21.6 um  x = 6.16 + 21.6 n um, n = 0 to 18
-   VDD   M8     8       1.6 um  21.6 um  y = 9.36 + 21.6 n um, n = 0 to 7
-   VSS   M8     8       1.6 um  21.6 um  y = 6.16 + 21.6 n um, n = 0 to 7
+   VDD   M9     17      1.6 um  21.6 um  x = 9.36 + 21.6 n um, n = 0 to 16
+   VSS   M9     18      1.6 um  21.6 um  x = 6.16 + 21.6 n um, n = 0 to 17
+   VDD   M8     7       1.6 um  21.6 um  y = 9.36 + 21.6 n um, n = 0 to 6
+   VSS   M8     7       1.6 um  21.6 um  y = 6.16 + 21.6 n um, n = 0 to 6
    ====  =====  ======  ======  =======  ============================================
 
 3 Clocks, modes and resets
@@ -124,9 +132,10 @@ register access, an iteration, a BIST run or a reset is in progress, because
 every crossing between them is a handshake that both sides complete. Both
 are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% derates on
 cells and nets, at SS (0.63 V, 100 C) and for hold also at FF. The insertion
-delay from the pin to the flip-flops is 207 to 289 ps for
-core_clk and 159 to 196 ps for pclk, at SS with the extracted parasitics of
-the final layout (``scripts/check_clock.py``).
+delay from the pin to the flip-flops and memories is 201 to 278 ps for
+core_clk and 173 to 209 ps for pclk, at SS with the extracted parasitics of
+the final layout of release 2.0 (``scripts/check_clock.py``, early and late
+arrivals with the derates).
 
 3.2 Modes
 ---------
@@ -190,8 +199,8 @@ reset pins, which the tester holds steady from launch to capture, are given
 in the Malappuram-BAS DFT Map, section 4. Capture mode and the layout flow
 leave the paths from ``rst_n`` and ``presetn`` through the open reset
 bypasses to the outputs untimed, on that rule. Memory BIST runs from the
-pins alone (section 6). Scan test of the block takes 4,232 stuck-at
-patterns, about 72.0 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
+pins alone (section 6). Scan test of the block takes 3,006 stuck-at
+patterns, about 40.0 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
 section 3).
 
 5 Latency and throughput
@@ -207,10 +216,10 @@ the testbench.
    Figure                                             Limit   Measured         Run
    =================================================  ======  ===============  ====================================
    Pixel-buffer read address to lane operand          5       4                RTL assertion, workload run
-   Pixel-buffer read to depth beat at the east edge   36      32               RTL assertion, workload and
+   Pixel-buffer read to depth beat at the east edge   36      36               RTL assertion, workload and
                                                                                backpressure runs
-   Iteration of 256 pixels over eight keyframes,      60,000  57,681           workload run, release run of
-   first observation beat to last increment beat                               commit 19b4589
+   Iteration of 256 pixels over eight keyframes,      60,000  56,901           workload run, make signoff at
+   first observation beat to last increment beat                               commit f3cec02
    =================================================  ======  ===============  ====================================
 
 The 36-cycle bound holds while ``inc_tready`` stays high. A low
@@ -300,48 +309,45 @@ own share, and the drop of the chip grid adds to it.
    ==========================================  ==========================
    Figure                                      Value
    ==========================================  ==========================
-   Power of the workload run                   157.6 mW (release run of 19b4589)
-   Static IR drop, workload activity           1.57%, 11.0 mV (release run of 19b4589)
-   Static IR drop, all 20 macros in BIST       1.60%, 11.2 mV (make signoff at 19b4589)
+   Power of the workload run                   150.4 mW (make signoff at f3cec02)
+   Static IR drop, workload activity           1.53%, 10.7 mV (make signoff at f3cec02)
+   Static IR drop, all 20 macros in BIST       1.56%, 10.9 mV (make signoff at f3cec02)
    ==========================================  ==========================
 
 8 Size
 ======
 
-The block synthesises to 128,693 cells (27,211 of them flip-flops) against
-the planned estimate of about 50,000, after the removal of the lanes' unused
-slot registers took away 4,505 cells (record mutants-c1739fa). Most of the excess
-lies in the Cholesky unit with the back-substitution, at 4.3 times their
-planned share, and in the lane schedule with the lanes, at 1.8 times. The
-next table gives
-the count by unit from a synthesis with the unit boundaries kept (run
-synth-lanes6, 135,897 cells, 133,351 flat), against the shares of the plan,
-which total 56,500.
+Release 2.0 synthesises to 95,089 cells (21,281 of them flip-flops),
+against 128,693 (27,211) in release 1.1 and the planned estimate of about
+50,000. The changes that removed the cells are listed in the specification,
+section 14, without a change of function, ports or registers. The next
+table gives the count by unit from a synthesis with the unit boundaries
+kept (``make units``, run rtl-freeze-2.0), which counts 102,546 cells where
+the flat synthesis counts 95,089, since the flat one merges logic across
+units.
 
 .. table:: Cells by unit
 
-   ==============================================  =======  ======  ===========================================
-   Units                                           Cells    Plan    Cause
-   ==============================================  =======  ======  ===========================================
-   Cholesky unit, back-substitution                53,214   12,500  The Cholesky unit keeps the inverse
-                                                                    diagonal, the current column, the solution
-                                                                    and a two-row fetch buffer in 8,160
-                                                                    flip-flops. The back-substitution keeps its
-                                                                    own adder tree and the pixel words in
-                                                                    flight on its 32-cycle path.
-   Lane schedule, six lanes                        32,692   18,500  The operand multiplexers select among 35
-                                                                    to 99 sources of 16 bits for every lane.
-   Ingress with the weight unit                    11,791   6,500
-   Macro wrappers, BIST controllers                12,913   8,000
-   Schur unit, pose accumulator                    12,189   8,500
-   Egress, APB registers                           9,770    none
-   Pixel buffer, pose store, sequencer, top        3,328    2,500
-   Total                                           135,897  56,500
-   ==============================================  =======  ======  ===========================================
-
-The table predates the removal of the slot registers, which took 2,812
-cells from the six lanes and 211 from the lane schedule in a synthesis with
-the same boundaries kept.
+   ======================================  ===========  ===========  ==========
+   Unit                                    Release 1.1  Release 2.0  2.0 flops
+   ======================================  ===========  ===========  ==========
+   Cholesky unit                           37,818       28,263       5,956
+   Lane schedule (own logic)               18,619       14,318       2,288
+   Six lanes                               11,996       12,049       1,812
+   Back-substitution                       17,875       8,250        2,155
+   Ingress (own logic)                     8,542        6,715        2,055
+   Schur unit                              6,909        6,889        1,316
+   Pose accumulator                        6,835        4,648        1,266
+   Egress                                  6,437        3,318        893
+   Wrappers of the 18 256 x 64 macros      5,047        5,059        1,152
+   Weight unit                             4,706        1,879        477
+   BIST controllers                        4,015 (4)    3,332 (1)    279
+   APB registers                           3,242        3,221        980
+   Pixel buffer (own logic)                2,652        2,646        433
+   Wrappers of the two 256 x 128 macros    1,078        1,078        256
+   Pose store, sequencer, top              751          881          85
+   Total                                   136,522      102,546      21,403
+   ======================================  ===========  ===========  ==========
 
 Six lanes are kept, because four lanes would take 49,152 cycles for the
 accumulation alone and pass the 60,000-cycle iteration limit.
@@ -406,6 +412,8 @@ The following limits apply to the block as delivered.
 * Iterations and BIST exclude each other, and BIST destroys the memory
   contents. An APB reset during a BIST run started over APB clears
   BIST_MODE, so the results of that run are not valid.
-* The stuck-at pattern count (4,232) comes from the project's own
+* The increment latency of release 2.0 is 36 cycles, the limit, with no
+  cycle to spare.
+* The stuck-at pattern count (3,006) comes from the project's own
   generator, which writes no expected responses for a tester, and no
   transition-fault patterns exist (Malappuram-BAS DFT Map, section 3).

@@ -86,8 +86,10 @@ macro clock at 173.2 ps, which the store-clock change of the floorplan
 moved ahead of its writers, and the latest a lane-schedule register at
 277.6 ps. The row ``clock_spread`` in ``signoff/pending`` carries it.
 
-``runs/layout-2.0.png`` is the final layout of this run, drawn by ``make
-picture`` without wires, fill or taps: the north row runs unbroken from the
+``runs/layout-2.0.png`` showed the final layout of this run, drawn by
+``make picture`` without wires, fill or taps, until it was replaced by the
+layout of f3cec02 (``runs/signoff-2.0-f3cec02.rst``), whose floorplan is
+the same: the north row runs unbroken from the
 pixel buffer's west end to the pose store, with banks 0 and 1 alternating
 by pair, and bank 2 stands in the middle of the south row.
 

@@ -75,6 +75,9 @@ smaller than release 1.1's +9.3 ps, because the repairs before routing no
 longer pad to 10 ps on the wire estimate, and the ECO stage lifts only the
 ends under 5 ps in the flow's view.
 
+``runs/layout-2.0.png`` is the final layout of this run, drawn by ``make
+picture`` without wires, fill or taps.
+
 3 Runs that did not count
 =========================
 

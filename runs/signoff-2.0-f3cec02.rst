@@ -90,3 +90,35 @@ picture`` without wires, fill or taps.
   SIGNOFF FAIL: 27 passed and sdc failed on the stream minimum of 50 ps in
   shift (``runs/hold-2.0.rst``, section 5). It was stopped before the BIST
   and own checks, and its record was not kept.
+
+4 Hand-off, patterns and abstract on the same layout
+====================================================
+
+``make THREADS=8 handoff``, ``make THREADS=8 patterns`` and ``make
+compare-abstract REFERENCE=DIR COMPARE_ARGS=--new-outline`` ran on the same
+layout in the working build, with DIR the hand-off of release 1.1 built
+from a clean checkout of 19b4589. They are not the release's runs.
+
+.. code-block:: text
+
+   HANDOFF PASS 13 views, 12 read-backs, commit f3cec020c466, tree not clean (3 changed and 0 untracked files)
+   CELLS PASS 261 cell outputs agree with the Liberty functions
+   CAPTURE MATCH PASS 3 loads, 21281 flops each, 0 differences
+   Pattern count P after compaction             3006
+   Fault coverage                             84.06%
+   Test coverage                              99.99%
+   LEF size differs: (406.62, 165.24) against (377.19, 153.63)
+   LEF east edge: 131 pins, from inc_tdata[83] at 4.236 to inc_tvalid at 62.460 um (old 4.236 to 74.028 um)
+   LEF south edge: 124 pins, from pwrite at 108.732 to scan_in[13] at 373.020 um (old 123.372 to 402.444 um)
+   LEF west edge: 131 pins, from obs_tdata[70] at 12.828 to obs_tready at 99.900 um (old 13.836 to 110.988 um)
+   LEF supply pin VDD: 24 shapes on M8, M9
+   LEF supply pin VSS: 25 shapes on M8, M9
+   LEF: 386 signal pins and 2 supply pins compared, 0 differences
+   ABSTRACT COMPARE PASS new outline: pins on the same edges, layers and order, the same arcs; arc values as listed
+
+The hand-off tree was not clean because documents were being edited; the
+layout inputs were those of f3cec02. The comparison's ``--new-outline``
+mode was first seen to fail on the release 1.1 LEF with the rectangles of
+``obs_tdata[0]`` and ``obs_tdata[5]`` swapped ("LEF west edge: order
+differs", exit 1). The arc values of the two Liberty views changed with
+the new layout and are listed by the comparison, not judged.

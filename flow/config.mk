@@ -78,10 +78,13 @@ export POST_CTS_TCL           = $(FLOW_ROOT)/flow/post_cts.tcl
 # tree at FF, and by different amounts on different branches, so a margin
 # there padded hundreds of ends that the extracted layout meets. The ECO
 # stage repairs the ends under BAS_ECO_HOLD_FLOOR on extracted wires and
-# aims them at BAS_ECO_HOLD_AIM, which leaves room for timing at the top.
+# aims them at BAS_ECO_HOLD_AIM. The sign-off view reads hold about 2 ps
+# below the flow's: a floor of 5 ps gave +4.3 ps at sign-off, and 8 ps gave
+# +9.8 ps, the margin of release 1.1, which leaves room for flat timing at
+# the top.
 export HOLD_SLACK_MARGIN      = -1
-export BAS_ECO_HOLD_FLOOR     = 5
-export BAS_ECO_HOLD_AIM       = 10
+export BAS_ECO_HOLD_FLOOR     = 8
+export BAS_ECO_HOLD_AIM       = 12
 export SETUP_SLACK_MARGIN     = 0
 
 # ============================================================================

@@ -138,16 +138,20 @@ Layout                                      Overflow  Setup        Hold         
 the same with a second screen (cabe612)     0         +22.1 ps     +5.3 ps           28        86.5 ps
 minimum 0 again, second screen kept         2         +40.4 ps     -3.5 to +7.1 ps   not kept  not read
 minimum 0, no second screen (f3cec02)       0         +18.3 ps     +3.7 to +6.6 ps   592       77.6 ps
+ECO floor 8 ps, no second screen (f5ede16)  0         +18.3 ps     +3.7 to +10.2 ps  723       77.6 ps
 ==========================================  ========  ===========  ================  ========  ==========
 
 The second screen (``runs/floorplan-2.0.rst``, section 6) served only the
 placement that the 50 ps minimum gave, and was removed with it. The sign-off
 command's slack and electrical checks on the layout of cabe612 gave setup
 +29.7 ps and hold +3.6 ps, with the sdc check failing as above, and on the
-final layout (f3cec02) setup +28.4 ps and hold +4.3 ps, the worst hold end a
-scan link between two pixel-buffer read registers. The hold buffers of the
-final layout by class are scan 42, memory 62, crossing 86 and functional
-402.
+layout of f3cec02 setup +28.4 ps and hold +4.3 ps, the worst hold end a
+scan link between two pixel-buffer read registers. The ECO stage's floor
+was then raised from 5 to 8 ps and its aim from 10 to 12 ps (f5ede16): the
+same layout up to routing took 343 buffers in the ECO stage instead of
+212, and the sign-off command read hold +9.8 ps at FF, with setup
+unchanged. The hold buffers of the final layout (f5ede16) by class are scan
+77, memory 79, crossing 96 and functional 471, 723 in all.
 
 The store's input and output paths were read on the layout of cabe612
 with the routed SPEF at SS in the functional constraints, with

@@ -1,16 +1,16 @@
 name,figure,value
 bas,bench_bist_cycles,5130
 bas,bench_iteration_cycles,56901
-bas,cell_area_um2,16476.9
+bas,cell_area_um2,16484.5
 bas,core_area_um2,55673.2
 bas,die_area_um2,57947.7
 bas,excepted_endpoints,1647
 bas,exceptions,19
-bas,hold_slack_ns,0.004327
+bas,hold_slack_ns,0.009795
 bas,max_delays_ns,1.111
 bas,period_ns,1.111
-bas,power_mw,150.436
+bas,power_mw,150.44
 bas,setup_slack_ns,0.028448
 bas,synth_cells,95069
 bas,timed_endpoints,198392
-bas,wire_length_um,1.08411e+06
+bas,wire_length_um,1.08419e+06

@@ -20,7 +20,8 @@ tree and the shift paths need few hold buffers. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]`` and lies in column ``k / 4``, region
 ``k mod 4`` counted from the south. The chains are listed in the following
 table from the final layout of release 2.0 (scan view of ``make handoff``
-on the layout of commit f3cec02), with the units that hold at least a tenth of their
+on the layout of commit f3cec02; the chains of f5ede16 are the same, since
+the ECO stage moves no flip-flop), with the units that hold at least a tenth of their
 flip-flops. The lane schedule includes the lanes, and the Schur unit is
 listed apart from it.
 
@@ -87,7 +88,7 @@ background and then on a checkerboard (bit ``i`` of word ``a`` is
 ``i[0] xor a[0]``). One operation takes one core_clk cycle, so the 256 words
 of a macro take 5,120 operation cycles. The ``bist`` run of the testbench
 measures 5,130 cycles from the ``bist_start`` edge to ``bist_done``
-(``make signoff`` at commit f3cec02), which is 5.70 us at 900 MHz against the
+(``make signoff`` at commits f3cec02 and f5ede16), which is 5.70 us at 900 MHz against the
 limit of 12,000 cycles. The extra ten cycles are the start synchroniser and
 the read and compare pipeline. Each macro has its own bit in BIST_PASS and
 BIST_FAILED and its own first failing address in BIST_ADDR_m. In test mode
@@ -108,7 +109,7 @@ where ``t_c`` is the tester's capture window of one pattern, at least one
 core_clk period plus the turnarounds of ``scan_en``.
 
 The pattern count was measured on the routed netlist of release 2.0 (layout
-of commit f3cec02) by
+of commit f5ede16) by
 the project's own stuck-at pattern generator (``make patterns``). It
 models one capture cycle of full scan, with ``test_mode`` at 1 and
 ``scan_en`` and ``bist_mode`` at 0. Every flip-flop state is a pseudo
@@ -126,19 +127,19 @@ following table.
    ===========================================  ==============
    Figure                                       Value
    ===========================================  ==============
-   Faults (cell outputs and fanout branches)    769,128
-   Detected                                     646,506
-   Untestable                                   122,583
-   Aborted at the solver's resource limit       39
-   Fault coverage                               84.06%
+   Faults (cell outputs and fanout branches)    769,412
+   Detected                                     646,659
+   Untestable                                   122,709
+   Aborted at the solver's resource limit       44
+   Fault coverage                               84.05%
    Test coverage (untestable faults excluded)   99.99%
-   Patterns ``P``                               3,006
+   Patterns ``P``                               2,893
    ===========================================  ==============
 
-Of the untestable faults, 42,474 lie on the scan-in pins, which the chain
-test covers instead, 27,911 lie behind the test-mode constants, 1,736 more
+Of the untestable faults, 42,406 lie on the scan-in pins, which the chain
+test covers instead, 27,911 lie behind the test-mode constants, 1,930 more
 have no observable path, and 50,462 were proven redundant by the solver.
-With ``P`` = 3,006 the scan test takes ``T(P)`` = 40.02 ms plus 3,006
+With ``P`` = 2,893 the scan test takes ``T(P)`` = 38.52 ms plus 2,893
 capture windows, against 4,232 patterns and 72.00 ms in release 1.1,
 whose chains held 1,701 flip-flops. Transition faults and the expected
 responses for the tester are not produced.

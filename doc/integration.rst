@@ -21,8 +21,8 @@ in the Malappuram-BAS DFT Map.
 
 Every figure below names the run that measured it. Figures that rest on the
 macros' typical-only timing view or on the stated macro power are estimates.
-These notes describe release 2.0, whose layout passed ``make signoff`` at
-commit f3cec02 in the working build; its release runs from a clean checkout
+These notes describe release 2.0, whose layout passed the sign-off command
+and the project's checks at commit f5ede16 in the working build; its release runs from a clean checkout
 and its hand-off are still to be made. The notes of release 1.1, the
 signed-off release, stand at commit 19b4589.
 
@@ -199,8 +199,8 @@ reset pins, which the tester holds steady from launch to capture, are given
 in the Malappuram-BAS DFT Map, section 4. Capture mode and the layout flow
 leave the paths from ``rst_n`` and ``presetn`` through the open reset
 bypasses to the outputs untimed, on that rule. Memory BIST runs from the
-pins alone (section 6). Scan test of the block takes 3,006 stuck-at
-patterns, about 40.0 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
+pins alone (section 6). Scan test of the block takes 2,893 stuck-at
+patterns, about 38.5 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
 section 3).
 
 5 Latency and throughput
@@ -218,8 +218,8 @@ the testbench.
    Pixel-buffer read address to lane operand          5       4                RTL assertion, workload run
    Pixel-buffer read to depth beat at the east edge   36      36               RTL assertion, workload and
                                                                                backpressure runs
-   Iteration of 256 pixels over eight keyframes,      60,000  56,901           workload run, make signoff at
-   first observation beat to last increment beat                               commit f3cec02
+   Iteration of 256 pixels over eight keyframes,      60,000  56,901           workload run, sign-off run at
+   first observation beat to last increment beat                               commit f5ede16
    =================================================  ======  ===============  ====================================
 
 The 36-cycle bound holds while ``inc_tready`` stays high. A low
@@ -309,9 +309,9 @@ own share, and the drop of the chip grid adds to it.
    ==========================================  ==========================
    Figure                                      Value
    ==========================================  ==========================
-   Power of the workload run                   150.4 mW (make signoff at f3cec02)
-   Static IR drop, workload activity           1.53%, 10.7 mV (make signoff at f3cec02)
-   Static IR drop, all 20 macros in BIST       1.56%, 10.9 mV (make signoff at f3cec02)
+   Power of the workload run                   150.4 mW (sign-off run at f5ede16)
+   Static IR drop, workload activity           1.53%, 10.7 mV (sign-off run at f5ede16)
+   Static IR drop, all 20 macros in BIST       1.56%, 10.9 mV (BIST run at f5ede16)
    ==========================================  ==========================
 
 8 Size
@@ -414,6 +414,6 @@ The following limits apply to the block as delivered.
   BIST_MODE, so the results of that run are not valid.
 * The increment latency of release 2.0 is 36 cycles, the limit, with no
   cycle to spare.
-* The stuck-at pattern count (3,006) comes from the project's own
+* The stuck-at pattern count (2,893) comes from the project's own
   generator, which writes no expected responses for a tester, and no
   transition-fault patterns exist (Malappuram-BAS DFT Map, section 3).

@@ -333,6 +333,40 @@ patterns: $(B)/done/final
 	cat $(ATPG_DIR)/summary.txt
 
 # ============================================================================
+# Proof of the keyframe read's rounding
+# ============================================================================
+
+# The split BF16 rounding of the keyframe read in bas_cholesky, cut out of
+# the elaborated RTL at keyframe_entries, against round_bf16 of the release
+# 1.1 depth pass, taken from that release's source. A SAT proof covers all
+# 2^32 values of each of the six entries. Only the solver's success line
+# with exit 0 passes. ROUNDING_RTL replaces the RTL list, for a variant.
+PROOF_DIR       ?= $(abspath build/proof)
+ROUNDING_RTL    ?= $(RTL_FILES)
+RELEASE_COMMIT   = 19b4589
+RELEASE_ROUNDING = rtl/bas_backsub.sv
+PROOF_FILES      = tests/proof/prove_rounding.tcl tests/proof/round_release.sv \
+                   tests/proof/rounding_miter.v tests/proof/extract_function.py
+
+.PHONY: prove-rounding
+prove-rounding: $(ROUNDING_RTL) $(PROOF_FILES)
+	@command -v yosys > /dev/null || { echo "ROUNDING PROOF FAIL no yosys on PATH"; exit 1; }
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	@git show $(RELEASE_COMMIT):$(RELEASE_ROUNDING) > $(PROOF_DIR)/release_source.sv \
+	  || { echo "ROUNDING PROOF FAIL no $(RELEASE_COMMIT):$(RELEASE_ROUNDING)"; exit 1; }
+	@python3 tests/proof/extract_function.py --name round_bf16 --origin $(RELEASE_COMMIT):$(RELEASE_ROUNDING) \
+	  $(PROOF_DIR)/release_source.sv -o $(PROOF_DIR)/round_bf16_release.svh
+	@cd $(PROOF_DIR) && ROUNDING_RTL="$(abspath $(ROUNDING_RTL))" ROUNDING_HEADERS=$(PROOF_DIR) \
+	  yosys -c $(CURDIR)/tests/proof/prove_rounding.tcl > proof.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^SAT proof finished - no model found: SUCCESS!' proof.log; then \
+	    echo "ROUNDING PROOF PASS six entries, all 2^32 inputs each"; \
+	  else \
+	    grep -h -E '^(ERROR|SAT proof finished)|^ +1 \\entry|^ +2 \\(split|released)' proof.log \
+	      | awk '!seen[$$0]++'; \
+	    echo "ROUNDING PROOF FAIL exit $$status, see $(PROOF_DIR)/proof.log"; exit 1; \
+	  fi
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

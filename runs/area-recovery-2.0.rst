@@ -133,5 +133,13 @@ sign-off report; the testbench is locked for this release, so no test was
 added for them. A rounding of ties away from zero in the keyframe read
 passes the testbench. The split rounding of the read was proved equal to
 the released rounding over all 2^32 inputs by a satisfiability check on
-copies of the two functions, run by hand and not kept in the repository,
-so no make target repeats it.
+copies of the two functions, run by hand and not kept in the repository.
+The proof is now kept as ``make prove-rounding``. It cuts the Cholesky
+unit's elaborated RTL at the keyframe read and proves each of the six
+depth increments equal to the BF16 rounding of the release 1.1 depth
+pass, taken from that release's source, for all 2^32 values of its entry
+(about 4 s). With ties rounded away from zero in a copy of the unit it
+fails on the entry 0x3FC68000, which gives 0x3FC7 against 0x3FC6. It
+covers the rounding alone: the keyframe select and its timing, the
+zeroing of a solve that is not finite and the use of the increments are
+left to the testbench.

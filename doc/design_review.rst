@@ -174,7 +174,7 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - The plan moved the non-finite guard to the egress, so only the pose beats were zeroed, while the depth pass read the raw solution. With NKF = 2, keyframe 0 fixed and one pixel with weight 1 and J[0] = 2^64, entry (0,0) of the store is infinite in a fixed row and NONFINITE is set, but x[6..11] stay finite. Release 1.1 computes every depth increment with dx = 0, the plan with those x, so every pixel that sees keyframe 1 gets different bits and no flag.
      - Serious
      - The solution flip-flops are still zeroed when the solve is not finite, so the depth pass reads what it read in release 1.1, and the egress zeroes the pose beats read from the store (specification, section 14.3).
-     - overflow run (a gradient overflow, the plan's case A). Case B is not among the locked cases, so it is not run.
+     - overflow run (a gradient overflow, the plan's case A), and the fixed_row_inf run of the review testbench (case B), which is not counted at a release
    * - 30
      - The cell goal of 106,000 rested on a flat count 2.6% below the count with boundaries kept, a factor the plan did not derive, with no margin, and the cells that each change adds were not netted. With the ratio of release 1.0's counts the plan came to about 109,800.
      - Serious
@@ -219,12 +219,12 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - The depth buffer's sizing counted 12 reads in flight, where 13 are committed at the start of a frame, and left out pose beats waiting in the buffer. As an issue rule the count would let 17 beats into 16 entries when the sink stops after the eighth pose beat.
      - Minor
      - The issue rule is a credit count: a read issues only while the reads in flight are fewer than the free entries, and an assertion (a_no_overrun) checks that no beat meets a full buffer. The sizing sentence now says about 13 at full rate (specification, section 14.2).
-     - backpressure run with the assertion enabled (latency check build). A sink that stops after the eighth pose beat is not among the locked cases.
+     - backpressure run with the assertion enabled (latency check build), and the sink_stop run of the review testbench, in which the sink stops after the eighth pose beat for 40 and 400 cycles
    * - 39
      - The iteration budget of section 14.6 did not carry the cycles that the changes of section 14.8 add: six a free pivot for the reciprocal square root, one for the hand-off, and up to 1,224 multiplier issues for the A rows. On paper the sum passes 60,000.
      - Minor
-     - The workload run measures every change, 56,901 cycles with all of them, and that figure replaces the sum (specification, section 14.8). A workload with no fixed keyframe is not among the locked cases.
-     - workload run, FIGURE iteration_cycles
+     - The workload run measures every change, 56,901 cycles with all of them, and that figure replaces the sum (specification, section 14.8). A workload with no fixed keyframe is not among the locked cases, so the review testbench runs one.
+     - workload run, FIGURE iteration_cycles, and the all_free run of the review testbench (256 pixels, every keyframe free, 57,141 cycles), which is not counted at a release
    * - 40
      - Clocking the pose store one tree level earlier shifts it by a delay that grows at the slow corner, so its input paths lose setup margin there, while its write data now come from the merge window without a register and entries 2 and 3 from the Cholesky unit's adders.
      - Minor

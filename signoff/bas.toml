@@ -61,3 +61,16 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 [[goal]]
 figure = "synth_cells"
 max    = 106000
+
+# ---------------------------------------------------------------------------
+# Review bench
+# ---------------------------------------------------------------------------
+
+# Runs for review findings and surviving mutants, on cases under tests/review/cases
+[[extra_bench]]
+top       = "bas_review_tb"
+files     = ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v", "tb/bas_tb_apb.sv",
+             "tb/bas_tb_source.sv", "tb/bas_tb_sink.sv", "tests/review/bas_review_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=fixed_row_inf", "+test=sink_stop", "+test=all_free", "+test=gradient_inf",
+             "+test=dropped_weights", "+test=dropped_pairs"]

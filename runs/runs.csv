@@ -31,3 +31,5 @@ signoff-2.0-75c1db8,2026-12-26,75c1db8 (layout of cabe612),final,0.0297,0.0000,0
 layout-2.0-min0,2026-12-26,7e7625e (second screen kept),grt,,,,2,,,95089,stream minimum input delay back to 0 (shift mode's limit); flow view at the ECO stage setup +40.4 ps and hold -3.5 ps before repair; not kept
 layout-2.0-f3cec02,2026-12-26,f3cec02,final,0.0183,0.0000,0.0066,0,0,,95089,flow view at the ECO stage; no second screen; 592 hold buffers (212 from the ECO stage); own clock check spread 77.6 ps; signoff run --only slack and electrical: setup +28.4 ps and hold +4.3 ps
 signoff-2.0-f5ede16,2026-12-26,f5ede16,final,0.0284,0.0000,0.0098,0,0,16484,95069,signoff run --record SIGNOFF PASS 28 checks (61 min); BIST power and IR and own checks scan vt clock floorplan paths pass; ECO floor 8 ps aim 12 ps; 723 hold buffers; 2893 patterns
+release-2.0-make-signoff,2026-12-26,e1aa043 (clean checkout; empty build),final,0.0284,0.0000,0.0098,0,0,16484,95069,make THREADS=8 signoff: every step passed (1 h 40 min); SIGNOFF PASS 29 with the record compared 17 of 17; final DEF MD5 fe9ee721 as f5ede16's build; 2893 patterns; HANDOFF PASS 13 views
+release-2.0,2026-12-26,e1aa043 (clean checkout; same build),final,0.0284,0.0000,0.0098,0,0,16484,95069,signoff run --release -j 8: SIGNOFF PASS 29 passed; release=True; nothing unrun; record 17 of 17 (67 min)

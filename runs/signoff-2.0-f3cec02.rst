@@ -75,8 +75,10 @@ smaller than release 1.1's +9.3 ps, because the repairs before routing no
 longer pad to 10 ps on the wire estimate, and the ECO stage lifts only the
 ends under 5 ps in the flow's view.
 
-``runs/layout-2.0.png`` is the final layout of this run, drawn by ``make
-picture`` without wires, fill or taps.
+``runs/layout-2.0.png`` showed the final layout of this run, drawn by
+``make picture`` without wires, fill or taps, until it was replaced by the
+layout of release 2.0 (``runs/release-2.0.rst``), which differs from it
+only by the buffers of the ECO stage.
 
 3 Runs that did not count
 =========================

@@ -92,7 +92,7 @@ of the second pair, and the first mutant run below left it alive, so
 ``dropped_pairs`` was added. It fails at source pauses of 26 to 32 cycles
 out of the sweep from 16 to 48.
 
-Mutants 13, 25, 93 and 98 change no output. Mutant 13 was checked at
+Mutants 13, 25, 93 and 98 changed no output in any run. Mutant 13 was checked at
 module level with Yosys's SAT solver: two copies of the FP32 adder, one
 fed -0 and one 0x80000001 when the entry is disabled, with every other
 input shared and free, give the same outputs for every input sequence of
@@ -100,8 +100,9 @@ five cycles from all-zero states (the pipeline has three stages and no
 feedback, 6 min 15 s). With the addend held at the two values in every
 cycle, k-induction proves it for all time at length 6 (16 s). The same
 check with -2^-126 (0x80800000) in place of 0x80000001 finds a difference
-in its base case. The other three are reasoned in the README of the review
-bench, section 3, and are not proved.
+in its base case. These proofs were run by hand and are not kept in the
+repository. The other three are reasoned in the Malappuram-BAS Review
+Testbench, section 3, and are not proved.
 
 3 Sign-off checks
 =================
@@ -123,6 +124,11 @@ Survivors              13 25 31      13 25          13 25
                        91 93 98      91 93 98       93 98
 Time                                 734 s          729 s
 =====================  ============  =============  =============  ====
+
+Once committed (8769a5f), ``signoff run signoff/bas.toml --only
+lock,design,bench,coverage,mutants -j 4`` passed every check on main, with
+28 of 30 and 18 of 20 and the survivors 13, 25, 93 and 98 (895 s for
+mutants).
 
 The review bench adds no line or branch to coverage, which stays at
 99.311% of lines (2,306 of 2,322) and 98.887% of branches (1,155 of 1,168).

@@ -20,9 +20,8 @@ tree and the shift paths need few hold buffers. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]`` and lies in column ``k / 4``, region
 ``k mod 4`` counted from the south. The chains are listed in the following
 table from the final layout of release 2.0 (scan view of ``make handoff``
-on the layout of commit f3cec02; the chains of f5ede16 are the same, since
-the ECO stage moves no flip-flop), with the units that hold at least a tenth of their
-flip-flops. The lane schedule includes the lanes, and the Schur unit is
+of the release at commit e1aa043), with the units that hold at least a
+tenth of their flip-flops. The lane schedule includes the lanes, and the Schur unit is
 listed apart from it.
 
 .. table:: Chains by region
@@ -88,7 +87,7 @@ background and then on a checkerboard (bit ``i`` of word ``a`` is
 ``i[0] xor a[0]``). One operation takes one core_clk cycle, so the 256 words
 of a macro take 5,120 operation cycles. The ``bist`` run of the testbench
 measures 5,130 cycles from the ``bist_start`` edge to ``bist_done``
-(``make signoff`` at commits f3cec02 and f5ede16), which is 5.70 us at 900 MHz against the
+(``make signoff`` of release 2.0 at commit e1aa043), which is 5.70 us at 900 MHz against the
 limit of 12,000 cycles. The extra ten cycles are the start synchroniser and
 the read and compare pipeline. Each macro has its own bit in BIST_PASS and
 BIST_FAILED and its own first failing address in BIST_ADDR_m. In test mode
@@ -108,9 +107,8 @@ overlapped with the load of the next, ``P`` patterns take
 where ``t_c`` is the tester's capture window of one pattern, at least one
 core_clk period plus the turnarounds of ``scan_en``.
 
-The pattern count was measured on the routed netlist of release 2.0 (layout
-of commit f5ede16) by
-the project's own stuck-at pattern generator (``make patterns``). It
+The pattern count was measured on the routed netlist of release 2.0
+(``make patterns`` of the release at commit e1aa043) by the project's own stuck-at pattern generator (``make patterns``). It
 models one capture cycle of full scan, with ``test_mode`` at 1 and
 ``scan_en`` and ``bist_mode`` at 0. Every flip-flop state is a pseudo
 input and every next state a pseudo output, and the macro outputs are held

@@ -21,10 +21,10 @@ in the Malappuram-BAS DFT Map.
 
 Every figure below names the run that measured it. Figures that rest on the
 macros' typical-only timing view or on the stated macro power are estimates.
-These notes describe release 2.0, whose layout passed the sign-off command
-and the project's checks at commit f5ede16 in the working build; its release runs from a clean checkout
-and its hand-off are still to be made. The notes of release 1.1, the
-signed-off release, stand at commit 19b4589.
+These notes describe release 2.0 at commit e1aa043, whose figures come
+from its release run, ``make signoff``, ``make handoff`` and ``make
+patterns`` in a clean checkout of that commit. The notes of release 1.1
+stand at commit 19b4589.
 
 
 2 Outline and pins
@@ -218,8 +218,8 @@ the testbench.
    Pixel-buffer read address to lane operand          5       4                RTL assertion, workload run
    Pixel-buffer read to depth beat at the east edge   36      36               RTL assertion, workload and
                                                                                backpressure runs
-   Iteration of 256 pixels over eight keyframes,      60,000  56,901           workload run, sign-off run at
-   first observation beat to last increment beat                               commit f5ede16
+   Iteration of 256 pixels over eight keyframes,      60,000  56,901           workload run, release run at
+   first observation beat to last increment beat                               commit e1aa043
    =================================================  ======  ===============  ====================================
 
 The 36-cycle bound holds while ``inc_tready`` stays high. A low
@@ -309,9 +309,9 @@ own share, and the drop of the chip grid adds to it.
    ==========================================  ==========================
    Figure                                      Value
    ==========================================  ==========================
-   Power of the workload run                   150.4 mW (sign-off run at f5ede16)
-   Static IR drop, workload activity           1.53%, 10.7 mV (sign-off run at f5ede16)
-   Static IR drop, all 20 macros in BIST       1.56%, 10.9 mV (BIST run at f5ede16)
+   Power of the workload run                   150.4 mW (release run at e1aa043)
+   Static IR drop, workload activity           1.53%, 10.7 mV (release run at e1aa043)
+   Static IR drop, all 20 macros in BIST       1.56%, 10.9 mV (BIST run of make signoff at e1aa043)
    ==========================================  ==========================
 
 8 Size
@@ -394,6 +394,10 @@ the next table.
 
 The timing models cover the func mode and leave out exceptions that name
 internal points. They are written from constraints without driving cells.
+They differ from those of release 1.1, because the block was placed and
+routed anew. The APB outputs changed most: in the slow model ``pslverr``
+is 259 ps later than in release 1.1, ``irq`` 130 ps and ``prdata`` 115 ps,
+all within the APB budget of the Interface Datasheet.
 
 11 Known limits
 ===============

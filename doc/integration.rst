@@ -397,7 +397,10 @@ internal points. They are written from constraints without driving cells.
 They differ from those of release 1.1, because the block was placed and
 routed anew. The APB outputs changed most: in the slow model ``pslverr``
 is 259 ps later than in release 1.1, ``irq`` 130 ps and ``prdata`` 115 ps,
-all within the APB budget of the Interface Datasheet.
+all within the APB budget of the Interface Datasheet. The APB registers
+lie in the centre band, and ``pslverr`` and ``prdata[17]`` end on a small
+inverter, so their delay rises steeply with loads beyond the 10 fF of the
+port budgets.
 
 11 Known limits
 ===============

@@ -299,10 +299,16 @@ pclk minimum period            680.5, 352.1        786.3, 399.5        +105.8, +
 
 The APB outputs are the most changed: ``pslverr`` is 258.9 ps later in
 the slow view, with a rise transition 249.9 ps longer, and ``prdata`` and
-``irq`` are 115 and 130 ps later. The APB logic now lies further from the
-south-edge pins, and its clock tree is one level deeper
-(``runs/hold-2.0.rst``, section 2). The cause of each output's delay was
-not analysed further. The sign-off command times every port against the
+``irq`` are 115 and 130 ps later. The paths to ``pslverr``, ``prdata[17]``,
+``irq`` and ``pready`` were read on the final layout with its SPEF at SS in
+the func constraints (OpenROAD, ``report_checks -to`` each port). The APB
+registers lie in the centre band below banks 0 and 1 (``runs/units-2.0.png``),
+so the paths to their south-edge pins are long, and the last stage of ``pslverr`` and
+``prdata[17]`` is a pair of INVx1 that timing repair put after the port's
+buffer (``pslverr``: 610.8 ps at the port with the constraints' 10 fF, a
+145 ps transition). A weak last stage makes the delay climb steeply with
+the 46 fF of the table. The APB budget leaves 5.5 ns of slack on these
+paths, so the repair was not revisited. The sign-off command times every port against the
 budgets of the Malappuram-BAS Interface Datasheet (4 ns for APB, 500 and
 550 ps for the streams) in every mode, and both runs passed.
 
@@ -368,9 +374,9 @@ run twice. The following were not checked, or are open.
   catches 31 and 91, but a release does not count it. The other four
   changed no output in any run, and only 13 has a proof, run by hand
   (``runs/review-bench.rst``).
-* The APB outputs are later than in release 1.1 (section 4). The cause was
-  not analysed beyond the placement of the APB registers in the centre
-  band (``runs/units-2.0.png``).
+* The APB outputs are later than in release 1.1 (section 4), because the
+  APB registers lie in the centre band and two outputs end on INVx1 of a
+  timing repair. They keep 5.5 ns of slack and were left as they are.
 * The project's worst-path report reads setup about 9 ps below the
   sign-off command (+19.0 against +28.4 ps), since it times with the
   flow's parasitics. The sign-off figure is the one that counts.

@@ -313,10 +313,12 @@ worst-paths: $(FINAL_DEF)
 	  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --out $(PATHS_DIR) --jobs 4
 
 # Stuck-at pattern count and coverage of the final netlist, for the scan
-# test time in the DFT map. The SAT step is bounded by solver resource
-# units rather than time, so a rerun gives the same patterns. Three loads
-# are then simulated through the chains, and each captured flop must equal
-# the generator's prediction.
+# test time in the DFT map, and the expected scan-out streams of every
+# pattern. The SAT step is bounded by solver resource units rather than
+# time, so a rerun gives the same patterns. Three loads are then simulated
+# through the chains. Each captured flop must equal the generator's
+# prediction, and the two pattern loads must unload exactly their streams
+# in responses.txt.
 ATPG_DIR = $(B)/atpg
 NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
 
@@ -328,8 +330,12 @@ patterns: $(B)/done/final
 	  --threads 4 --dump-cells $(ATPG_DIR)/cell_tables.txt > $(ATPG_DIR)/atpg.log 2>&1 \
 	  || { tail -n 20 $(ATPG_DIR)/atpg.log; exit 1; }
 	python3 scripts/atpg/check_cells.py $(ATPG_DIR)/cell_tables.txt --lib-dir $(NLDM_DIR)
+	python3 scripts/write_scan_view.py --def $(FINAL_DEF) --out $(ATPG_DIR)/bas_scan.json \
+	  > $(ATPG_DIR)/scan_view.log 2>&1 || { tail -n 20 $(ATPG_DIR)/scan_view.log; exit 1; }
+	python3 scripts/atpg/write_responses.py --patterns $(ATPG_DIR) --scan-view $(ATPG_DIR)/bas_scan.json
 	python3 scripts/atpg/check_capture.py --netlist $(RESULTS)/6_final.v --atpg $(ATPG_DIR)/atpg \
-	  --patterns $(ATPG_DIR) --build $(ATPG_DIR)/capture --simulator "$(SCAN_SIM)" --threads 4
+	  --patterns $(ATPG_DIR) --responses $(ATPG_DIR)/responses.txt --build $(ATPG_DIR)/capture \
+	  --simulator "$(SCAN_SIM)" --threads 4
 	cat $(ATPG_DIR)/summary.txt
 
 # ============================================================================

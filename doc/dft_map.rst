@@ -139,8 +139,35 @@ test covers instead, 27,911 lie behind the test-mode constants, 1,930 more
 have no observable path, and 50,462 were proven redundant by the solver.
 With ``P`` = 2,893 the scan test takes ``T(P)`` = 38.52 ms plus 2,893
 capture windows, against 4,232 patterns and 72.00 ms in release 1.1,
-whose chains held 1,701 flip-flops. Transition faults and the expected
-responses for the tester are not produced.
+whose chains held 1,701 flip-flops.
+
+The expected responses are written with the patterns (``responses.txt``),
+from the generator's good-machine simulation and the scan view.
+Each pattern is applied as one load of all 16 chains, the pattern's primary
+inputs, one capture edge with ``scan_en`` low, and an unload that overlaps
+the next load. The streams take the inversions of the chains into account,
+because the scan flip-flop has only a QN output. The lines of one pattern
+are listed in the following table.
+
+.. table:: Lines of a pattern in the response file
+
+   ==============  ==========================================================
+   Line            Content
+   ==============  ==========================================================
+   ``load k``      ``L`` bits driven on ``scan_in[k]``, one per shift cycle in
+                   time order. A chain shorter than ``L`` takes 0 first.
+   ``unload k``    ``L`` bits expected on ``scan_out[k]``, the first strobed
+                   after the capture edge. X marks the cycles beyond a chain
+                   shorter than ``L``.
+   ``strobe``      The 184 primary outputs, strobed after the load with the
+                   pattern's inputs applied and before the capture edge
+   ==============  ==========================================================
+
+The macro outputs are taken as 0 in the responses, as in generation. The
+capture check applies the first and the last pattern to the routed netlist
+in this way, and the simulated streams and outputs must equal the file bit
+for bit. Transition faults are not targeted, and no tester format (such as
+STIL) is written.
 
 4 Test-mode pin rules
 =====================

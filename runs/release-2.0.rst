@@ -388,8 +388,9 @@ run twice. The following were not checked, or are open.
   has no LVS deck, so the lvs check traces the GDS's metal and vias to the
   cells' pins and extracts no device.
 * The stuck-at patterns are counted, and three loads are checked in
-  simulation against the generator's prediction, but no tester responses
-  are written and no transition faults are generated.
+  simulation against the generator's prediction, but the release wrote no
+  tester responses (they are written since, ``runs/atpg-responses.rst``)
+  and no transition faults are generated.
 * The STATUS check of the locked testbench reads one value every second
   pclk cycle, so a one-cycle breach of the rule is seen at about half of
   the ends of a run (``runs/release-1.1.rst``).

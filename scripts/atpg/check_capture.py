@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_capture.py    Simulated capture against the generator's prediction
+# check_capture.py    Simulated capture against prediction and responses
 # ============================================================================
 
 import argparse
@@ -38,6 +38,17 @@ BENCH_INPUTS = {
     "pwrite":     0,
     "pwdata":     0,
 }
+
+# Packing of the testbench's +inputs and STROBE words, most significant first
+BENCH_PACKED = [("rst_n", 1), ("presetn", 1), ("bist_start", 1), ("obs_tdata", 128), ("obs_tvalid", 1),
+                ("obs_tlast", 1), ("inc_tready", 1), ("paddr", 12), ("psel", 1), ("penable", 1), ("pwrite", 1),
+                ("pwdata", 32)]
+BENCH_STROBED = [("inc_tdata", 128), ("inc_tvalid", 1), ("inc_tlast", 1), ("obs_tready", 1), ("prdata", 32),
+                 ("pready", 1), ("pslverr", 1), ("irq", 1), ("scan_out", 16), ("bist_done", 1), ("bist_fail", 1)]
+
+
+def bit_names(ports):
+    return [port if width == 1 else f"{port}[{bit}]" for port, width in ports for bit in reversed(range(width))]
 
 
 def fail(message):
@@ -131,7 +142,7 @@ def pattern_states(folder, number, flop_of_net):
             if line.startswith("#"):
                 continue
             if number == "last" or line.startswith(f"{number} "):
-                bits = line.split()[1]
+                found, bits = line.split()
                 if number != "last":
                     break
     if bits is None:
@@ -139,10 +150,56 @@ def pattern_states(folder, number, flop_of_net):
     if len(bits) != len(columns):
         fail(f"pattern {number} has {len(bits)} bits for {len(columns)} columns")
     states = {}
+    inputs = {}
     for column, name in columns.items():
         if name in flop_of_net:
             states[flop_of_net[name]] = int(bits[column])
-    return states
+        else:
+            inputs[name] = int(bits[column])
+    return int(found), states, inputs
+
+
+# ============================================================================
+# Responses
+# ============================================================================
+
+def read_responses(path, numbers):
+    if not path.is_file():
+        fail(f"missing input {path}")
+    cycles = None
+    outputs = []
+    found = {}
+    current = None
+    with path.open() as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if fields[0] == "chains":
+                cycles = int(fields[3])
+            elif fields[0] == "outputs":
+                outputs = fields[1:]
+            elif fields[0] == "pattern":
+                number = int(fields[1])
+                current = {"load": {}, "unload": {}} if number in numbers else None
+                if current is not None:
+                    found[number] = current
+            elif current is not None and fields[0] in ("load", "unload"):
+                current[fields[0]][int(fields[1])] = fields[2]
+            elif current is not None and fields[0] == "strobe":
+                current["strobe"] = dict(zip(outputs, fields[1]))
+                if len(fields[1]) != len(outputs):
+                    fail(f"{path} pattern {number} strobes {len(fields[1])} of {len(outputs)} outputs")
+    for number in numbers:
+        if number not in found:
+            fail(f"no pattern {number} in {path}")
+        response = found[number]
+        if sorted(response["load"]) != list(range(scan_shift.CHAINS)) or \
+                sorted(response["unload"]) != list(range(scan_shift.CHAINS)) or "strobe" not in response:
+            fail(f"{path} pattern {number} lacks a stream or the strobe")
+        if any(len(stream) != cycles for kind in ("load", "unload") for stream in response[kind].values()):
+            fail(f"{path} pattern {number} has a stream of other than {cycles} bits")
+    return cycles, found
 
 
 def write_values(path, values, title):
@@ -150,13 +207,13 @@ def write_values(path, values, title):
                     + "".join(f"{name} {value}\n" for name, value in values.items()))
 
 
-def predict(args, folder, states, inputs):
+def predict(args, folder, states, inputs, frames):
     state_file = folder / "states.txt"
     input_file = folder / "inputs.txt"
     write_values(state_file, {plain(name): value for name, value in states.items()}, "QN of every flop at launch")
     write_values(input_file, inputs, "Primary inputs from launch to capture")
     command = [str(args.atpg), "--netlist", str(args.netlist), "--out", str(folder), "--respond", str(state_file),
-               "--inputs", str(input_file), "--frames", str(FRAMES), "--threads", "1"]
+               "--inputs", str(input_file), "--frames", str(frames), "--threads", "1"]
     if args.corrupt_cell:
         command += ["--corrupt-cell", args.corrupt_cell]
     if args.macro_unknown:
@@ -187,7 +244,7 @@ def predict(args, folder, states, inputs):
 # Simulation
 # ============================================================================
 
-def simulate(simulator, folder, name, chains, parity, finals, states, rng):
+def simulate(simulator, folder, name, chains, parity, finals, states, rng, pattern_inputs=None):
     lengths = [len(flops) for flops, _ in chains]
     load = max(lengths) + 2
     cycles = max(lengths) + 16
@@ -200,6 +257,8 @@ def simulate(simulator, folder, name, chains, parity, finals, states, rng):
         stream[0] = 0
         for p, flop in enumerate(flops):
             stream[load - 1 - p] = states[flop] ^ 1 ^ parity[flop]
+        if pattern_inputs:
+            stream[load] = pattern_inputs[f"scan_in[{k}]"]
         loaded.append(stream[1:])
     flushed = [[rng.getrandbits(1) for _ in range(cycles + 1)] for _ in range(scan_shift.CHAINS)]
     pattern = folder / "load.hex"
@@ -209,8 +268,18 @@ def simulate(simulator, folder, name, chains, parity, finals, states, rng):
     scan_shift.write_hex(flush, [sum(flushed[k][cycle] << k for k in range(scan_shift.CHAINS))
                                  for cycle in range(cycles + 1)])
 
-    status, output = simulator.run(name, ["+test=capture", f"+shift_ns={SHIFT_NS:g}", f"+load={load}",
-                                          f"+cycles={cycles}", f"+pattern={pattern}", f"+flush={flush}"])
+    plusargs = ["+test=capture", f"+shift_ns={SHIFT_NS:g}", f"+load={load}", f"+cycles={cycles}",
+                f"+pattern={pattern}", f"+flush={flush}"]
+    if pattern_inputs:
+        names = bit_names(BENCH_PACKED)
+        unknown = set(pattern_inputs) - set(names) - {f"scan_in[{k}]" for k in range(scan_shift.CHAINS)}
+        if unknown:
+            fail(f"no testbench pin for input {' '.join(sorted(unknown))}")
+        word = 0
+        for bit in names:
+            word = word << 1 | pattern_inputs[bit]
+        plusargs += ["+captures=1", f"+inputs={word:x}"]
+    status, output = simulator.run(name, plusargs)
     log = simulator.folder / f"{name}.log"
     broken = [line.strip() for line in output.splitlines() if "CAPTURE FAIL" in line]
     if broken:
@@ -230,8 +299,38 @@ def simulate(simulator, folder, name, chains, parity, finals, states, rng):
             flop = flops[length - 1 - i]
             seen = outputs[k][i]
             captured[flop] = str(int(seen) ^ parity[flop] ^ 1 ^ finals[k]) if seen in "01" else "X"
+    strobes = re.findall(r"(?m)^\s*STROBE ([01xzXZ]+)\s*$", output)
+    if len(strobes) != 1 or len(strobes[0]) != len(bit_names(BENCH_STROBED)):
+        fail(f"simulation reported {len(strobes)} STROBE lines of the expected width, see {log}")
+    strobe = dict(zip(bit_names(BENCH_STROBED), strobes[0].upper()))
     scan_in = {f"scan_in[{k}]": loaded[k][load - 1] for k in range(scan_shift.CHAINS)}
-    return captured, scan_in
+    return captured, scan_in, outputs, strobe
+
+
+# Load and unload streams and the strobe of one pattern against its written
+# response. The load streams are those the simulation shifted in.
+def compare_response(name, chains, parity, states, outputs, strobe, cycles, response):
+    differences = []
+    for k, (flops, _) in enumerate(chains):
+        length = len(flops)
+        load, unload = response["load"][k], response["unload"][k]
+        if load[:cycles - length] != "0" * (cycles - length):
+            differences.append(f"{name} chain {k} load starts {load[:cycles - length]}, not {cycles - length} zeros")
+        for p, flop in enumerate(flops):
+            expected = str(states[flop] ^ 1 ^ parity[flop])
+            if load[cycles - 1 - p] != expected:
+                differences.append(f"{name} chain {k} load bit {cycles - 1 - p} is {load[cycles - 1 - p]}, "
+                                   f"shifted {expected}")
+        for i in range(cycles):
+            expected = outputs[k][i] if i < length else "X"
+            if unload[i] != expected or expected not in "01X":
+                differences.append(f"{name} chain {k} unload bit {i} simulated {expected} response {unload[i]}")
+    if set(strobe) != set(response["strobe"]):
+        fail("response outputs differ from the strobed outputs of the testbench")
+    for output, seen in strobe.items():
+        if seen != response["strobe"][output] or seen not in "01":
+            differences.append(f"{name} output {output} simulated {seen} response {response['strobe'][output]}")
+    return differences
 
 
 # ============================================================================
@@ -243,6 +342,7 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--atpg", type=Path, required=True, help="generator binary")
     parser.add_argument("--patterns", type=Path, required=True, help="folder of patterns.txt")
+    parser.add_argument("--responses", type=Path, help="default: responses.txt in the pattern folder")
     parser.add_argument("--loads", default="random,0,last",
                         help="comma-separated loads: random, a pattern number or last")
     parser.add_argument("--build", type=Path, required=True)
@@ -296,21 +396,43 @@ def main():
     simulator = scan_shift.Simulator(scan_shift.write_simulation(args.netlist, args.build, None), args.build,
                                      command, args.threads, args.timeout)
 
+    # Pattern loads with their written responses
+    applied = {}
+    for load in loads:
+        if load != "random":
+            number, states, pattern_inputs = pattern_states(args.patterns, load, flop_of_net)
+            if len(states) != len(flops):
+                fail(f"pattern {load} sets {len(states)} of {len(flops)} flops")
+            applied[load] = (number, states, pattern_inputs)
+    if applied:
+        cycles, responses = read_responses(args.responses or args.patterns / "responses.txt",
+                                           {number for number, _, _ in applied.values()})
+        if cycles != max(len(chain) for chain, _ in chains):
+            fail(f"responses run {cycles} shift cycles, the longest chain holds {max(len(c) for c, _ in chains)}")
+
+    # A random load takes the testbench's launch and capture edges with its
+    # fixed inputs, and a pattern takes its own inputs and one capture edge.
     rng = random.Random(args.seed)
     differences = []
     unknown = 0
+    compared = 0
     for number, load in enumerate(loads):
         name = f"load{number}_{load}"
         folder = args.build / name
         folder.mkdir(exist_ok=True)
         if load == "random":
             states = {flop: rng.getrandbits(1) for flop in flops}
+            captured, scan_in, _, _ = simulate(simulator, args.build, name, chains, parity, finals, states, rng)
+            predicted = predict(args, folder, states, {**inputs, **scan_in}, FRAMES)
         else:
-            states = pattern_states(args.patterns, load, flop_of_net)
-            if len(states) != len(flops):
-                fail(f"pattern {load} sets {len(states)} of {len(flops)} flops")
-        captured, scan_in = simulate(simulator, args.build, name, chains, parity, finals, states, rng)
-        predicted = predict(args, folder, states, {**inputs, **scan_in})
+            pattern, states, pattern_inputs = applied[load]
+            captured, scan_in, outputs, strobe = simulate(simulator, args.build, name, chains, parity, finals,
+                                                          states, rng, pattern_inputs)
+            predicted = predict(args, folder, states, {**inputs, **pattern_inputs}, 1)
+            found = compare_response(name, chains, parity, states, outputs, strobe, cycles, responses[pattern])
+            differences += found
+            compared += 1
+            print(f"{name}: pattern {pattern}, {len(found)} differences from the written response")
         if set(predicted) != {plain(flop) for flop in flops}:
             fail(f"response of load {name} does not list every flop")
         same = 0
@@ -328,13 +450,15 @@ def main():
         sys.stdout.flush()
 
     with (args.build / "differences.txt").open("w") as handle:
-        handle.write("# Generated by scripts/atpg/check_capture.py. Captured flop values that differ.\n")
+        handle.write("# Generated by scripts/atpg/check_capture.py. Captured flop values and response\n"
+                     "# bits that differ.\n")
         handle.write("".join(line + "\n" for line in differences))
     if differences:
         print(f"{CHECK} FAIL {len(loads)} loads, {len(flops)} flops each, {len(differences)} differences "
               f"({unknown} with X), first: " + "; ".join(differences[:args.show]))
         sys.exit(1)
-    print(f"{CHECK} PASS {len(loads)} loads, {len(flops)} flops each, 0 differences")
+    print(f"{CHECK} PASS {len(loads)} loads, {len(flops)} flops each, 0 differences; "
+          f"{compared} pattern loads equal their written load, unload and strobe responses bit for bit")
 
 
 if __name__ == "__main__":

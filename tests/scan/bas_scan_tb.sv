@@ -52,6 +52,8 @@ module bas_scan_tb;
   string       flush_file;
   string       disturb;
   bit          at_speed;
+  int          captures;
+  logic [180:0] capture_inputs;
   logic        launch_rst_n;
   logic        launch_presetn;
 
@@ -104,26 +106,32 @@ module bas_scan_tb;
     endcase
   endtask
 
+  // A stuck-at pattern takes the capture edge alone (+captures=1), and the
+  // outputs are strobed just before it.
   task automatic launch_capture();
     scan_en = 1'b0;
     #(shift_ns / 2.0);
 
-    core_clk       = 1'b1;
-    at_speed       = 1'b1;
     launch_rst_n   = rst_n;
     launch_presetn = presetn;
-    fork
-      begin
-        #(CAPTURE_NS / 4.0);
-        flip_disturbed();
-        #(CAPTURE_NS * 0.85);
-        flip_disturbed();
-      end
-    join_none
-    #(CAPTURE_NS / 2.0);
-    core_clk = 1'b0;
-    #(CAPTURE_NS / 2.0);
+    if (captures > 1) begin
+      core_clk = 1'b1;
+      at_speed = 1'b1;
+      fork
+        begin
+          #(CAPTURE_NS / 4.0);
+          flip_disturbed();
+          #(CAPTURE_NS * 0.85);
+          flip_disturbed();
+        end
+      join_none
+      #(CAPTURE_NS / 2.0);
+      core_clk = 1'b0;
+      #(CAPTURE_NS / 2.0);
+    end
 
+    $display("STROBE %b", {inc_tdata, inc_tvalid, inc_tlast, obs_tready, prdata, pready, pslverr, irq,
+                           scan_out, bist_done, bist_fail});
     core_clk = 1'b1;
     assert (scan_en === 1'b0 && rst_n === launch_rst_n && presetn === launch_presetn)
       else $error("CAPTURE FAIL at the capture edge scan_en %b rst_n %b presetn %b", scan_en, rst_n, presetn);
@@ -161,6 +169,8 @@ module bas_scan_tb;
       shift_ns = 10.0;
     if (!$value$plusargs("disturb=%s", disturb))
       disturb = "";
+    if (!$value$plusargs("captures=%d", captures))
+      captures = 2;
     if (!$value$plusargs("cycles=%d", cycles) || !$value$plusargs("pattern=%s", pattern_file)) begin
       $error("SHIFT needs +cycles and +pattern");
       $finish;
@@ -193,6 +203,11 @@ module bas_scan_tb;
     presetn = 1'b1;
     for (int cycle = 0; cycle < load_cycles; cycle++)
       clock_cycle(shift_ns, pattern[cycle], sampled);
+
+    // Primary inputs of a pattern, held from the end of the load
+    if ($value$plusargs("inputs=%h", capture_inputs))
+      {rst_n, presetn, bist_start, obs_tdata, obs_tvalid, obs_tlast, inc_tready, paddr, psel, penable, pwrite,
+       pwdata} = capture_inputs;
 
     launch_capture();
 

@@ -66,11 +66,12 @@ max    = 106000
 # Review bench
 # ---------------------------------------------------------------------------
 
-# Runs for review findings and surviving mutants, on cases under tests/review/cases
+# Runs for review findings, surviving mutants and STATUS around reports and
+# core resets, on cases under tests/review/cases
 [[extra_bench]]
 top       = "bas_review_tb"
 files     = ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v", "tb/bas_tb_apb.sv",
              "tb/bas_tb_source.sv", "tb/bas_tb_sink.sv", "tests/review/bas_review_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=fixed_row_inf", "+test=sink_stop", "+test=all_free", "+test=gradient_inf",
-             "+test=dropped_weights", "+test=dropped_pairs"]
+             "+test=dropped_weights", "+test=dropped_pairs", "+test=report_meet", "+test=reset_meet"]

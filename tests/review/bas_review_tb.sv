@@ -18,7 +18,15 @@ module bas_review_tb;
 
   localparam int          BIT_BUSY        = 0;
   localparam int          BIT_DONE        = 1;
+  localparam int          BIT_BIST_BUSY   = 2;
+  localparam int          BIT_BIST_DONE   = 3;
   localparam int          BIT_NONFINITE   = 5;
+  localparam int          BIT_DROPPED     = 6;
+  localparam int          BIT_IN_RESET    = 7;
+  localparam int          BIT_REFUSED     = 8;
+
+  localparam logic [31:0] WRITE_START     = 32'h0000_0001;
+  localparam logic [31:0] WRITE_BIST      = 32'h0000_0102;
 
   localparam realtime     PCLK_HALF       = 5.0;
 
@@ -69,6 +77,56 @@ module bas_review_tb;
 
   bas_tb_sink u_sink (.clk(core_clk), .rst_n(rst_n), .tdata(inc_tdata), .tvalid(inc_tvalid), .tlast(inc_tlast),
                       .tready(inc_tready));
+
+  // ==========================================================================
+  // Bus monitor
+  // ==========================================================================
+
+  // pclk edges are counted from the start. A transfer is recorded with the
+  // edge that completes it, so a STATUS read holds the state after the edge
+  // before. irq rises one edge after the IRQ_STATUS bit that it follows.
+  typedef struct {
+    longint      cycle;
+    logic [31:0] value;
+  } status_read_t;
+
+  longint       pclk_cycle    = 0;
+  status_read_t status_reads [$];
+  int           status_count  = 0;
+  longint       control_cycle = 0;
+  bit           control_error = 1'b0;
+  longint       irq_cycle     = 0;
+  bit           irq_armed     = 1'b0;
+  bit           bus_done      = 1'b0;
+  bit           bus_write     = 1'b0;
+  bit           bus_error     = 1'b0;
+  logic [11:0]  bus_addr      = '0;
+  logic [31:0]  bus_rdata     = '0;
+
+  always @(negedge pclk) begin
+    bus_done  = psel === 1'b1 && penable === 1'b1 && pready === 1'b1;
+    bus_write = pwrite === 1'b1;
+    bus_error = pslverr === 1'b1;
+    bus_addr  = paddr;
+    bus_rdata = prdata;
+    if (irq_armed && irq === 1'b1) begin
+      irq_cycle = pclk_cycle;
+      irq_armed = 1'b0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    pclk_cycle++;
+    if (bus_done && !bus_write && bus_addr == REG_STATUS) begin
+      status_reads.push_back('{pclk_cycle, bus_rdata});
+      status_count++;
+    end
+    if (bus_done && bus_write && bus_addr == REG_CONTROL) begin
+      control_cycle = pclk_cycle;
+      control_error = bus_error;
+    end
+    bus_done = 1'b0;
+  end
 
   // ==========================================================================
   // Run state
@@ -241,6 +299,312 @@ module bas_review_tb;
   endtask
 
   // ==========================================================================
+  // Requests that meet a report or a core reset
+  // ==========================================================================
+
+  // CONTROL is written and STATUS then read in every transfer slot after the
+  // write. A write posted just after pclk edge P ends at edge P + 3. Polling
+  // is turned on once the write is on the bus, since the master holds other
+  // accesses back while it polls.
+  task automatic polled_write(input logic [31:0] value, input int reads);
+    logic [31:0] unused;
+    int          result;
+
+    status_reads.delete();
+    status_count = 0;
+    fork
+      u_apb.access(1'b1, REG_CONTROL, value, unused, result);
+      begin
+        wait (psel === 1'b1 && pwrite === 1'b1);
+        u_apb.poll_addr = REG_STATUS;
+        u_apb.poll_skip = 1'b0;
+        u_apb.poll      = 1'b1;
+      end
+    join
+    wait (status_count >= reads);
+    u_apb.poll = 1'b0;
+    repeat (3) @(posedge pclk);
+  endtask
+
+  function automatic string read_list();
+    string text = "";
+    foreach (status_reads[i])
+      text = {text, $sformatf(" %03h", status_reads[i].value[8:0])};
+    return text;
+  endfunction
+
+  // A read is named by the edge after which its state stood, counted from
+  // the edge that ended the write
+  function automatic string signed_text(input longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic string read_at(input int index);
+    return $sformatf("STATUS 0x%03h at write%s", status_reads[index].value[8:0],
+                     signed_text(status_reads[index].cycle - 1 - control_cycle));
+  endfunction
+
+  // Each round ends an iteration, or a BIST run, and writes START, or
+  // BIST_MODE with BIST_START, so that the write ends from 3 pclk edges
+  // before to 3 edges after the edge at which DONE or BIST_DONE rises. irq
+  // marks that edge one edge later. For an iteration, the last increment
+  // beats are held back by inc_tready and let go 4 edges after a chosen
+  // edge, and the report arrives about 3 edges after that. A BIST run is
+  // timed from its start, by the length of the run before. A request that
+  // the core takes starts the next round's run.
+  task automatic report_meet(input bit bist);
+    string       name;
+    logic [31:0] value;
+    int          busy;
+    int          done;
+    logic [31:0] mask;
+    logic [31:0] done_only;
+    logic [31:0] done_refused;
+    int          meetings;
+    int          rounds;
+    bit          running;
+    longint      run_start;
+    longint      run_length;
+
+    name         = bist ? "BIST_START" : "START";
+    value        = bist ? WRITE_BIST : WRITE_START;
+    busy         = bist ? BIT_BIST_BUSY : BIT_BUSY;
+    done         = bist ? BIT_BIST_DONE : BIT_DONE;
+    mask         = (1 << busy) | (1 << done) | (1 << BIT_REFUSED);
+    done_only    = 1 << done;
+    done_refused = done_only | (1 << BIT_REFUSED);
+    meetings     = 0;
+    rounds       = 0;
+    running      = 1'b0;
+    run_start    = 0;
+    run_length   = 0;
+    while (rounds < 14 || running) begin
+      int     offset;
+      longint report;
+      bit     finished;
+      bit     refused;
+      bit     last;
+
+      offset = rounds % 7 - 3;
+      last   = rounds >= 13;
+      if (!bist)
+        load("status_meet");
+      if (running) begin
+        u_apb.write(REG_IRQ_STATUS, 32'h7);
+      end else if (bist) begin
+        u_apb.write(REG_IRQ_ENABLE, 32'h2);
+        u_apb.write(REG_IRQ_STATUS, 32'h7);
+        u_apb.write(REG_CONTROL, value);
+        run_start = control_cycle;
+      end else begin
+        start();
+      end
+      repeat (2) @(posedge pclk);
+      irq_armed = 1'b1;
+
+      // The source starts just after a core_clk edge, because obs_tready can
+      // already be high. The locked source counts a beat from the next
+      // falling edge, so a start late in the cycle would send beat 0 twice.
+      if (!bist) begin
+        @(posedge core_clk);
+        fork
+          u_source.send();
+        join_none
+        wait (u_sink.taken >= u_sink.count - 2);
+        u_sink.ready_percent = 0;
+        repeat (100) @(posedge core_clk);
+      end
+
+      if (last) begin
+        u_sink.ready_percent = 100;
+      end else if (bist) begin
+        longint post;
+        post = run_start + run_length + offset - 3;
+        if (run_length == 0 || pclk_cycle >= post) begin
+          wait (bist_done === 1'b1);
+        end else begin
+          while (pclk_cycle < post)
+            @(posedge pclk);
+        end
+        #0.2;
+        polled_write(value, 12);
+      end else begin
+        @(posedge pclk);
+        fork
+          begin
+            repeat (offset + 4) @(posedge pclk);
+            #0.2;
+            polled_write(value, 12);
+          end
+          begin
+            repeat (4) @(posedge pclk);
+            #0.2;
+            u_sink.ready_percent = 100;
+          end
+        join
+      end
+
+      // A taken BIST_START has already started the next run, so the report
+      // is awaited through irq alone
+      if (bist) begin
+        for (int cycle = 0; cycle < 1000 && irq_armed; cycle++)
+          @(posedge pclk);
+      end else begin
+        u_sink.wait_done(30000, finished);
+        if (!finished)
+          error($sformatf("round %0d: %0d of %0d increment beats", rounds, u_sink.taken, u_sink.count));
+        u_source.stop = 1'b1;
+        wait (!u_source.running);
+      end
+      repeat (8) @(posedge pclk);
+      if (irq_armed) begin
+        error($sformatf("round %0d: no report after the run", rounds));
+        irq_armed = 1'b0;
+      end
+      report     = irq_cycle - 1;
+      run_length = report - run_start;
+      if (last) begin
+        rounds++;
+        running = 1'b0;
+        continue;
+      end
+
+      if (control_error)
+        error($sformatf("round %0d: %s write ended with PSLVERR", rounds, name));
+      refused = 1'b0;
+      foreach (status_reads[i]) begin
+        if (status_reads[i].value[busy] && status_reads[i].value[done])
+          error($sformatf("round %0d: %s, %s write at report%s", rounds, read_at(i), name,
+                          signed_text(control_cycle - report)));
+        if (!status_reads[i].value[busy] && !status_reads[i].value[done] && !status_reads[i].value[BIT_REFUSED])
+          error($sformatf("round %0d: %s, no run, report or refusal", rounds, read_at(i)));
+        if (control_cycle == report && (status_reads[i].value & mask) != done_only &&
+            (status_reads[i].value & mask) != done_refused)
+          error($sformatf("round %0d: %s, DONE set and BUSY clear expected", rounds, read_at(i)));
+        refused |= status_reads[i].value[BIT_REFUSED];
+      end
+      running = !refused && status_reads[$].value[busy];
+      if (!refused && !running)
+        error($sformatf("round %0d: %s neither refused nor running", rounds, name));
+      if (control_cycle == report) begin
+        meetings++;
+        if (!refused)
+          error($sformatf("round %0d: %s at the report not refused", rounds, name));
+      end
+      if (running)
+        run_start = control_cycle;
+      $display("%s round %0d: write at report%s, %s, STATUS%s", name, rounds, signed_text(control_cycle - report),
+               refused ? "refused" : "taken", read_list());
+      rounds++;
+    end
+
+    if (meetings == 0)
+      error($sformatf("no %s write ended at the edge at which the report arrived", name));
+    $display("%s writes at the report's edge: %0d of %0d", name, meetings, rounds - 1);
+    u_apb.write(REG_CONTROL, 32'h0);
+    u_apb.write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Each round writes START, or BIST_MODE with BIST_START, and drops rst_n
+  // for 60 ns, so that the write ends from 3 edges before to 4 edges after
+  // the first pclk edge that follows the fall. With an idle core, a write
+  // that reaches the core in reset must hold BUSY until START_DROPPED is set
+  // and let it fall there, and one that the core took before the reset must
+  // let BUSY fall no later than one cycle after CORE_IN_RESET rises. With a
+  // run going on, started by an earlier write, BUSY must fall as for a run,
+  // whatever the answer to the new write.
+  task automatic reset_meet(input bit bist, input bit during_run);
+    string       name;
+    logic [31:0] value;
+    int          busy;
+    int          done;
+    int          drops;
+
+    name  = bist ? "BIST_START" : "START";
+    value = bist ? WRITE_BIST : WRITE_START;
+    busy  = bist ? BIT_BIST_BUSY : BIT_BUSY;
+    done  = bist ? BIT_BIST_DONE : BIT_DONE;
+    drops = 0;
+    for (int offset = -3; offset <= 4; offset++) begin
+      logic [31:0] status;
+      int          first_drop;
+      int          first_reset;
+      string       outcome;
+
+      u_apb.write(REG_CONTROL, 32'h0);
+      u_apb.write(REG_IRQ_STATUS, 32'h7);
+      if (during_run)
+        u_apb.write(REG_CONTROL, value);
+      repeat (4) @(posedge pclk);
+
+      // rst_n falls after edge Q + 5 and the write is posted after edge
+      // Q + offset + 3, so it ends offset edges after the fall's first edge
+      fork
+        begin
+          repeat (5) @(posedge pclk);
+          #2.0;
+          rst_n = 1'b0;
+          #60.0;
+          @(negedge core_clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (offset + 3) @(posedge pclk);
+          #0.5;
+          polled_write(value, 12);
+        end
+      join
+      do
+        u_apb.read(REG_STATUS, status);
+      while (status[BIT_IN_RESET]);
+
+      first_drop  = -1;
+      first_reset = -1;
+      foreach (status_reads[i]) begin
+        if (first_drop < 0 && status_reads[i].value[BIT_DROPPED])
+          first_drop = i;
+        if (first_reset < 0 && status_reads[i].value[BIT_IN_RESET])
+          first_reset = i;
+        if (status_reads[i].value[done])
+          error($sformatf("offset %0d: %s, DONE set", offset, read_at(i)));
+      end
+      if (first_drop >= 0)
+        drops++;
+
+      if (control_error && !during_run) begin
+        outcome = "PSLVERR";
+        foreach (status_reads[i])
+          if (status_reads[i].value[busy] || status_reads[i].value[BIT_DROPPED])
+            error($sformatf("offset %0d: %s after a %s write with PSLVERR", offset, read_at(i), name));
+      end else if (first_drop >= 0 && !during_run) begin
+        outcome = "dropped";
+        foreach (status_reads[i]) begin
+          if (i < first_drop && !status_reads[i].value[busy])
+            error($sformatf("offset %0d: %s, %s write, BUSY clear before START_DROPPED", offset, read_at(i),
+                            name));
+          if (i >= first_drop && status_reads[i].value[busy])
+            error($sformatf("offset %0d: %s, %s write, BUSY set with START_DROPPED", offset, read_at(i), name));
+        end
+      end else begin
+        outcome = control_error ? "PSLVERR" : first_drop >= 0 ? "dropped" : "taken or refused";
+        foreach (status_reads[i]) begin
+          if ((first_reset < 0 || i < first_reset) && !status_reads[i].value[busy])
+            error($sformatf("offset %0d: %s, BUSY clear in the run", offset, read_at(i)));
+          if (first_reset >= 0 && i > first_reset && status_reads[i].value[busy])
+            error($sformatf("offset %0d: %s, BUSY set after CORE_IN_RESET rose", offset, read_at(i)));
+        end
+      end
+      $display("%s%s offset %0d: %s, STATUS%s", name, during_run ? " during a run" : "", offset, outcome,
+               read_list());
+    end
+
+    if (drops == 0)
+      error($sformatf("no %s write reached the core in reset", name));
+    u_apb.write(REG_CONTROL, 32'h0);
+    u_apb.write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -271,6 +635,16 @@ module bas_review_tb;
       "gradient_inf":    iterations("gradient_inf");
       "dropped_weights": iterations("dropped_weights");
       "dropped_pairs":   dropped_pairs();
+      "report_meet": begin
+        report_meet(1'b0);
+        report_meet(1'b1);
+      end
+      "reset_meet": begin
+        reset_meet(1'b0, 1'b0);
+        reset_meet(1'b1, 1'b0);
+        reset_meet(1'b0, 1'b1);
+        reset_meet(1'b1, 1'b1);
+      end
       default:           error("unknown +test");
     endcase
 

@@ -124,6 +124,13 @@ def case_dropped_pairs():
     return [(Config(nkf=3, fixed=0x01, npix=16, lm_damping=ONE), stream, ['targets equal'])]
 
 
+def case_status_meet():
+    # A short iteration, run again for each START write around its report
+    rng = random.Random(308)
+    groups = two_keyframe_groups(rng, range(8))
+    return [(Config(nkf=2, fixed=0x01, npix=8, lm_damping=ONE), stream_of(groups))]
+
+
 CASES = {
     'fixed_row_inf':    case_fixed_row_inf,
     'sink_stop':        lambda: eight_keyframes(302, 96, 0x01, one_share=0.25),
@@ -131,6 +138,7 @@ CASES = {
     'gradient_inf':     case_gradient_inf,
     'dropped_weights':  case_dropped_weights,
     'dropped_pairs':    case_dropped_pairs,
+    'status_meet':      case_status_meet,
 }
 
 

@@ -267,8 +267,9 @@ started runs or is being reported, and never returns both set. Software can
 poll until BUSY falls and then read DONE. DONE is set when the report of an
 iteration reaches the pclk domain, together with IRQ_STATUS bit 0 and the
 result registers, and is cleared by the next START write, also by one that
-is then refused. BIST_BUSY and BIST_DONE follow the same rule for
-BIST_START and IRQ_STATUS bit 1.
+is then refused, except by a write that ends in the cycle in which DONE
+rises. BIST_BUSY and BIST_DONE follow the same rule for BIST_START and
+IRQ_STATUS bit 1.
 
 BUSY falls without DONE only where no report can come. The outcome of each
 such case, and of the cases where a run meets another request or a reset, is
@@ -287,7 +288,9 @@ rising edge of pclk at which the named bit changes.
                                          BIST run ends, then BIST_BUSY falls as BIST_DONE rises.
    START while the report of the last    Refused. BUSY set from the cycle after the write. The report sets
    iteration is still passing to the     DONE, and START_REFUSED is set in the same cycle or one cycle
-   pclk domain                           apart. BUSY falls in the cycle in which one of them is set.
+   pclk domain                           apart. BUSY falls in the cycle in which one of them is set. A
+                                         write that ends in the cycle in which DONE rises leaves DONE set
+                                         and BUSY clear.
    START written before the previous     Refused at the write. BUSY and DONE unchanged.
    request was answered
    START during an iteration             Refused. BUSY stays set and DONE clear until the running
@@ -322,8 +325,9 @@ arrived.
 ====================
 
 The outcomes below apply when two requests meet on one register, buffer or
-resource. The last column names the testbench run that checks the outcome.
-Where no run checks it, the outcome follows from the RTL alone.
+resource. The last column names the run of the testbench, or of the review
+testbench, that checks the outcome. Where no run checks it, the outcome
+follows from the RTL alone.
 
 .. table:: Outcome of concurrent requests
 
@@ -341,7 +345,7 @@ Where no run checks it, the outcome follows from the RTL alone.
    iteration                                        undisturbed. BIST never runs during an iteration.
    START during an iteration                        Refused in the same way, and the iteration goes on      iterations
                                                     undisturbed.
-   START or BIST_START while the result of the      Refused in the same way.                                none
+   START or BIST_START while the result of the      Refused in the same way.                                report_meet
    last iteration or BIST run is still passing to
    the pclk domain
    START or BIST_START before the previous START    Refused in the same way, and the previous request goes  none

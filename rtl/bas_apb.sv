@@ -89,6 +89,7 @@ module bas_apb (
   config_t      command_config;
   logic         command_start;
   logic         command_bist;
+  logic         command_idle;
   logic         command_ack;
   logic         command_dropped;
   logic         command_start_taken;
@@ -397,6 +398,7 @@ module bas_apb (
     if (launch) begin
       command_start                  <= pwdata[0];
       command_bist                   <= pwdata[1];
+      command_idle                   <= !busy_bit && !bist_busy_bit;
       command_config.nkf             <= nkf;
       command_config.fixed           <= fixed;
       command_config.npix            <= npix;
@@ -461,14 +463,23 @@ module bas_apb (
 
   // BUSY and BIST_BUSY also cover the time from the START write until the
   // core's own busy level has crossed, so that a poll never sees a gap.
+  // A write that ends as a report arrives leaves the running bit clear, so
+  // DONE is never read together with BUSY, and the core refuses that request.
+  // A core reset clears the running bit at once, except while the request of
+  // a write made with nothing running is still unanswered. That request is
+  // then answered as dropped, and BUSY falls as START_DROPPED is set.
   logic       refused;
   logic       start_answer_lost;
   logic       bist_answer_lost;
+  logic       start_unanswered;
+  logic       bist_unanswered;
   logic [2:0] irq_clear;
   logic [2:0] irq_set;
 
   assign start_answer_lost = answered && !command_start_taken;
   assign bist_answer_lost  = answered && !command_bist_taken;
+  assign start_unanswered  = command_req && !command_ack_apb && command_idle && command_start;
+  assign bist_unanswered   = command_req && !command_ack_apb && command_idle && !command_start && command_bist;
   assign refused   = (answered && !command_dropped && ((command_start && !command_start_taken) ||
                                                        (command_bist && !command_bist_taken))) ||
                      (start_write && !channel_free) || pin_refused_event;
@@ -489,15 +500,15 @@ module bas_apb (
       irq_status <= (irq_status & ~irq_clear) | irq_set;
       irq        <= |(irq_status & irq_enable);
 
-      if (launch && pwdata[0]) begin
+      if (launch && pwdata[0] && !iter_event) begin
         iter_running <= 1'b1;
-      end else if (iter_event || start_answer_lost || core_in_reset) begin
+      end else if (iter_event || start_answer_lost || (core_in_reset && !start_unanswered)) begin
         iter_running <= 1'b0;
       end
 
-      if (launch && pwdata[1] && !pwdata[0]) begin
+      if (launch && pwdata[1] && !pwdata[0] && !bist_event) begin
         bist_running <= 1'b1;
-      end else if (bist_event || bist_answer_lost || core_in_reset) begin
+      end else if (bist_event || bist_answer_lost || (core_in_reset && !bist_unanswered)) begin
         bist_running <= 1'b0;
       end
 

@@ -35,7 +35,7 @@ The ports are listed below by interface. Directions are seen from the block.
    obs_tvalid       in   1      core_clk             Observation beat valid
    obs_tlast        in   1      core_clk             Last beat of a pixel group
    obs_tready       out  1      core_clk  0          Observation beat accepted
-   inc_tdata        out  128    core_clk  held       Increment beat
+   inc_tdata        out  128    core_clk  undefined  Increment beat
    inc_tvalid       out  1      core_clk  0          Increment beat valid
    inc_tlast        out  1      core_clk  0          Last beat of the iteration
    inc_tready       in   1      core_clk             Increment beat taken
@@ -60,8 +60,8 @@ The ports are listed below by interface. Directions are seen from the block.
 
 An output's value in reset is the value it takes while the reset of its
 domain is applied (``rst_n`` for core_clk, ``presetn`` for pclk), reached by
-the third edge of its clock after the reset pin falls. ``inc_tdata`` holds its
-last beat through a reset. Outside scan, ``scan_out[k]`` is the buffered
+the third edge of its clock after the reset pin falls. ``inc_tdata`` has no
+defined value while ``inc_tvalid`` is low. Outside scan, ``scan_out[k]`` is the buffered
 output of the last flip-flop of chain ``k`` and has no defined value.
 
 The timing budgets at the ports are given in the next table. A budget is
@@ -208,13 +208,15 @@ bits read as zero, and writes to read-only registers are ignored.
    0x020    IRQ_ENABLE        RW      0x0000_0000   [2:0] same bits as IRQ_STATUS
    0x024    PIVOT_COUNT       RO      0x0000_0000   [5:0] pivots of free unknowns replaced by zero
    0x028    GROUP_COUNT       RO      0x0000_0000   [9:0] accepted groups, [25:16] malformed groups
-   0x02C    ITER_CYCLES       RO      0x0000_0000   core_clk cycles from the first accepted observation
-                                                    beat to the last increment beat, both counted,
-                                                    saturating at 0xFFFF_FFFF
+   0x02C    ITER_CYCLES       RO      0x0000_0000   core_clk cycles from the first observation beat
+                                                    taken by handshake, also one of a group that is
+                                                    then dropped, to the last increment beat, both
+                                                    counted, saturating at 0xFFFF_FFFF
    0x040    BIST_PASS         RO      0x0000_0000   [19:0] macro m was tested and passed
    0x044    BIST_FAILED       RO      0x0000_0000   [19:0] macro m failed
    0x080    BIST_ADDR_m       RO      0x0000_0000   At 0x080 + 4m, m = 0 to 19. [7:0] first failing
-                                                    address of macro m, [31] macro m failed.
+                                                    address of macro m, [31] macro m failed. [7:0]
+                                                    reads 0 for a macro that passed.
    =======  ================  ======  ============  ========================================================
 
 Every register is reset by ``presetn`` alone. PIVOT_COUNT, GROUP_COUNT and
@@ -268,8 +270,8 @@ poll until BUSY falls and then read DONE. DONE is set when the report of an
 iteration reaches the pclk domain, together with IRQ_STATUS bit 0 and the
 result registers, and is cleared by the next START write, also by one that
 is then refused, except by a write that ends in the cycle in which DONE
-rises. BIST_BUSY and BIST_DONE follow the same rule for BIST_START and
-IRQ_STATUS bit 1.
+rises. BIST_BUSY and BIST_DONE follow the same rule for a BIST run started
+over APB by BIST_START, with IRQ_STATUS bit 1.
 
 BUSY falls without DONE only where no report can come. The outcome of each
 such case, and of the cases where a run meets another request or a reset, is
@@ -292,7 +294,10 @@ rising edge of pclk at which the named bit changes.
                                          write that ends in the cycle in which DONE rises leaves DONE set
                                          and BUSY clear.
    START written before the previous     Refused at the write. BUSY and DONE unchanged.
-   request was answered
+   request was answered, that is, whose
+   write ends within five pclk cycles
+   after the earlier START or
+   BIST_START write
    START during an iteration             Refused. BUSY stays set and DONE clear until the running
                                          iteration ends, then BUSY falls as DONE rises.
    START dropped, core in reset          BUSY falls in the cycle in which START_DROPPED is set. DONE stays
@@ -311,7 +316,8 @@ rising edge of pclk at which the named bit changes.
    iteration                             unchanged. BUSY and DONE are undisturbed.
    BIST run from the ``bist_start`` pin  BIST_BUSY rests on the core's busy level and falls in the cycle in
                                          which the run's report arrives. BIST_DONE is set in that cycle,
-                                         or stays set from an earlier run.
+                                         or stays set from an earlier run, so BIST_BUSY and BIST_DONE can
+                                         both read set during such a run.
    ====================================  ==================================================================
 
 BUSY is built from the request of the START write, held until the iteration's
@@ -320,6 +326,16 @@ domain. That level falls one core cycle before the report is sent (two for
 BIST), so the two can arrive one pclk cycle apart. BUSY therefore stays set
 for up to two pclk cycles after the level falls, until the report has
 arrived.
+
+The crossings show within the following bounds:
+
+* DONE or BIST_DONE rises within four pclk cycles after the last increment
+  beat or the rise of ``bist_done``.
+* START_REFUSED or START_DROPPED is set within four pclk cycles after the
+  write or the ``bist_start`` edge.
+* CORE_IN_RESET follows ``rst_n`` within four pclk cycles, outside test mode.
+* ``obs_tready`` rises at most 268 core_clk cycles after the START write
+  ends.
 
 6 Requests that meet
 ====================
@@ -349,7 +365,9 @@ follows from the RTL alone.
    last iteration or BIST run is still passing to
    the pclk domain
    START or BIST_START before the previous START    Refused in the same way, and the previous request goes  none
-   or BIST_START has been answered                  on.
+   or BIST_START has been answered, that is, whose  on.
+   write ends within five pclk cycles after the
+   earlier START or BIST_START write
    START and BIST_START in one write                The iteration starts and the BIST start is refused.     none
    START and a ``bist_start`` edge                  The one that reaches the sequencer first wins and the   none
                                                     other is refused. In the same core_clk cycle the START
@@ -367,9 +385,9 @@ follows from the RTL alone.
                                                     waits.
    IRQ_STATUS write of 1 in the cycle an event      The event wins, and the bit stays set.                  none
    sets the same bit
-   STATUS and the result registers read while an    A read returns the registers as they stood at one pclk  every run
-   iteration or BIST run ends                       edge. The results of a run are copied in one cycle, so
-                                                    a read never mixes two runs.
+   STATUS and the result registers read while an    A read returns the registers as they stood in the       every run
+   iteration or BIST run ends                       setup phase of the transfer. The results of a run are
+                                                    copied in one cycle, so a read never mixes two runs.
    ===============================================  ======================================================  ============
 
 The ``resets_apb`` run changes every configuration register during an

@@ -136,6 +136,8 @@ module bas_review_tb;
   string       cases        = "tests/review/cases";
   longint      cycle_limit  = 60000;
   int          stop_after   = 8;
+  int          report_shift = 0;
+  int          reset_shift  = 0;
   int          failures     = 0;
   int          checked      = 0;
   longint      last_cycles  = 0;
@@ -385,7 +387,7 @@ module bas_review_tb;
       bit     refused;
       bit     last;
 
-      offset = rounds % 7 - 3;
+      offset = rounds % 7 - 3 + report_shift;
       last   = rounds >= 13;
       if (!bist)
         load("status_meet");
@@ -525,7 +527,7 @@ module bas_review_tb;
     busy  = bist ? BIT_BIST_BUSY : BIT_BUSY;
     done  = bist ? BIT_BIST_DONE : BIT_DONE;
     drops = 0;
-    for (int offset = -3; offset <= 4; offset++) begin
+    for (int offset = -3 + reset_shift; offset <= 4 + reset_shift; offset++) begin
       logic [31:0] status;
       int          first_drop;
       int          first_reset;
@@ -614,6 +616,8 @@ module bas_review_tb;
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     void'($value$plusargs("stop_after=%d", stop_after));
+    void'($value$plusargs("report_shift=%d", report_shift));
+    void'($value$plusargs("reset_shift=%d", reset_shift));
 
     #100.0;
     u_source.period      = period;

@@ -33,3 +33,5 @@ layout-2.0-f3cec02,2026-12-26,f3cec02,final,0.0183,0.0000,0.0066,0,0,,95089,flow
 signoff-2.0-f5ede16,2026-12-26,f5ede16,final,0.0284,0.0000,0.0098,0,0,16484,95069,signoff run --record SIGNOFF PASS 28 checks (61 min); BIST power and IR and own checks scan vt clock floorplan paths pass; ECO floor 8 ps aim 12 ps; 723 hold buffers; 2893 patterns
 release-2.0-make-signoff,2026-12-26,e1aa043 (clean checkout; empty build),final,0.0284,0.0000,0.0098,0,0,16484,95069,make THREADS=8 signoff: every step passed (1 h 40 min); SIGNOFF PASS 29 with the record compared 17 of 17; final DEF MD5 fe9ee721 as f5ede16's build; 2893 patterns; HANDOFF PASS 13 views
 release-2.0,2026-12-26,e1aa043 (clean checkout; same build),final,0.0284,0.0000,0.0098,0,0,16484,95069,signoff run --release -j 8: SIGNOFF PASS 29 passed; release=True; nothing unrun; record 17 of 17 (67 min)
+release-2.1-make-signoff,2026-12-27,fa5756f (clean checkout; empty build),final,0.0441,0.0000,0.0091,1,0,16463,96025,make THREADS=8 signoff SIGNOFF_ARGS=--record: every step passed (1 h 38 min); SIGNOFF PASS 28 and record written; 663 hold buffers; GRT overflow 1 track on one M2 edge with free tracks; final DEF MD5 b1a44096
+release-2.1,2026-12-27,5941208 (clean checkout; build of fa5756f),final,0.0441,0.0000,0.0091,1,0,16463,96025,signoff run --release -j 8: SIGNOFF PASS 29 passed; release=True; nothing unrun; record 17 of 17 (61 min); HANDOFF PASS 13 views; 3012 patterns; LEF equal to release 2.0

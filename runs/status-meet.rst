@@ -102,6 +102,15 @@ Locked testbench, 12 runs                      pass       BENCH PASS
 report_meet, reset_meet in Verilator           not run    BENCH PASS
 =============================================  =========  ===========
 
+The checks that a sweep met its edge were seen to fail on a moved sweep.
+With ``+report_shift=8`` every START write ends after the report, and with
+``+reset_shift=8`` every write ends with PSLVERR:
+
+.. code-block:: text
+
+   BENCH FAIL report_meet: no START write ended at the edge at which the report arrived
+   BENCH FAIL reset_meet: no BIST_START write reached the core in reset
+
 In ``report_meet`` the write met the report's edge in 2 of 13 START rounds
 and 3 of 13 BIST_START rounds, and reads 0x002 then 0x102 (BIST 0x00A then
 0x10A) there. The rounds before the edge read BUSY, then DONE, then DONE

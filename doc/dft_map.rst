@@ -10,7 +10,7 @@ Malappuram-BAS DFT Map
 =============
 
 Every flip-flop of ``bas`` is a scan flip-flop (SDFH) on one of 16 chains,
-21,281 in all. The chains are stitched by placement region. The
+21,282 in all. The chains are stitched by placement region. The
 scan flip-flops are split into four columns of equal count from west to
 east, and each column into four regions of equal count from south to north,
 so chain lengths differ by one flip-flop at most. After the clock tree is
@@ -19,8 +19,8 @@ keeping its flip-flops, so that neighbours in a chain share a branch of the
 tree and the shift paths need few hold buffers. Chain ``k`` runs from
 ``scan_in[k]`` to ``scan_out[k]`` and lies in column ``k / 4``, region
 ``k mod 4`` counted from the south. The chains are listed in the following
-table from the final layout of release 2.0 (scan view of ``make handoff``
-of the release at commit e1aa043), with the units that hold at least a
+table from the final layout of release 2.1 (scan view of ``make handoff``
+of the release at commit 5941208), with the units that hold at least a
 tenth of their flip-flops. The lane schedule includes the lanes, and the Schur unit is
 listed apart from it.
 
@@ -30,29 +30,25 @@ listed apart from it.
    Chain  Column    Region  Main contents                                       Flip-flops
    =====  ========  ======  ==================================================  ==========
    0      West      0       Ingress                                             1,330
-   1      West      1       Lane schedule, ingress                              1,330
+   1      West      1       Ingress, lane schedule, Schur unit,                 1,330
+                            back-substitution
    2      West      2       Lane schedule, Schur unit, back-substitution        1,330
-   3      West      3       Schur unit, ingress, lane schedule                  1,330
-   4      Centre W  0       Ingress, lane schedule                              1,330
-   5      Centre W  1       Back-substitution, lane schedule, Cholesky unit     1,330
-   6      Centre W  2       Lane schedule, Cholesky unit, back-substitution,    1,330
-                            pose accumulator                                  
-   7      Centre W  3       Lane schedule, APB registers, pixel-buffer          1,330
-                            wrappers                                          
-   8      Centre E  0       Cholesky unit, egress, pixel-buffer wrappers,       1,330
-                            back-substitution, pose accumulator               
+   3      West      3       Lane schedule, ingress, Schur unit                  1,330
+   4      Centre W  0       Lane schedule, ingress                              1,330
+   5      Centre W  1       Lane schedule, Cholesky unit, back-substitution     1,330
+   6      Centre W  2       Lane schedule, back-substitution, Cholesky unit     1,330
+   7      Centre W  3       Lane schedule, pixel-buffer wrappers,               1,331
+                            back-substitution, APB registers
+   8      Centre E  0       Cholesky unit, pixel-buffer wrappers                1,330
    9      Centre E  1       Cholesky unit                                       1,330
-   10     Centre E  2       Cholesky unit, pixel buffer, APB registers,         1,330
-                            back-substitution, pose accumulator, lane         
-                            schedule                                          
+   10     Centre E  2       APB registers, pose accumulator, lane schedule,     1,330
+                            back-substitution, pixel buffer
    11     Centre E  3       APB registers, pixel-buffer wrappers,               1,330
-                            back-substitution                                 
+                            back-substitution
    12     East      0       Cholesky unit, egress                               1,330
-   13     East      1       Cholesky unit, pose accumulator                     1,330
-   14     East      2       Cholesky unit, pose accumulator, pose-store         1,330
-                            wrappers                                          
-   15     East      3       Cholesky unit                                       1,331
-   =====  ========  ======  ==================================================  ==========
+   13     East      1       Cholesky unit, egress                               1,330
+   14     East      2       Cholesky unit, egress, pose-store wrappers          1,330
+   15     East      3       Pose accumulator, Cholesky unit, back-substitution  1,331
 
 The column and region boundaries follow the flip-flop counts rather than the
 units, so a unit near a boundary is spread over neighbouring chains. The
@@ -87,7 +83,7 @@ background and then on a checkerboard (bit ``i`` of word ``a`` is
 ``i[0] xor a[0]``). One operation takes one core_clk cycle, so the 256 words
 of a macro take 5,120 operation cycles. The ``bist`` run of the testbench
 measures 5,130 cycles from the ``bist_start`` edge to ``bist_done``
-(``make signoff`` of release 2.0 at commit e1aa043), which is 5.70 us at 900 MHz against the
+(``make signoff`` of release 2.1 at commit fa5756f), which is 5.70 us at 900 MHz against the
 limit of 12,000 cycles. The extra ten cycles are the start synchroniser and
 the read and compare pipeline. Each macro has its own bit in BIST_PASS and
 BIST_FAILED and its own first failing address in BIST_ADDR_m. In test mode
@@ -107,8 +103,9 @@ overlapped with the load of the next, ``P`` patterns take
 where ``t_c`` is the tester's capture window of one pattern, at least one
 core_clk period plus the turnarounds of ``scan_en``.
 
-The pattern count was measured on the routed netlist of release 2.0
-(``make patterns`` of the release at commit e1aa043) by the project's own stuck-at pattern generator (``make patterns``). It
+The pattern count was measured on the routed netlist of release 2.1
+(``make patterns`` of the release at commit 5941208) by the project's own
+stuck-at pattern generator. It
 models one capture cycle of full scan, with ``test_mode`` at 1 and
 ``scan_en`` and ``bist_mode`` at 0. Every flip-flop state is a pseudo
 input and every next state a pseudo output, and the macro outputs are held
@@ -125,21 +122,22 @@ following table.
    ===========================================  ==============
    Figure                                       Value
    ===========================================  ==============
-   Faults (cell outputs and fanout branches)    769,412
-   Detected                                     646,659
-   Untestable                                   122,709
-   Aborted at the solver's resource limit       44
-   Fault coverage                               84.05%
+   Faults (cell outputs and fanout branches)    770,210
+   Detected                                     647,739
+   Untestable                                   122,433
+   Aborted at the solver's resource limit       38
+   Fault coverage                               84.10%
    Test coverage (untestable faults excluded)   99.99%
-   Patterns ``P``                               2,893
+   Patterns ``P``                               3,012
    ===========================================  ==============
 
-Of the untestable faults, 42,406 lie on the scan-in pins, which the chain
-test covers instead, 27,911 lie behind the test-mode constants, 1,930 more
-have no observable path, and 50,462 were proven redundant by the solver.
-With ``P`` = 2,893 the scan test takes ``T(P)`` = 38.52 ms plus 2,893
-capture windows, against 4,232 patterns and 72.00 ms in release 1.1,
-whose chains held 1,701 flip-flops.
+Of the untestable faults, 42,378 lie on the scan-in pins, which the chain
+test covers instead, 27,962 lie behind the test-mode constants, 1,858 more
+have no observable path, and 50,235 were proven redundant by the solver.
+With ``P`` = 3,012 the scan test takes ``T(P)`` = 40.10 ms plus 3,012
+capture windows, against 2,893 patterns and 38.52 ms in release 2.0 and
+4,232 patterns and 72.00 ms in release 1.1, whose chains held 1,701
+flip-flops.
 
 The expected responses are written with the patterns (``responses.txt``),
 from the generator's good-machine simulation and the scan view.

@@ -21,10 +21,14 @@ in the Malappuram-BAS DFT Map.
 
 Every figure below names the run that measured it. Figures that rest on the
 macros' typical-only timing view or on the stated macro power are estimates.
-These notes describe release 2.0 at commit e1aa043, whose figures come
+These notes describe release 2.1 at commit 5941208, whose figures come
 from its release run, ``make signoff``, ``make handoff`` and ``make
-patterns`` in a clean checkout of that commit. The notes of release 1.1
-stand at commit 19b4589.
+patterns`` on the layout built in a clean checkout. Release 2.1 corrects
+the status logic of the APB registers (Malappuram-BAS Interface Datasheet,
+section 5.2) and keeps the outline, pins, supply straps and abstract of
+release 2.0. Its LEF is byte for byte that of release 2.0, and the
+netlist, GDS, SPEF and timing models are new. The notes of release 2.0
+stand at commit e1aa043, and those of release 1.1 at commit 19b4589.
 
 
 2 Outline and pins
@@ -33,10 +37,10 @@ stand at commit 19b4589.
 2.1 Outline
 -----------
 
-The outline of release 2.0 is fixed. It is smaller than that of releases
-1.0 and 1.1 (406.62 x 165.24 um, 67,189.9 um2), which a chip that
+The outline of releases 2.0 and 2.1 is fixed. It is smaller than that of
+releases 1.0 and 1.1 (406.62 x 165.24 um, 67,189.9 um2), which a chip that
 integrated them must change. Its figures are given in the next table,
-from the final layout of release 2.0.
+from the final layout of release 2.1.
 
 .. table:: Outline
 
@@ -59,11 +63,12 @@ halo. The abstract obstructs every layer it uses over the whole outline.
 
 The 386 signal pins are placed by interface on three edges, as listed in the
 next table. Positions are counted from the die origin, and the ranges give
-the first and last pin centre of each group in the final layout of release
-2.0. Every pin keeps the edge, layer and order along its edge of releases
-1.0 and 1.1, spread over the ranges of the new outline from the pin map
-(``flow/pin_map.txt``), so the order of the chip's wiring to the block
-stays, while the positions change. The abstract of the hand-off gives the
+the first and last pin centre of each group in the final layouts of
+releases 2.0 and 2.1, which place every pin alike. Every pin keeps the
+edge, layer and order along its edge of releases 1.0 and 1.1, spread over
+the ranges of the new outline from the pin map (``flow/pin_map.txt``), so
+the order of the chip's wiring to the block stays, while the positions
+change from release 1.1. The abstract of the hand-off gives the
 exact positions. Pins on M4 are 0.084 um deep and 0.024 um wide, and pins
 on M5 the reverse. The north edge has no pins.
 
@@ -92,7 +97,7 @@ of bank 2, and the test pins lie east of bank 2.
 ---------------
 
 The supply pins are the straps of the mesh on M9 and M8, listed in the next
-table from the final layout of release 2.0. The pitch, width and first
+table from the final layout of release 2.1. The pitch, width and first
 centres are those of release 1.1, and the new outline holds fewer straps.
 The M9 straps run north to south from y 2.151 to 151.479 um. The M8 straps
 run west to east, from x 4.976 to 372.720 um for VDD and from x 3.888 to
@@ -132,9 +137,9 @@ register access, an iteration, a BIST run or a reset is in progress, because
 every crossing between them is a handshake that both sides complete. Both
 are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% derates on
 cells and nets, at SS (0.63 V, 100 C) and for hold also at FF. The insertion
-delay from the pin to the flip-flops and memories is 201 to 278 ps for
-core_clk and 173 to 209 ps for pclk, at SS with the extracted parasitics of
-the final layout of release 2.0 (``scripts/check_clock.py``, early and late
+delay from the pin to the flip-flops and memories is 193 to 276 ps for
+core_clk and 149 to 184 ps for pclk, at SS with the extracted parasitics of
+the final layout of release 2.1 (``scripts/check_clock.py``, early and late
 arrivals with the derates).
 
 3.2 Modes
@@ -199,8 +204,8 @@ reset pins, which the tester holds steady from launch to capture, are given
 in the Malappuram-BAS DFT Map, section 4. Capture mode and the layout flow
 leave the paths from ``rst_n`` and ``presetn`` through the open reset
 bypasses to the outputs untimed, on that rule. Memory BIST runs from the
-pins alone (section 6). Scan test of the block takes 2,893 stuck-at
-patterns, about 38.5 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
+pins alone (section 6). Scan test of the block takes 3,012 stuck-at
+patterns, about 40.1 ms at a 10 ns shift clock (Malappuram-BAS DFT Map,
 section 3).
 
 5 Latency and throughput
@@ -219,7 +224,7 @@ the testbench.
    Pixel-buffer read to depth beat at the east edge   36      36               RTL assertion, workload and
                                                                                backpressure runs
    Iteration of 256 pixels over eight keyframes,      60,000  56,901           workload run, release run at
-   first observation beat to last increment beat                               commit e1aa043
+   first observation beat to last increment beat                               commit 5941208
    =================================================  ======  ===============  ====================================
 
 The 36-cycle bound holds while ``inc_tready`` stays high. A low
@@ -309,22 +314,26 @@ own share, and the drop of the chip grid adds to it.
    ==========================================  ==========================
    Figure                                      Value
    ==========================================  ==========================
-   Power of the workload run                   150.4 mW (release run at e1aa043)
-   Static IR drop, workload activity           1.53%, 10.7 mV (release run at e1aa043)
-   Static IR drop, all 20 macros in BIST       1.56%, 10.9 mV (BIST run of make signoff at e1aa043)
+   Power of the workload run                   149.3 mW (release run at 5941208)
+   Static IR drop, workload activity           1.59%, 11.2 mV (release run at 5941208)
+   Static IR drop, all 20 macros in BIST       1.61%, 11.3 mV (BIST run of make signoff at fa5756f)
    ==========================================  ==========================
 
 8 Size
 ======
 
-Release 2.0 synthesises to 95,089 cells (21,281 of them flip-flops),
-against 128,693 (27,211) in release 1.1 and the planned estimate of about
-50,000. The changes that removed the cells are listed in the specification,
-section 14, without a change of function, ports or registers. The next
-table gives the count by unit from a synthesis with the unit boundaries
-kept (``make units``, run rtl-freeze-2.0), which counts 102,546 cells where
-the flat synthesis counts 95,089, since the flat one merges logic across
-units.
+Release 2.1 synthesises to 96,045 cells (21,282 of them flip-flops),
+against 95,089 (21,281) in release 2.0, 128,693 (27,211) in release 1.1
+and the planned estimate of about 50,000. The changes that removed the
+cells of release 2.0 are listed in the specification, section 14, without
+a change of function, ports or registers. Release 2.1 adds one flip-flop
+and a few gates to the APB registers, and the rest of the difference is
+the synthesis of an unchanged design coming out differently. The next
+table gives the count by unit of release 2.0 from a synthesis with the
+unit boundaries kept (``make units``, run rtl-freeze-2.0), which counts
+102,546 cells where the flat synthesis counts 95,089, since the flat one
+merges logic across units. The same synthesis of release 2.1 counts
+102,314 cells, 3,124 of them and 981 flip-flops in the APB registers.
 
 .. table:: Cells by unit
 
@@ -394,13 +403,12 @@ the next table.
 
 The timing models cover the func mode and leave out exceptions that name
 internal points. They are written from constraints without driving cells.
-They differ from those of release 1.1, because the block was placed and
-routed anew. The APB outputs changed most: in the slow model ``pslverr``
-is 259 ps later than in release 1.1, ``irq`` 130 ps and ``prdata`` 115 ps,
-all within the APB budget of the Interface Datasheet. The APB registers
-lie in the centre band, and ``pslverr`` and ``prdata[17]`` end on a small
-inverter, so their delay rises steeply with loads beyond the 10 fF of the
-port budgets.
+Those of release 2.1 have the arcs of release 2.0 with new values, because
+the block was placed and routed anew. At 46 fF the slow model's largest
+changes against release 2.0 are ``pslverr`` 201 ps and ``prdata`` 75 ps
+earlier and the ``obs_tdata`` setup 64 ps longer (276 ps), all within the
+budgets of the Interface Datasheet. The APB registers lie in the centre
+band, so the APB outputs stay later than in release 1.1.
 
 11 Known limits
 ===============
@@ -419,8 +427,9 @@ The following limits apply to the block as delivered.
 * Iterations and BIST exclude each other, and BIST destroys the memory
   contents. An APB reset during a BIST run started over APB clears
   BIST_MODE, so the results of that run are not valid.
-* The increment latency of release 2.0 is 36 cycles, the limit, with no
+* The increment latency of release 2.1 is 36 cycles, the limit, with no
   cycle to spare.
-* The stuck-at pattern count (2,893) comes from the project's own
-  generator, which writes no expected responses for a tester, and no
-  transition-fault patterns exist (Malappuram-BAS DFT Map, section 3).
+* The stuck-at patterns (3,012) come from the project's own generator,
+  which writes the expected scan streams and strobes but no tester format
+  such as STIL, and no transition-fault patterns exist (Malappuram-BAS DFT
+  Map, section 3).

@@ -23,8 +23,9 @@ priority over the write's clear of DONE. BUSY then read set together with
 DONE until the core's refusal came back, about three pclk cycles later.
 BIST_BUSY and BIST_DONE had the same structure.
 
-``report_meet`` ends an iteration 14 times and writes START so that the
-write ends from 3 edges before to 3 edges after the report's edge, which
+``report_meet`` ends an iteration 14 times and, after the first 13,
+writes START so that the write ends from 3 edges before to 3 edges after
+the report's edge, which
 ``irq`` marks one edge later. It holds the last two increment beats back
 with ``inc_tready`` and lets them go at a chosen edge. It then does the same
 for BIST_START, timing each BIST run from its start. STATUS is read in every

@@ -49,6 +49,7 @@ listed apart from it.
    13     East      1       Cholesky unit, egress                               1,330
    14     East      2       Cholesky unit, egress, pose-store wrappers          1,330
    15     East      3       Pose accumulator, Cholesky unit, back-substitution  1,331
+   =====  ========  ======  ==================================================  ==========
 
 The column and region boundaries follow the flip-flop counts rather than the
 units, so a unit near a boundary is spread over neighbouring chains. The

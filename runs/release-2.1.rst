@@ -39,7 +39,7 @@ Command                                                                         
 ``make THREADS=8 picture unit-picture congestion-picture``                             06:02 to 06:03   1 min        exit 0
 ``make compare-abstract REFERENCE=DIR``                                                06:06            under 1 min  exit 0
 ``.ci/run`` with an empty HOME, third clean checkout of fa5756f                        04:14 to 04:39   25 min       exit 0
-``.ci/run`` with an empty HOME, clean checkout of c806a31 (this record and the README) 06:32 to 06:57   24 min       exit 0
+``.ci/run`` with an empty HOME, clean checkout of c806a31                              06:32 to 06:57   24 min       exit 0
 =====================================================================================  ===============  ===========  ======
 
 DIR is the hand-off of release 2.0, built by ``make handoff`` in a clean

@@ -14,7 +14,7 @@ and recomputing its budgets. Rows 1 to 8 below are the findings of the design
 review of the plan, rows 9 to 14 those of a second review of the plan,
 row 15 a fault found while the RTL was written, and rows 16 to 25 the
 findings of a reading of the first routed layout, its sign-off run and its
-documents. Row 25 is fixed in release 1.1. Rows 26 to 28 are the findings of a first reading of the area-recovery plan of release 2.0, rows 29 to 36 those of a second reading of the changed plan by a reviewer given only the requirements and the plan, and rows 37 to 40 those of a reading of the later changes (sections 14.2, 14.5 and 14.8 of the specification) in the same way. A finding is serious when it
+documents. Row 25 is fixed in release 1.1. Rows 26 to 28 are the findings of a first reading of the area-recovery plan of release 2.0, rows 29 to 36 those of a second reading of the changed plan by a reviewer given only the requirements and the plan, and rows 37 to 40 those of a reading of the later changes (sections 14.2, 14.5 and 14.8 of the specification) in the same way. Rows 41 and 42 are faults of the status logic found in release 2.0 after its release and fixed in release 2.1. A finding is serious when it
 gives wrong results, a hang or a missed target, and minor when it only
 narrows a margin or a check.
 
@@ -230,6 +230,16 @@ their ``+test`` value, and model cases by their folder under ``tests/cases/``.
      - Minor
      - The store's input paths are read at SS in func and bist in the sign-off run of the 2.0 layout, and the clock change is kept only if they keep positive slack.
      - sign-off slack check, store input paths in the worst-path report of the 2.0 layout
+   * - 41
+     - A START or BIST_START write that ends at the pclk edge at which the report of the last run sets DONE (or BIST_DONE) also sets BUSY (or BIST_BUSY), because the write has priority over the report in the running bit. STATUS reads both set for about three reads, until the core's refusal returns (0x003, BIST 0x00E).
+     - Minor
+     - Fixed in release 2.1. The write sets the running bit only when no report arrives in the same cycle, so DONE stays set and BUSY clear, and the request is refused (Interface Datasheet, section 5.2).
+     - report_meet of the review testbench, which writes in each pclk cycle around the report's edge. It failed on the RTL of release 2.0 and passes on release 2.1 (runs/status-meet.rst)
+   * - 42
+     - A START or BIST_START whose request reaches the core in reset, written before CORE_IN_RESET rose, lets BUSY fall as CORE_IN_RESET rises, two or three cycles before the drop is answered and START_DROPPED is set (0x081, 0x080, 0x0C0). A poll then finds BUSY clear with neither DONE nor START_DROPPED.
+     - Minor
+     - Fixed in release 2.1. A core reset clears the running bit at once, except while the request of a write made with nothing running is unanswered. That bit then falls with START_DROPPED, and a run abandoned by the reset still lets BUSY fall within a cycle of CORE_IN_RESET. One pclk flip-flop is added.
+     - reset_meet of the review testbench, which writes in each pclk cycle around the fall of rst_n, with an idle core and during a run. It failed on the RTL of release 2.0 and passes on release 2.1 (runs/status-meet.rst)
 
 2 Checked and found sound
 =========================

@@ -301,7 +301,9 @@ rising edge of pclk at which the named bit changes.
    START during an iteration             Refused. BUSY stays set and DONE clear until the running
                                          iteration ends, then BUSY falls as DONE rises.
    START dropped, core in reset          BUSY falls in the cycle in which START_DROPPED is set. DONE stays
-                                         clear.
+                                         clear. A START or BIST_START written while BUSY or BIST_BUSY is
+                                         set follows the row ``rst_n`` alone during a run instead, so its
+                                         BUSY or BIST_BUSY bit can fall before START_DROPPED is set.
    ``rst_n`` alone during a run          The run is abandoned. BUSY or BIST_BUSY falls no later than one
                                          cycle after CORE_IN_RESET rises. DONE or BIST_DONE stays clear.
    ``presetn`` alone during a run        STATUS returns to its reset value. After the release, BUSY or
